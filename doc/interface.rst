@@ -3,7 +3,7 @@ Barbel-PAE interface
 
 This document gives what is seen at the ports and registers of ``barbel_pae``.
 It is the reference for the testbench and the reference model.
-Internal structure is in the specification (``spec.rst``).
+Internal structure is in the Barbel-PAE specification.
 
 Ports
 -----
@@ -99,7 +99,7 @@ Ports
    * - ``scan_mode``
      - in
      - 1
-     - static
+     - held in each mode
      - 1 selects ``scan_clk`` on every clock and bypasses the dividers and reset retiming. 0 in functional operation.
    * - ``scan_en``
      - in
@@ -117,7 +117,7 @@ Ports
      - ``scan_clk``
      - Scan chain outputs, driven low until the chains are stitched
 
-Every input has a register directly behind it and every output comes straight from a register,
+Every data and control input has a register directly behind it and every output comes straight from a register,
 except the AXI ready outputs, which are the AND of a ``clk_half`` register and the core reset status register (see Resets).
 No AXI input reaches an AXI output without a register in between.
 
@@ -154,7 +154,7 @@ Front end rotation
 
 The front end removes the carrier from each ADC sample ``x = I + jQ``:
 
-.. code-block:: none
+::
 
    p  = theta[31:24]
    C  = round(127 cos(2 pi p / 256))        S = round(127 sin(2 pi p / 256))
@@ -190,7 +190,7 @@ for I and Q separately, and dumps ``D = A``. Dumps of ``h > 2047`` are discarded
 
 The store keeps for each ``h`` one 64-bit word ``{N[15:0], CQ[23:0], CI[23:0]}``. For segment ``j`` with ``q = j mod COH`` and ``g = j div COH``:
 
-.. code-block:: none
+::
 
    q = 0       : C := D                        (N := 0 when g = 0)
    q > 0       : C := sat24(C + D)
@@ -217,7 +217,7 @@ Each integration sums ``TINT`` core cycles of rotated samples against each repli
 Integration boundaries are aligned to ``clk_quarter`` (see the specification).
 For each integration:
 
-.. code-block:: none
+::
 
    D    = sat32((|E|^2 - |L|^2) >>> DSHIFT)
    Y    = sat48(Y + (D <<< K2))
@@ -239,7 +239,7 @@ and its rate ``AR`` follows each loop update. Otherwise ``A(0) = AGG_CODE_PHASE 
 (``ACQ_RATE`` as written, ``sat48'`` applied), fixed until the next ``AGG_START``.
 Output sample ``m`` (0 is sample 0 of the first cycle with ``dac_valid`` high):
 
-.. code-block:: none
+::
 
    s   = 1 - 2 chip_a(A(m))                    a: aggressor memory of CTRL.agg_code
    p   = psi(m)[31:24]       psi(m) = m * AGG_FREQ (32 bits)
@@ -495,5 +495,5 @@ While ``rst_n`` is low, and until the dividers restart, the AXI ready outputs ar
 A transfer that was accepted before ``rst_n`` fell is answered once after the release: a register access normally,
 and a memory access with OKAY if its SRAM access took place before the core reset, else with SLVERR.
 A command written before ``rst_n`` fell and not yet taken by the core may be taken once after the release or dropped, so software issues it again.
-``rst_n`` assertion is retimed to ``clk_core`` before it clears any logic, and the dividers stop on a clock edge, so neither divided clock has a short pulse.
+``rst_n`` assertion is retimed to ``clk_core`` before it clears any logic, and the dividers stop on a clock edge, so neither divided clock has a pulse shorter than one core cycle.
 ``s_axi_aresetn`` alone leaves the core running. A memory access in progress is dropped and its late data is never returned to a later read.

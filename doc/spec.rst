@@ -5,7 +5,7 @@ Barbel-PAE is the PMCW aggressor emulator block of an automotive-radar interfere
 It finds a victim radar's phase-coded waveform in the ADC stream, tracks its code phase and chip rate,
 and sends an aggressor waveform that follows it to the DAC.
 The block is one flat level, ``barbel_pae``, on IHP SG13G2 at a 128 MHz core clock, with twelve 512x64 single-port SRAMs.
-What is seen at the ports and registers is given in the interface document (``interface.rst``), which this specification does not repeat.
+What is seen at the ports and registers is given in the Barbel-PAE interface document, which this specification does not repeat.
 
 Data flow
 ---------
@@ -165,11 +165,11 @@ Clocks, resets and modes
      - everything not listed below, all SRAMs, the divider flops
    * - ``clk_half``
      - divide-by-2 of the muxed core clock, through its bypass mux
-     - 15.625 ns
+     - 15.62 ns
      - AXI slave and register file
    * - ``clk_quarter``
      - divide-by-4 of the muxed core clock, through its bypass mux
-     - 31.25 ns
+     - 31.24 ns
      - loop filter, event queue, timestamp
    * - ``scan_clk``
      - port ``scan_clk``, shift mode only
@@ -179,7 +179,7 @@ Clocks, resets and modes
 The divider flops are clocked straight from the core bypass mux, ahead of the core tree and outside its balancing.
 The divide-by-2 flop toggles every edge, and the divide-by-4 flop toggles on the edges where the divide-by-2 flop rises,
 so every rising edge of ``clk_quarter`` coincides with one of ``clk_half``.
-Both flops clear synchronously while the retimed reset is asserted, so each divided clock stops low on a core edge with no short pulse.
+Both flops clear synchronously while the retimed reset is asserted, so each divided clock stops low on a core edge with no pulse shorter than one core cycle.
 
 ``rst_n`` passes through two retiming flops on the muxed core clock before it clears any logic.
 Its release is a timed input, so the divider phase does not depend on how a synchronizer resolves.
@@ -249,3 +249,282 @@ Memories
 Every SRAM is the RM_IHPSG13_1P_512x64_c2_bm_bist macro (784.48 by 191.34 um), behind the ``sram_512x64`` wrapper, which ties
 ``A_DLY`` to 1 and the BIST inputs inactive. Its read access time at the slow corner is most of a core cycle,
 so read data goes straight into a register placed near the pins with no logic between.
+
+Sizes and margins
+-----------------
+
+The figures here are derived from the requirements and the plan at ``LANES`` = 128.
+Those marked as estimates stand until the synthesized netlist and the placed layout give measured figures,
+which are kept in the run records.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - mm2
+     - Basis
+   * - logic after synthesis
+     - 1.90
+     - about 105,000 cells at 18 um2 on average, of which the lanes are about 64,000 (estimate)
+   * - scan flops
+     - 0.26
+     - at least 16,000 flops, each 16.3 um2 larger as ``sg13g2_sdfrbp_1`` than as ``sg13g2_dfrbp_1`` (estimate)
+   * - kept registers
+     - 0.11
+     - about 5% of the two lines above, for registers that synthesis would otherwise merge or drop (estimate)
+   * - clock tree and repair buffers
+     - 0.23
+     - about 10% of the three lines above (estimate)
+   * - placed standard cells
+     - 2.50
+     - sum of the four lines above (estimate)
+   * - SRAMs
+     - 1.80
+     - 12 x 150,102.4 um2 (784.48 by 191.34 um)
+   * - SRAMs with halos
+     - 2.61
+     - a halo of 40 um round every SRAM, 100 um channels between the macros of a row, the middle rows back to back (estimate)
+
+A flop without a reset is mapped to ``sg13g2_dfrbpq_1`` (49.0 um2) with its reset tied off, and grows by 20.0 um2 as an ``sg13g2_sdfrbp_1``.
+If most of the 16,000 flops are of that kind, the scan line becomes 0.32 mm2 and the placed area about 2.56 mm2.
+
+The halos of the two edge rows cover 2 x 3 x 864.48 x 271.34 um2 = 1.41 mm2, and those of the middle pair, stacked at a
+pitch of 192.78 um, cover 3 x 864.48 x 464.12 um2 = 1.20 mm2.
+
+Utilization is the placed standard-cell area over the core area less the SRAMs and their halos.
+At 62% the cells need 2.50 / 0.62 = 4.03 mm2, so the core is 4.03 + 2.61 = 6.64 mm2.
+At 1.6 to 1 it is sqrt(6.64 x 1.6) = 3.26 mm wide and 3.26 / 1.6 = 2.04 mm high.
+With a margin of 10 um on each side the die is about 3.28 by 2.06 mm (6.75 mm2), inside the 7 mm2 of the die plan.
+With the larger scan figure above the core grows to 6.74 mm2 and the die to 6.85 mm2.
+This outline is an estimate until the placed area is measured, and it is set from that measurement at RTL freeze.
+Note that a core of 3.1 by 1.94 mm (6.01 mm2) leaves only 3.40 mm2 outside these halos, where 2.50 mm2 of cells reach 74%.
+It meets 62% only with halos of about 8 um.
+The placement figure of sign-off counts the SRAMs with the cells over the whole core,
+so for the 6.64 mm2 core it reads (2.50 + 1.80) / 6.64 = 65%.
+
+Core cycle
+~~~~~~~~~~
+
+A register-to-register path at the slow corner (1.08 V, 125 C) has the following budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period of ``clk_core``
+     - 7.81
+   * - setup uncertainty
+     - -0.25
+   * - 5% early and late derate on the clock branches after their common point, about 1.5 ns each (estimate)
+     - -0.15
+   * - flop clock-to-output and setup (estimate)
+     - -0.60
+   * - logic and wire, with the 5% late derate
+     - 6.81
+   * - logic and wire before derate
+     - 6.49
+
+An IHP full adder takes 0.5 to 0.7 ns at this corner, so a stage could hold 9 to 13 such levels.
+Stages are planned at 8 to 10 levels to leave room for wire and repair buffers.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The slow view of the macro, RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C, gives ``A_DOUT`` 6.42 to 6.73 ns after the rising edge of ``A_CLK``
+for a rising output over its whole table, and 6.31 to 6.59 ns for a falling one.
+At a clock slew of 0.107 ns and a load of 5.1 fF it reads 6.47 ns rising and 6.35 ns falling, and the budget uses 6.47 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - period of ``clk_core``
+     - 7.81
+   * - SRAM clock pin ahead of its read register
+     - +0.30
+   * - setup uncertainty
+     - -0.25
+   * - derate on the clock branches after their common point (estimate)
+     - -0.10
+   * - read register setup (estimate)
+     - -0.20
+   * - clock-to-output with the 5% late derate, 6.47 x 1.05
+     - -6.79
+   * - wire to a register within 50 um of the pins (estimate)
+     - -0.02
+   * - slack
+     - 0.75
+
+Without the 0.3 ns lead the slack is 0.45 ns. In either case no logic is placed between the pins and the register.
+The lead is taken from the input side, where the same view gives the address a negative setup time over its whole table (-1.27 to -0.07 ns).
+
+Clock insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every functional clock reaches every flop and SRAM within 3.0 ns of the ``clk_core`` pin, the divider included.
+With the 5% late derate this leaves 3.0 / 1.05 = 2.86 ns before derate.
+The cell delays below are slow-corner figures at moderate load (estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - ``clk_core`` (ns)
+     - ``clk_half``, ``clk_quarter`` (ns)
+   * - core bypass mux (``sg13g2_mux2_2``)
+     - 0.40
+     - 0.40
+   * - divider flop, clock to output
+     -
+     - 0.50
+   * - bypass mux of the divided clock
+     -
+     - 0.40
+   * - lane clock gate (``sg13g2_slgcp_1``), lanes only
+     - 0.35
+     -
+   * - trunk, buffer levels and wire
+     - 2.11
+     - 1.56
+   * - total before derate
+     - 2.86
+     - 2.86
+
+The core tree crosses the core from mid-south and has at least 16,000 sinks at a fanout of at most 8,
+so it needs at least five buffer levels below its trunk.
+The divided trees are built to the core latency at their crossing flops rather than to their own minimum.
+
+Skew is at most 0.6 ns within each domain, and between ``clk_core`` and each divided clock at the flops of every crossing.
+The 0.3 ns lead of the SRAM clock pins counts within the core domain's 0.6 ns.
+The hold uncertainty is 0.05 ns on every clock.
+
+Ports
+~~~~~
+
+Port budgets count from the mean clock arrival at the port registers.
+Every port has a register directly behind it, so the inside part of each path is one clock-to-output or one setup and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Period (ns)
+     - Inside, less the setup uncertainty (ns)
+   * - ADC input
+     - ``clk_core``
+     - 3.1
+     - 7.81
+     - 4.46
+   * - DAC output
+     - ``clk_core``
+     - 3.5
+     - 7.81
+     - 4.06
+   * - AXI4-Lite input and output
+     - ``clk_half``
+     - 7.0
+     - 15.625
+     - 8.38
+   * - event output
+     - ``clk_quarter``
+     - 15.6
+     - 31.25
+     - 15.40
+   * - ``rst_n`` input
+     - ``clk_core``
+     - 3.9
+     - 7.81
+     - 3.66
+   * - scan input and output
+     - ``scan_clk``
+     - 20.0 (40%)
+     - 50
+     - 29.75
+
+Code-loop latency
+~~~~~~~~~~~~~~~~~
+
+The schedule of the tracking loop (Code tracking loop) gives 14 core cycles from the quarter edge that registers
+the last sample of an integration to that chip's sample at ``dac_data``, against at most 16 required.
+The 2 cycles spare are 15.62 ns. The bound spans both crossings and the squaring of the discriminator,
+so it cannot be regained by pipelining, and a stage added anywhere on that path must be taken from the spare cycles.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% per rail, which at the slow corner is 0.03 x 1.08 V = 32.4 mV on ``VDD`` and on ``VSS``.
+At the typical corner (1.20 V) the same 3% is 36.0 mV.
+In a hierarchy the drops of the levels add, so the chip's limit is divided between them.
+The chip plan gives the block no share yet, so the block takes the whole 3%, and the limit is tightened when it does.
+The drop is counted from the points where the chip's TopMetal2 straps cross the block's TopMetal1 straps,
+at the chip strap pitch of 100 um that the integration document assumes (Power).
+
+Saturation bounds
+~~~~~~~~~~~~~~~~~
+
+A rotated sample is at most 128 in magnitude, so a lane adds at most 4 x 128 = 512 = 2^9 a cycle to each component.
+The coherent sums saturate at 2^23 - 1 = 8,388,607, and 512 x 16,384 = 2^23, so at full scale 16,383 cycles is the longest
+coherent sum that cannot saturate. In the table ``n`` is ``SEG * COH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum
+     - Bound at full scale
+     - No saturation when
+   * - lane accumulator, one segment
+     - 512 * ``SEG``
+     - ``SEG`` <= 16,383
+   * - store coherent sum, ``COH`` segments
+     - 512 * n
+     - n <= 16,383
+   * - tracking sums, one integration
+     - 512 * ``TINT``
+     - every legal ``TINT`` (at most 16,380)
+   * - energy ``E``
+     - (2 * C^2) >> ``ESHIFT``, with C = min(512 * n, 2^23 - 1)
+     - 2 * C^2 < 2^(16 + ``ESHIFT``)
+   * - non-coherent sum ``N``
+     - ``NCOH`` * ``E``
+     - ``NCOH`` * ``E`` <= 65,535
+
+The smallest ``ESHIFT`` that keeps ``N`` clear of 0xFFFF is the smallest value for which the last line holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SEG``
+     - ``COH``
+     - ``NCOH``
+     - Smallest ``ESHIFT``
+   * - 128
+     - 1
+     - 1
+     - 18
+   * - 2,048
+     - 1
+     - 1
+     - 26
+   * - 2,048
+     - 8
+     - 1
+     - 31
+   * - 16,383
+     - 1
+     - 1
+     - 31
+   * - 16,383
+     - 1
+     - 255
+     - 39
+
+A whole code period of coherent integration (``SEG`` 2,048 and ``COH`` 8) reaches 2^23 at full scale and clips by one count.
+With the reset values (``SEG`` 128, ``COH`` 1, ``ESHIFT`` 16) a full-scale input saturates the energy.
+Because C is bounded by 2^23 - 1, ``ESHIFT`` = 39 keeps ``E`` and ``N`` clear of saturation for every legal setting, inside the range of 0 to 48.

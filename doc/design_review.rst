@@ -1,0 +1,133 @@
+Barbel-PAE design review
+========================
+
+Each row below is a concrete case that failed against the plan, with its severity, the fix that the plan and the specification
+now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
+Rows R1 to R11 were found in the plan before design work. Rows R12 to R15 were added later, with the dispositions that the
+specification now gives. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - high
+     - The dividers restarted when a core-domain synchronizer released an asynchronous ``rst_n``, while the top's copies had a
+       synchronizer of their own. About one reset in sixteen then left ``clk_half`` one core cycle off the fabric's copy.
+       The AXI output budget fell from 8.6 ns to 0.8 ns, and event words tore.
+     - The top releases ``rst_n`` synchronously to ``clk_core`` as a timed input, and the dividers restart a fixed number of
+       cycles after the release (interface document, Clocks and cycle count).
+     - Control testbench run ``reset_core``, which models the top's divider copies from the same ``rst_n`` and checks every
+       AXI and event output against their phase (written, not yet run because the RTL is not complete). Recovery and removal on ``rst_n`` in sign-off timing
+       (not yet run, since there is no routed layout).
+   * - R2
+     - high
+     - The coherent sums of the lanes and the store were 24 bits with neither saturation nor bound.
+       With 10-bit rotated samples, one code period (``SEG`` 2,048, ``COH`` 8) of a half-scale victim
+       reached 2^24, which was stored as 0, so the search reported a sidelobe. Two 16-bit energies of 0x8000 wrapped to 0.
+     - Every coherent add saturates at +-(2^23 - 1) and the non-coherent add at 0xFFFF. The specification (Sizes and margins)
+       gives the largest ``SEG`` and ``SEG * COH`` that a full-scale input can use without saturating. With the 8-bit sample
+       bus a full-scale input still reaches 2^23 in one code period, so saturation stays necessary.
+     - Top-level testbench run ``saturate``, with a full-scale victim at the longest legal settings (not yet written).
+       Store unit test that drives each add into saturation (not yet written).
+   * - R3
+     - high
+     - A lone ``rst_n`` cleared the AXI slave while the fabric, with ``s_axi_aresetn`` high, still waited for RVALID or BVALID.
+       After the release the slave never answered, and the bus hung.
+     - Only ``s_axi_aresetn`` clears the AXI channel state. While ``rst_n`` is low the ready outputs are low, and a transfer
+       accepted before is answered once after the release, with SLVERR where its core part was lost (interface document, Resets).
+     - Control testbench run ``reset_core``, which asserts ``rst_n`` in each cycle of an AXI read and of an AXI write and
+       checks exactly one response to each (written, not yet run because the RTL is not complete).
+   * - R4
+     - medium
+     - A lone ``s_axi_aresetn`` left a core-side read of the store waiting behind the search.
+       Its late data was then returned for the next read, which was of a code memory.
+     - ``s_axi_aresetn`` also clears the core-side request and response registers of memory accesses, and the late data of a
+       dropped access is never returned (interface document, Resets).
+     - Control testbench run ``reset_axi``, with ``s_axi_aresetn`` during a store read held by the search and a code-memory
+       read after it (written, not yet run because the RTL is not complete).
+   * - R5
+     - medium
+     - At values of ``LANES`` that do not divide 2,048 (96, 160 and most others), the idle lanes of the last dwell either wrote
+       hypotheses above 2,047 onto addresses 0 to 31 through a 9-bit wrap or, being gated, stopped the dump chains.
+     - Only the accumulators are gated. The dump registers stay on the free-running clock, and the store discards every dump
+       with ``h`` above 2,047.
+     - Top-level testbench run ``acquire``, with the victim at ``h`` 0 to 31 and 2,016 to 2,047 (not yet written).
+       Unit test of the lane array and the store at ``LANES`` = 96 (not yet written).
+   * - R6
+     - high
+     - After a dwell step lane ``l`` kept correlating against the previous dwell's code for about l/4 cycles.
+       At ``SEG`` 128 this put a ghost at ``h + LANES`` at -12 dB and cost the true peak 2.5 dB.
+     - The lanes accumulate nothing for the gap ``G = ceil((LANES + 3) / 4) + 16`` cycles after each replica step, and the
+       segments count from the end of the gap (interface document, Acquisition).
+     - Top-level testbench run ``acquire``, with the victim on the last lane of a dwell, checking that no hypothesis of the
+       next dwell crosses the threshold (not yet written).
+   * - R7
+     - high
+     - The pipeline repeaters of the sample bus had no matching stage on the code delay line. Lanes behind a repeater tested
+       offsets four samples early, some offsets were never tested, and the hand-over started tracking 2 chips off.
+     - Every stage of the sample bus has a matching stage on the code delay line and on the lane controls.
+     - Lane array unit test that places a victim at every lane's offset in turn and checks the peak lane (not yet written).
+   * - R8
+     - medium
+     - With integrations that started on a quarter edge, the last sample was registered one cycle before a quarter edge,
+       so the discriminator waited an extra cycle and the loop took 15 cycles at the DAC. The aggressor's 48-bit rate add had
+       no place in the schedule.
+     - An integration is the ``TINT`` samples registered after a quarter edge, so it ends on one, and the loop filter forms both
+       rate words on its own clock. The schedule gives 14 cycles at the DAC (specification, Code tracking loop).
+     - Figure ``bench_code_loop_latency_cycles`` of the top-level testbench run ``track``, at most 16 (not yet written).
+       Unit testbench of the loop that counts the cycles at the code NCO (not yet written).
+   * - R9
+     - medium
+     - A 32-bit timestamp left no room for lock and code phase, so each event took two words with no marker on the first.
+       One dropped word misaligned every later event.
+     - One event is one 32-bit word (lock, code phase in half-chips, low timestamp bits), and the queue counts dropped events
+       (interface document, Events).
+     - Control testbench run ``events``, which overflows the event queue and decodes every word that follows (written, not yet run because the RTL is not
+       complete).
+   * - R10
+     - high
+     - With the dividers balanced as core sinks, the divided clocks reached their flops 0.9 to 1.3 ns after the core clock.
+       Delaying the core tree to match broke both the 3.0 ns cap and the 0.6 ns crossing skew.
+     - The divider flops are clocked from the root mux ahead of the core tree and outside its balancing, and each divided
+       clock's path is budgeted at 2.86 ns before derate (specification, Sizes and margins).
+     - Insertion-delay and crossing-skew script on each routed layout at the slow and fast corners (not yet written, and no
+       routed layout exists yet).
+   * - R11
+     - medium
+     - A core of 3.0 by 1.9 mm left 3.76 mm2 for cells. The placed cells, with scan, kept registers and the clock tree, fill
+       64 to 66% of that before repair, against the 62% target.
+     - The core is set from the measured placed area at RTL freeze, with utilization counted outside the SRAMs and their
+       halos. At the estimated 2.50 mm2 and halos of 40 um this gives about 3.26 by 2.04 mm (specification, Sizes and margins).
+     - Floorplan check script in CI (``scripts/check_floorplan``) on every placed layout (not yet written).
+   * - R12
+     - high
+     - An asynchronous ``rst_n`` assertion that cleared the dividers directly could cut ``clk_half`` short during an AXI transfer.
+     - ``rst_n`` is retimed by two flops on ``clk_core`` before it clears any logic, the dividers clear synchronously and stop
+       low on a clock edge, and the AXI slave and the registers keep their state through ``rst_n`` (interface document, Resets).
+     - Control testbench run ``reset_core``, with ``rst_n`` asserted in each cycle of an AXI transfer, and its divider-phase
+       checks (written, not yet run because the RTL is not complete).
+   * - R13
+     - high
+     - There was no defined, time-exact way to take an acquired hypothesis into the tracking NCO.
+     - The reference phase ``R`` runs without steps from the start of acquisition, and ``TRACK_START`` loads
+       ``T = R - h * 2^32`` in one core cycle (interface document, Tracking).
+     - Top-level testbench run ``track``, with the hand-over through ``use_peak`` (not yet written).
+   * - R14
+     - medium
+     - Scan capture had no defined clocking.
+     - The specification now defines capture on the functional clocks, with the bypass muxes switched while all clocks are
+       low and the divider flops loaded with their reset state. This is not yet in the constraints and has not been simulated
+       with timing, so the case stays open.
+     - None yet. The case is open.
+   * - R15
+     - medium
+     - The behaviour while ``adc_valid`` is low was not defined.
+     - Every NCO, the replica and the sample pipeline advance in every core cycle, and an invalid cycle adds zero
+       (interface document, Front end rotation).
+     - Top-level testbench run ``dropped``, with samples dropped rather than paused (not yet written).
