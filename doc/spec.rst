@@ -149,6 +149,86 @@ The loop filter forms both rate words on its own clock, so no 48-bit add follows
 
 The 16-cycle requirement is checked at the DAC port, which is stricter than at the NCO, and leaves two cycles spare.
 
+Tracking timing
+~~~~~~~~~~~~~~~
+
+The tracking NCO runs three core cycles ahead of the sample bus. Its phase passes a half-chip register and the chip index register before the code memory returns the chips, so the prompt replica of the bus word of ADC cycle a uses T(4a).
+A ``TRACK_START`` pulse in core cycle s captures the settings at edge s+1 and loads the NCO at edge s+3.
+The loaded phase is T(4(s+2)) = R(4(s+2)) - h * 2^32, and ADC cycle s+2 is the first sample that counts.
+The ``phase`` output is the NCO phase delayed by three registers.
+
+The correlators register the despread sum of a bus word one edge after the bus and accumulate it on the next edge, so ADC cycle a is accumulated at edge a+6.
+An integration is accumulated on edges q+1 to q+TINT, where q is a quarter edge (q mod 4 = 2).
+It therefore covers ADC cycles q-5 to q+TINT-6, and its first ADC cycle a0 satisfies a0 mod 4 = 1. Edge 0 of the schedule is a0 + TINT + 5.
+A sample before the loaded phase, or one with the reader's hit flag low, ends the integration at the next quarter edge.
+Such an integration is dropped and gives no discriminator and no lock update,
+so the first integration that counts starts at the first quarter edge after the reader has refilled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core edge
+     - Step as built
+   * - 0
+     - last sample accumulated, sums held for one cycle
+   * - 1
+     - 12-bit half products of the six sums
+   * - 2
+     - \|E\|^2 - \|L\|^2 and \|P\|^2
+   * - 3
+     - D and sat32(\|P\|^2 >>> DSHIFT) registered, ``disc_valid`` high in cycles 3 to 6
+   * - 4
+     - loop filter takes D, lock detector updated, tracking event raised in cycle 4
+   * - 8
+     - TR and AR registered, ``rate_valid`` high in cycles 8 to 11
+   * - 9
+     - tracking and aggressor NCO rate registers loaded
+   * - 11
+     - aggressor chip at the new rate
+   * - 12
+     - tracking chip at the new rate
+   * - 14
+     - DAC word whose sample 1 is the first accumulated at the new rate
+
+A rate loaded at edge e applies to every increment from sample 0 of that NCO word.
+For tracking, T(m+1) = T(m) + TR_new from m = 4(a_last + 14), where a_last is the last ADC cycle of the integration.
+For the aggressor, A(m+1) = A(m) + AR_new from sample 0 of the DAC word registered at edge 14.
+A stop and a start of one unit in the same cycle give a stop. ``LOCK_THRESHOLD`` is compared unsigned.
+``TRACK_START`` sets TR to the base rate and AR to sat48'(base + offset) without a rate update,
+so an aggressor that follows a restarted tracking loop keeps its rate until the first loop update.
+
+Code reader timing
+~~~~~~~~~~~~~~~~~~
+
+A reader registers its fetch request one cycle after the indices. The request then passes the grant, the SRAM request register,
+the SRAM access and the read data register, and the word is in the buffer five cycles after the request.
+After a jump, the first cycle with the hit flag high is 8 cycles after the new indices are first presented (6 when only one word is needed).
+With both victim readers and AXI competing it is at most 12.
+A reader needs the word of its lowest index and the next one, the lowest index being sample 0, or late sample 0 for tracking.
+Each SRAM serves an AXI access that has waited two cycles first, then the acquisition reader, the tracking reader (or the aggressor reader) and a newer AXI access.
+An access is granted within two cycles of its request, and the answer follows four cycles after the grant.
+An AXI write clears the written word from every reader buffer and from every read still in flight.
+
+Aggressor timing
+~~~~~~~~~~~~~~~~
+
+The NCO phase of core cycle u leaves as the DAC word registered at edge u+5.
+The stages are the chip index (u+1), the chips (u+2), BPSK on the carrier (u+3), the amplitude product (u+4) and the output register (u+5).
+The Doppler NCO, index and table registers run two stages ahead so that the carrier meets the chips.
+The rounding is done as dI = (AMP (s COS10) + (s > 0 ? 128 : 127)) >>> 8, which equals s ((AMP COS10 + 128) >>> 8) exactly.
+
+An ``AGG_START`` pulse in core cycle s captures the settings at edge s+1, and the start phase is in the NCO from edge s+5.
+While waiting, the NCO is reloaded every cycle and psi is held at 0.
+If r is the first cycle from s+7 on in which the reader holds the chips of that phase, the word of cycle r is the first valid one,
+and ``dac_valid`` first rises in cycle r+5. That is cycle s+12 when the reader already holds the words, and at most s+23 after a refill.
+``psi`` is 0 at sample 0 of that word. ``AGG_AMPLITUDE`` reaches the DAC within 3 cycles.
+An ``AGG_STOP`` pulse in cycle x clears ``dac_valid`` and ``dac_data`` at edge x+1. An ``AGG_START`` while running drops ``dac_valid`` until the new first word.
+
+Without follow, A(0) = AGG_CODE_PHASE * 2^32. With follow and tracking running, if d0 is the edge that registers the first valid word,
+A(0) = T(4(d0-12)) + 12 (T(4(d0-13)) - T(4(d0-14))) + AGG_CODE_PHASE * 2^32.
+This equals T(4 d0) + AGG_CODE_PHASE * 2^32, the tracked phase of the ADC word registered on the same edge, unless TR changes within samples 4(d0-14) to 4 d0.
+While waiting in follow mode, the NCO takes the loop's aggressor rate every cycle, and afterwards on each loop update.
+
 Clocks, resets and modes
 ------------------------
 

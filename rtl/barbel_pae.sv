@@ -185,6 +185,11 @@ module barbel_pae #(
   // aggressor
   logic        agg_running;
 
+  // code selects as captured by their start commands
+  logic        acq_code_q;
+  logic        track_code_q;
+  logic        agg_code_q;
+
   // events
   logic        acq_event;
   logic [15:0] acq_event_phase;
@@ -437,12 +442,31 @@ module barbel_pae #(
     .finished_half  (finished_half)
   );
 
+  // code selects
+  always_ff @(posedge clk_root or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      acq_code_q   <= 1'b0;
+      track_code_q <= 1'b0;
+      agg_code_q   <= 1'b0;
+    end else begin
+      if (acq_start) begin
+        acq_code_q <= cfg_ctrl[0];
+      end
+      if (track_start) begin
+        track_code_q <= cfg_ctrl[1];
+      end
+      if (agg_start) begin
+        agg_code_q <= cfg_ctrl[2];
+      end
+    end
+  end
+
   code_memory u_code_memory (
     .clk           (clk_root),
     .rst_n         (rst_core_n),
-    .acq_sel       (cfg_ctrl[0]),
-    .trk_sel       (cfg_ctrl[1]),
-    .agg_sel       (cfg_ctrl[2]),
+    .acq_sel       (acq_code_q),
+    .trk_sel       (track_code_q),
+    .agg_sel       (agg_code_q),
     .acq_chip_idx  (acq_chip_idx),
     .acq_chip_bits (acq_chip_bits),
     .acq_chip_hit  (acq_chip_hit),

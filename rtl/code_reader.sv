@@ -1,0 +1,164 @@
+module code_reader #(
+  parameter int COUNT = 4,
+  parameter int LOWEST = 0
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               sel,
+  input  logic [15*COUNT-1:0] chip_idx,
+  output logic [COUNT-1:0]   chip_bits,
+  output logic               chip_hit,
+  output logic               fetch_req,
+  output logic               fetch_sel,
+  output logic [8:0]         fetch_word,
+  input  logic               fetch_grant,
+  input  logic [63:0]        fill_data0,
+  input  logic [63:0]        fill_data1,
+  input  logic               kill,
+  input  logic               kill_sel,
+  input  logic [8:0]         kill_word
+);
+
+  // the buffer keeps word w in slot w[0], so the two words never share a slot
+  logic [63:0] slot_data [2];
+  logic [9:0]  slot_tag [2];
+  logic [1:0]  slot_valid;
+
+  // fetches in flight: grant, sram request, sram access, read register
+  logic [2:0]  flight_valid;
+  logic [2:0]  flight_live;
+  logic [9:0]  flight_tag [3];
+
+  logic        need_q;
+  logic        need_sel_q;
+  logic [8:0]  need_word_q;
+  logic        granted_q;
+
+  logic [8:0]  base_word;
+  logic [8:0]  next_word;
+  logic        base_slot;
+  logic [9:0]  want_tag [2];
+  logic [1:0]  busy;
+  logic [1:0]  match;
+  logic [1:0]  need;
+  logic        spans;
+  logic [1:0]  fill;
+  logic [COUNT-1:0] bits_next;
+
+  // wanted words
+  assign base_word = chip_idx[15*LOWEST+14:15*LOWEST+6];
+  assign next_word = base_word + 9'd1;
+  assign base_slot = base_word[0];
+
+  assign want_tag[0] = base_slot ? {sel, next_word} : {sel, base_word};
+  assign want_tag[1] = base_slot ? {sel, base_word} : {sel, next_word};
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      busy[p] = 1'b0;
+      for (int f = 0; f < 3; f++) begin
+        if (flight_valid[f] && flight_tag[f][0] == p[0]) begin
+          busy[p] = 1'b1;
+        end
+      end
+      match[p] = slot_tag[p] == want_tag[p];
+      need[p] = !match[p] || (!slot_valid[p] && !busy[p]);
+    end
+  end
+
+  // requests, one cycle behind the indices
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      need_q <= 1'b0;
+      granted_q <= 1'b0;
+    end else begin
+      need_q <= need[0] || need[1];
+      granted_q <= fetch_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    need_sel_q <= sel;
+    need_word_q <= need[base_slot] ? base_word : next_word;
+  end
+
+  // a request computed before the last grant took effect may be stale, so it is held back
+  assign fetch_req = need_q && !granted_q;
+  assign fetch_sel = need_sel_q;
+  assign fetch_word = need_word_q;
+
+  // fetch pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flight_valid <= '0;
+      flight_live <= '0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], fetch_grant};
+      flight_live[0] <= fetch_grant;
+      for (int f = 1; f < 3; f++) begin
+        flight_live[f] <= flight_live[f-1] && !(kill && flight_tag[f-1] == {kill_sel, kill_word});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_tag[0] <= {need_sel_q, need_word_q};
+    flight_tag[1] <= flight_tag[0];
+    flight_tag[2] <= flight_tag[1];
+  end
+
+  // slots
+  assign fill[0] = flight_valid[2] && flight_live[2] && slot_tag[0] == flight_tag[2];
+  assign fill[1] = flight_valid[2] && flight_live[2] && slot_tag[1] == flight_tag[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= '0;
+      slot_tag[0] <= '0;
+      slot_tag[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (fetch_grant && need_word_q[0] == p[0]) begin
+          slot_tag[p] <= {need_sel_q, need_word_q};
+          slot_valid[p] <= 1'b0;
+        end else if (kill && slot_tag[p] == {kill_sel, kill_word}) begin
+          slot_valid[p] <= 1'b0;
+        end else if (fill[p]) begin
+          slot_valid[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (fill[p]) begin
+        slot_data[p] <= flight_tag[2][9] ? fill_data1 : fill_data0;
+      end
+    end
+  end
+
+  // chip selection
+  always_comb begin
+    spans = 1'b0;
+    for (int k = 0; k < COUNT; k++) begin
+      bits_next[k] = slot_data[chip_idx[15*k+6]][chip_idx[15*k +: 6]];
+      if (chip_idx[15*k+6] != base_slot) begin
+        spans = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chip_hit <= 1'b0;
+    end else begin
+      chip_hit <= match[base_slot] && slot_valid[base_slot] && (!spans || (match[~base_slot] && slot_valid[~base_slot]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chip_bits <= bits_next;
+  end
+
+endmodule
