@@ -118,7 +118,7 @@ Ports
      - Scan chain outputs, driven low until the chains are stitched
 
 Every data and control input has a register directly behind it and every output comes straight from a register,
-except the AXI ready outputs, which are the AND of a ``clk_half`` register and the core reset status register (see Resets).
+except the AXI ready outputs, which are the AND of two ``clk_half`` registers, the second of which the core reset clears (see Resets).
 No AXI input reaches an AXI output without a register in between.
 
 Clocks and cycle count
@@ -135,6 +135,7 @@ The divided clocks are held low from two edges after ``rst_n`` is sampled low un
 After the release their first rising edges are at ``c = 2``.
 ``clk_half`` then rises at every even ``c`` and ``clk_quarter`` at every ``c`` with ``c mod 4 = 2``.
 The register ``CYCLE`` reads the core cycle count, and ``TIMESTAMP`` counts rising edges of ``clk_quarter``, 0 at ``c = 2``.
+Status registers are read as they stand a few core cycles before the read response, so a read of ``CYCLE`` is exact only to within one core cycle.
 
 Sample formats and arithmetic
 -----------------------------
@@ -423,7 +424,7 @@ Configuration registers are reset by ``s_axi_aresetn`` only, and keep their valu
    * - 0x080
      - ``CYCLE``
      - RO
-     - 0
+     - 1 in reset
      - [31:0] core cycle count
 
 Memory windows:
@@ -493,7 +494,8 @@ Resets
 
 While ``rst_n`` is low, and until the dividers restart, the AXI ready outputs are low, so no transfer is accepted.
 A transfer that was accepted before ``rst_n`` fell is answered once after the release: a register access normally,
-and a memory access with OKAY if its SRAM access took place before the core reset, else with SLVERR.
+and a memory access with OKAY if its answer reached the bridge before the core reset took effect, else with SLVERR and read data 0.
+A write answered with SLVERR may or may not have reached the SRAM.
 A command written before ``rst_n`` fell and not yet taken by the core may be taken once after the release or dropped, so software issues it again.
 ``rst_n`` assertion is retimed to ``clk_core`` before it clears any logic, and the dividers stop on a clock edge, so neither divided clock has a pulse shorter than one core cycle.
 ``s_axi_aresetn`` alone leaves the core running. A memory access in progress is dropped and its late data is never returned to a later read.

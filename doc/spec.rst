@@ -323,6 +323,76 @@ Code readers
   ``acq_event`` and ``track_event`` are one-cycle pulses with their phase. The event port holds them on the core clock until the next
   ``clk_quarter`` edge and queues them there, acquisition first.
 
+Control and reset timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Edges are counted as in the interface document (Clocks and cycle count). ``H`` is the ``clk_half`` edge that
+completes the address and data handshakes of a write, or the address handshake of a read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the release
+     - Event
+   * - 0
+     - ``rst_n`` sampled high by the first retiming flop
+   * - 1
+     - retimed reset (``rst_core_n``) released after this edge, ``half_rise_next`` and ``quarter_rise_next`` high
+   * - 2
+     - first rising edges of ``clk_half`` and ``clk_quarter``, core and ``clk_quarter`` registers leave reset, AXI ready gate set
+   * - 4
+     - first edge at which an AXI transfer can be accepted
+
+When ``rst_n`` is first sampled low at edge ``e``, the retimed reset is asserted after edge ``e + 1`` and clears the core and
+``clk_quarter`` registers and the AXI ready gate at once. Both divided clocks are low from edge ``e + 2``. A rising edge of
+either at ``e + 1`` is the last one, and the last high phase of ``clk_quarter`` can be one core cycle long. A transfer whose
+handshake falls on edge ``e + 1`` is accepted and answered after the release. ``half_rise_next`` is high after odd edges and
+``quarter_rise_next`` after edges with ``c mod 4 = 1``, and both are low while the retimed reset is asserted.
+``cycle_count`` holds 1 during reset and equals ``c`` after every edge ``c`` from 1 on.
+
+As built, ``rst_n`` must be sampled low on at least two ``clk_core`` edges, so that both divided clocks are low after edge 0.
+The interface document's minimum of eight cycles leaves margin for the top's own dividers.
+``s_axi_aresetn`` must be sampled low on at least one ``clk_half`` edge while ``rst_n`` is high. The AXI side has no clock while
+``rst_n`` is low, so at power-up ``s_axi_aresetn`` must stay low until at least edge 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response registered at
+   * - register read or write
+     - ``H + 4``
+   * - unmapped address, write to the store
+     - ``H + 2``
+   * - read presented with a write in the same cycle
+     - ``B + 4``, with ``B`` the edge of the write response handshake
+   * - code memory or store
+     - the first ``clk_half`` edge after the core edge that ends the memory's done cycle
+
+A register write takes effect at the edge that registers BVALID. A register read takes core status from the cycle before the
+edge that registers RVALID, so CYCLE reads ``H + 3``. Note that in zero-delay simulation a ``clk_half`` register takes a core value from
+after a shared edge, so there CYCLE reads ``H + 4``. ``mem_req`` toggles at ``H + 2``, and the bridge raises ``cm_req`` or
+``ps_req`` for the core cycle after edge ``H + 3`` with its fields held until done. A memory access is answered OKAY when the
+bridge samples its done before the retimed reset is asserted, and SLVERR with read data 0 otherwise. While the core is in reset
+a new memory access is answered SLVERR at once.
+
+The bridge samples ``s_axi_aresetn`` on ``clk_half`` edges and clears its access state on the next core edge. A request
+already passed to a memory stays outstanding until its done, whose data is discarded. A later access to that memory waits for
+that done, and an access to the other memory does not.
+
+A CMD write holds ``cmd_valid`` for the ``clk_half`` cycle that starts at the edge registering BVALID. The units take the
+command pulse two core edges after BVALID rises.
+
+The event port holds at most one event of each kind between two ``clk_quarter`` edges. An event raised in the cycle that ends
+at core edge ``k`` enters the queue at the first ``clk_quarter`` edge after ``k``, with the TIMESTAMP count of that edge in its
+word. With an empty queue, ``evt_valid`` is registered 5, 6, 7 or 8 core edges after ``k``, for ``k mod 4`` = 1, 0, 3 and 2.
+A further event of a kind already waiting is dropped and counted in ``EVT_OVERFLOW``. So is a tracking word that finds 8 words in
+the queue after the head has left, which can happen only when both kinds arrive at one edge. TIMESTAMP is 0 after edge 2 and
+counts every ``clk_quarter`` edge.
+
+Core values that ``clk_half`` and ``clk_quarter`` registers take are held unchanged over the shared edge wherever the order of
+events matters (memory answers, event hand-over, the discriminator), so zero-delay simulation and the hardware agree there.
+
 Memories
 --------
 

@@ -305,6 +305,7 @@ module barbel_pae #(
 
   core_bridge u_core_bridge (
     .clk            (clk_root),
+    .clk_half       (clk_half),
     .rst_n          (rst_core_n),
     .aresetn        (s_axi_aresetn),
     .core_ready     (core_ready),
