@@ -89,15 +89,18 @@ After a dwell step the lanes accumulate nothing for the gap ``G = ceil((LANES + 
 in which the delay line refills and the code reader fetches the new word. The extra 16 cycles cover the reader's refill and the
 pipeline difference between replica and sample bus.
 
-Lanes are clocked in groups of four through clock gates. A group is gated off when acquisition is idle, and in the last dwell when its
-hypotheses lie above 2,047. Dump registers stay on the free-running clock so that the chains keep shifting,
-and the store discards every dump with ``h`` above 2,047.
+Lane accumulators are clocked in groups through clock gates, one gate for each group of four lanes in each logic band (two lanes).
+A group is gated off when acquisition is idle, and in the last dwell when its hypotheses lie above 2,047.
+Dump registers have gates of their own, opened only in the load and shift cycles of the chains and never closed by a group enable,
+so the chains keep shifting in the last dwell, and the store discards every dump with ``h`` above 2,047.
+Each lane selects one of the eight sign combinations of its four samples, which the array forms once at each band's input,
+so a lane holds no adder tree of its own.
 
 Partial-sum store
 ~~~~~~~~~~~~~~~~~
 
 Hypothesis ``h`` lives in bank ``h mod 4`` at address ``h div 4``. Chain ``c`` feeds bank ``c``, since ``LANES`` is a multiple of 4.
-Each bank is one single-port SRAM in each half, so an update takes a read slot and a write slot two cycles apart,
+Each bank is one single-port SRAM in each half, so an update takes a read slot and a later write slot of the other edge parity (seven cycles apart as built),
 and a bank takes one update every two cycles. The SRAM read data goes straight into a register.
 The update arithmetic is in the interface document (Acquisition).
 Each bank has its own pair of 24x24 squarers, pipelined over two stages.
@@ -106,6 +109,60 @@ The first update of each hypothesis in a window writes rather than adds, so no c
 After the last dwell the halves swap once the last burst is written. The finished half is then searched,
 four banks in parallel, in 512 cycles plus the pipeline.
 A store read from AXI waits while the search runs, and otherwise takes a free slot within 4 cycles.
+
+Acquisition timing
+~~~~~~~~~~~~~~~~~~
+
+Times below are core cycles. Cycle ``c`` is the cycle after edge ``c``, in which ``cycle_count`` reads ``c``, and ``a`` is an ADC cycle.
+The bus word of ADC cycle ``a`` is on ``bus_data`` in cycle a+4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``acq_start`` pulse
+     - c0
+   * - configuration and ``ACQ_RATE`` captured, ``fe_restart`` and ``acq_abort`` high, ``running`` set
+     - c0+1
+   * - start cycle ``S`` (``start_cycle``), front end takes ``CARRIER_FREQ`` with the ADC word of ``S``
+     - c0+2
+   * - ``R(4a)`` on ``ref_phase``
+     - a+4
+   * - acquisition NCO phase of ADC cycle ``a``, and its load at a dwell start ``a0`` with ``R(4 a0) - d LANES 2^32``
+     - a+1
+   * - ``chip_idx`` of ADC cycle ``a``
+     - a+2
+   * - ``chip_bits`` back from the reader
+     - a+3
+   * - ``lane_replica``, ``lane_acc_run``, ``lane_seg_end``, ``lane_group_en`` and the tags of ADC cycle ``a``
+     - a+4
+   * - ``window_done``, after the last tag of a window in cycle P
+     - P+1
+   * - ``acq_event``, after ``result_pulse`` in cycle x
+     - x+1
+
+An ``ACQ_STOP`` and an ``ACQ_START`` in the same cycle give a stop. A stop or a restart whose pulse is in cycle x removes every tag and ``window_done`` from cycle x+1 on.
+A window is therefore finished when its ``window_done`` falls in cycle x or earlier, that is when its last ADC cycle is x-5 or earlier.
+``running`` falls at the edge after the ``window_done`` of the last window, or at the edge after a stop.
+The half to write changes at the edge after ``window_done``. ``acq_abort`` is a one-cycle pulse in the cycle after every ``ACQ_START`` and ``ACQ_STOP``,
+and the store takes ``ESHIFT`` and ``THRESHOLD`` with it. A segment's energies use the ``ESHIFT`` held at its tag, and a search uses the ``THRESHOLD`` held at its ``window_done``.
+
+In the gap of each dwell the ADC cycles a0 to a0+G-1 are not accumulated. The chip indices jump in cycle a0+2.
+The first replica bit that any lane uses belongs to ADC cycle a0+G-ceil((LANES-1)/4), which is a0+17,
+so its indices are presented in cycle a0+19, 17 cycles after the jump, against the 12 that the reader needs.
+
+The lane array splits each band into sections of 8 groups (32 lanes), with one register stage on the sample path, the code line and the controls before each section.
+Lane ``l`` lies in section ``s = l div 32`` and accumulates the bus word of ADC cycle ``a`` at edge a+6+s.
+The code line of each band holds ``LANES + 3 + 4 (SECTIONS - 1)`` replica bits, so the lanes behind ``s`` stages see the replica ``4 s`` samples further back, as their bus is.
+For ``lane_seg_end`` in cycle P, the first chain word is on ``chain_data`` with ``chain_valid`` in cycle P+2.
+Word ``j`` of each chain follows in cycle P+2+2j, so a burst of ``LANES/4`` words ends in cycle P+LANES/2, well before the next segment end.
+
+In the store, a chain word with ``chain_valid`` in cycle t is read from its bank at edge t+2 and written back at edge t+9.
+Reads of a burst fall on one parity of edges and writes on the other. The halves swap at edge P+LANES/2+11, after the last write of the window.
+``search_busy`` is high for 516 cycles from the cycle after the swap. The results change and ``result_pulse`` is high in the cycle after that.
+A store read with ``ps_req`` in cycle x gives ``ps_done`` in cycle x+3 when no search runs.
+A read that meets the swap cycle or the search is served in the ``result_pulse`` cycle, with ``ps_done`` three cycles later, from the new finished half.
 
 Code memory and readers
 ~~~~~~~~~~~~~~~~~~~~~~~
