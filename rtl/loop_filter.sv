@@ -24,10 +24,19 @@ module loop_filter (
   logic signed [51:0] gain [2];
   logic signed [51:0] integrator_sum;
   logic signed [47:0] integrator_next;
+  logic signed [51:0] base_gain;
+  logic signed [51:0] base_offset_gain;
   logic signed [51:0] track_sum;
+  logic signed [51:0] agg_sum;
   logic [47:0]        track_next;
   logic [47:0]        agg_next;
   logic [47:0]        agg_start;
+  logic [5:0]         k1_q;
+  logic [5:0]         k2_q;
+  logic [47:0]        base_q;
+  logic signed [51:0] base_offset_q;
+  logic [47:0]        agg_low_q;
+  logic [47:0]        agg_high_q;
 
   function automatic logic [47:0] rate_clamp(input logic signed [51:0] value);
     if (value < 0) begin
@@ -54,9 +63,23 @@ module loop_filter (
     end
   end
 
+  // loop settings on the quarter clock
+  // Taken while clear is high, so the arithmetic below starts from quarter registers and has the whole quarter cycle.
+  // The aggressor rate for a tracking rate clamped at either end is fixed by the offset, so it is also kept here.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      k1_q <= k1;
+      k2_q <= k2;
+      base_q <= base_rate;
+      base_offset_q <= $signed({4'd0, base_rate}) + 52'(signed'(agg_offset));
+      agg_low_q <= rate_clamp(52'(signed'(agg_offset)));
+      agg_high_q <= rate_clamp(RATE_LIMIT + 52'(signed'(agg_offset)));
+    end
+  end
+
   // shifted gains, saturated beyond any reachable sum
-  assign gain_wide[0] = 80'(disc) <<< k1;
-  assign gain_wide[1] = 80'(disc) <<< k2;
+  assign gain_wide[0] = 80'(disc) <<< k1_q;
+  assign gain_wide[1] = 80'(disc) <<< k2_q;
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
@@ -64,12 +87,19 @@ module loop_filter (
     end
   end
 
-  // integrator, tracking rate and aggressor rate
+  // integrator
   assign integrator_sum = 52'(integrator) + gain[1];
   assign integrator_next = integrator_sum > STATE_LIMIT ? 48'(STATE_LIMIT) : integrator_sum < -STATE_LIMIT ? 48'(-STATE_LIMIT) : integrator_sum[47:0];
-  assign track_sum = $signed({4'd0, base_rate}) + 52'(integrator_next) + gain[0];
+
+  // tracking and aggressor rates
+  // The proportional term is added to the base rate, with and without the offset, while the integrator is formed,
+  // so both rates are one add after it.
+  assign base_gain = $signed({4'd0, base_q}) + gain[0];
+  assign base_offset_gain = base_offset_q + gain[0];
+  assign track_sum = base_gain + 52'(integrator_next);
+  assign agg_sum = base_offset_gain + 52'(integrator_next);
   assign track_next = rate_clamp(track_sum);
-  assign agg_next = rate_clamp($signed({4'd0, track_next}) + 52'(signed'(agg_offset)));
+  assign agg_next = track_sum < 0 ? agg_low_q : track_sum > RATE_LIMIT ? agg_high_q : rate_clamp(agg_sum);
 
   // after a clear the rates stand at their start values
   assign agg_start = rate_clamp($signed({4'd0, base_rate}) + 52'(signed'(agg_offset)));
