@@ -1,5 +1,5 @@
 module barbel_pae #(
-  parameter int LANES = 128
+  parameter int LANES = 48
 ) (
   input  logic        clk_core,
   input  logic        rst_n,
