@@ -257,7 +257,8 @@ Events
 One event is one 32-bit word: bit 31 lock, bits 30..15 the victim code phase in half-chips, bits 14..0 the low bits of ``TIMESTAMP``
 at the ``clk_quarter`` edge that puts the word into the queue.
 An acquisition event carries ``(R - PEAK_HYP * 2^32)[47:32]`` and a tracking event ``T[47:32]``, both taken in the core cycle that raises the event.
-Events are sent only with ``CTRL.evt_enable`` set. The queue holds 8 words and sends one word a ``clk_quarter`` cycle.
+The queue holds 8 words and sends one word a ``clk_quarter`` cycle while ``CTRL.evt_enable`` is set.
+Events enter the queue whatever the setting, so with ``evt_enable`` clear the queue fills and holds its words.
 An event that finds the queue full is dropped and counted in ``EVT_OVERFLOW`` (saturating at 0xFFFF), so every word that is sent is a whole event.
 
 Register map

@@ -330,7 +330,7 @@ module acq_control #(
   end
 
   // the reader refills within the gap, and a search ends within a window
-  assert property (@(posedge clk) pipe_need[DELAY-2] |-> chip_hit);
-  assert property (@(posedge clk) window_done |-> !search_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) pipe_need[DELAY-2] |-> chip_hit);
+  assert property (@(posedge clk) disable iff (!rst_n) window_done |-> !search_busy);
 
 endmodule

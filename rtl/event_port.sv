@@ -48,14 +48,16 @@ module event_port (
   logic [2:0]  track_slot;
   logic [3:0]  count_after_send;
   logic [16:0] overflow_sum;
+  logic        acq_enters;
+  logic        acq_refused;
 
   // core side capture
   // What the clk_quarter domain samples here changes only on core edges that are not
   // clk_quarter edges, so zero-delay simulation takes the same words as the hardware.
   // An event raised in the cycle that ends on a clk_quarter edge waits one cycle in the
   // catch register. One event of each kind waits at a time, and others are counted as lost.
-  assign acq_raise        = acq_event & evt_enable;
-  assign track_raise      = track_event & evt_enable;
+  assign acq_raise        = acq_event;
+  assign track_raise      = track_event;
   assign acq_waiting      = acq_held & ~quarter_taken;
   assign track_waiting    = track_held & ~quarter_taken;
   assign acq_from_catch   = acq_caught & quarter_taken;
@@ -125,13 +127,15 @@ module event_port (
   end
 
   // queue
-  // The head leaves for the output register at every edge that finds the queue not empty,
-  // so only the tracking word of an edge that brings two can find all places taken.
-  assign send             = count != 4'd0;
+  // The head leaves for the output register at every edge that finds the queue not empty while
+  // sending is enabled. With sending held off the queue fills, and words that find it full are counted.
+  assign send             = (count != 4'd0) & evt_enable;
   assign count_after_send = count - 4'(send);
-  assign track_refused    = acq_held & track_held & (count_after_send == 4'(DEPTH - 1));
-  assign track_enters     = track_held & ~track_refused;
-  assign track_slot       = tail + 3'(acq_held);
+  assign acq_enters       = acq_held & (count_after_send != 4'(DEPTH));
+  assign acq_refused      = acq_held & ~acq_enters;
+  assign track_enters     = track_held & ((count_after_send + 4'(acq_enters)) < 4'(DEPTH));
+  assign track_refused    = track_held & ~track_enters;
+  assign track_slot       = tail + 3'(acq_enters);
 
   always_ff @(posedge clk_quarter or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,13 +144,13 @@ module event_port (
       count <= 4'd0;
     end else begin
       head  <= head + 3'(send);
-      tail  <= tail + 3'(acq_held) + 3'(track_enters);
-      count <= count_after_send + 4'(acq_held) + 4'(track_enters);
+      tail  <= tail + 3'(acq_enters) + 3'(track_enters);
+      count <= count_after_send + 4'(acq_enters) + 4'(track_enters);
     end
   end
 
   always_ff @(posedge clk_quarter) begin
-    if (acq_held) begin
+    if (acq_enters) begin
       queue[tail] <= {acq_word, stamp[14:0]};
     end
     if (track_enters) begin
@@ -170,7 +174,7 @@ module event_port (
   end
 
   // lost events
-  assign overflow_sum = {1'b0, overflow} + 17'(missed) + 17'(track_refused);
+  assign overflow_sum = {1'b0, overflow} + 17'(missed) + 17'(acq_refused) + 17'(track_refused);
 
   always_ff @(posedge clk_quarter or negedge rst_n) begin
     if (!rst_n) begin
