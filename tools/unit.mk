@@ -2,6 +2,7 @@
 UNIT_BUILD ?= $(ROOT)/build/unit
 UNIT_SEED ?= 1
 UNIT_THREADS ?= 1
+UNIT_PLUSARGS ?=
 UNIT_SIM = cd $(ROOT) && timeout 120 poppy sim --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) --seed $(UNIT_SEED)
 
 # run name, bench, options
@@ -24,7 +25,7 @@ define unit_rule
 $(UNIT_BUILD)/$(call unit_name,$(1)).log:
 	@mkdir -p $(UNIT_BUILD)
 	@rm -f $$@
-	@$(UNIT_SIM) -f tests/unit/$(call unit_bench,$(1)).f --top $(call unit_bench,$(1)) $(call unit_options,$(1)) \
+	@$(UNIT_SIM) -f tests/unit/$(call unit_bench,$(1)).f --top $(call unit_bench,$(1)) $(call unit_options,$(1)) $(UNIT_PLUSARGS) \
 	  > $$@.run 2>&1 || { tail -20 $$@.run; echo "unit $(call unit_name,$(1)): FAIL"; exit 1; }
 	@grep -q "^PASS $(call unit_bench,$(1))" $$@.run || { tail -20 $$@.run; echo "unit $(call unit_name,$(1)): no PASS line"; exit 1; }
 	@grep -E "^(PASS|integration|window)" $$@.run
