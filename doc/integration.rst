@@ -113,6 +113,10 @@ Every port has a register directly behind it.
      - ``scan_clk``
      - 20 ns, 40% of 50
 
+The requirements give no drive or load for the neighbouring blocks.
+The constraints assume that an ``sg13g2_buf_4`` drives every input and that every output carries 10 fF, and the top must confirm both.
+In functional mode the scan ports are timed against ``clk_core`` at 3.1 ns, since ``scan_en`` low leaves them with no function there.
+
 Power
 -----
 

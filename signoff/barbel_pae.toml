@@ -32,3 +32,32 @@ plusargs = ["+test=axi", "+test=collide", "+test=reset_core", "+test=reset_axi",
 workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
+
+# port budgets the specification gives beyond the locked ones
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 3.1]
+
+# shift mode times every port at 40% of the scan period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+# neighbouring blocks, as the integration notes assume them
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10

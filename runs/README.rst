@@ -1,0 +1,63 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis on the full-size design. Figures come from the run's own reports,
+at the slow corner with 5% derates and the specification's uncertainty. Timing before the clock tree uses ideal clocks
+and placement parasitics. Records of the runs that decided something are in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - LANES
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01 trial synthesis
+     - 64f987e
+     - 128
+     - synthesis
+     - -3.95 (estimate before repair)
+     - --
+     - --
+     - --
+     - --
+     - 178,686 cells, 2.60 mm2 of cells
+   * - r02 first placement
+     - 64f987e
+     - 128
+     - placement
+     - -2.07 (``clk_quarter``)
+     - -92.7
+     - not timed
+     - not routed
+     - not routed
+     - 3.20 mm2 of cells in a 7.95 mm2 die
+   * - r03 synthesis at the chosen size
+     - dc2a612
+     - 48
+     - synthesis
+     - -5.94 (estimate before repair)
+     - --
+     - --
+     - --
+     - --
+     - 112,260 cells, 1.65 mm2 of cells
+   * - r04 placement at the chosen size
+     - 6312f2d
+     - 48
+     - placement
+     - -0.28 (``clk_core``)
+     - -0.31
+     - not timed
+     - not routed
+     - not routed
+     - 2.03 mm2 of cells in a 6.02 mm2 die, 61.6% utilization
+
+The commit of r01 and r02 is the one whose unit files they used. The r02 run used a snapshot of the RTL taken while
+the units were being written, at 128 lanes.
