@@ -23,7 +23,7 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - The top releases ``rst_n`` synchronously to ``clk_core`` as a timed input, and the dividers restart a fixed number of
        cycles after the release (interface document, Clocks and cycle count).
      - Control testbench run ``reset_core``, which models the top's divider copies from the same ``rst_n`` and checks every
-       AXI and event output against their phase (written, not yet run because the RTL is not complete). Recovery and removal on ``rst_n`` in sign-off timing
+       AXI and event output against their phase (passes, commit f3a2ae6). The main bench checks the same phase in every run. Recovery and removal on ``rst_n`` in sign-off timing
        (not yet run, since there is no routed layout).
    * - R2
      - high
@@ -33,8 +33,8 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - Every coherent add saturates at +-(2^23 - 1) and the non-coherent add at 0xFFFF. The specification (Sizes and margins)
        gives the largest ``SEG`` and ``SEG * COH`` that a full-scale input can use without saturating. With the 8-bit sample
        bus a full-scale input still reaches 2^23 in one code period, so saturation stays necessary.
-     - Top-level testbench run ``saturate``, with a full-scale victim at the longest legal settings (not yet written).
-       Store unit test that drives each add into saturation (not yet written).
+     - Top-level testbench run ``saturate``, with a full-scale victim at the longest legal settings (passes, commit d3fd024).
+       Store unit bench ``store_saturation_tb``, which drives each add onto and past its clamp (passes, commit 3e47bdf).
    * - R3
      - high
      - A lone ``rst_n`` cleared the AXI slave while the fabric, with ``s_axi_aresetn`` high, still waited for RVALID or BVALID.
@@ -42,7 +42,7 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - Only ``s_axi_aresetn`` clears the AXI channel state. While ``rst_n`` is low the ready outputs are low, and a transfer
        accepted before is answered once after the release, with SLVERR where its core part was lost (interface document, Resets).
      - Control testbench run ``reset_core``, which asserts ``rst_n`` in each cycle of an AXI read and of an AXI write and
-       checks exactly one response to each (written, not yet run because the RTL is not complete).
+       checks exactly one response to each (passes, commit f3a2ae6).
    * - R4
      - medium
      - A lone ``s_axi_aresetn`` left a core-side read of the store waiting behind the search.
@@ -50,15 +50,15 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - ``s_axi_aresetn`` also clears the core-side request and response registers of memory accesses, and the late data of a
        dropped access is never returned (interface document, Resets).
      - Control testbench run ``reset_axi``, with ``s_axi_aresetn`` during a store read held by the search and a code-memory
-       read after it (written, not yet run because the RTL is not complete).
+       read after it (passes, commit f3a2ae6).
    * - R5
      - medium
      - At values of ``LANES`` that do not divide 2,048 (96, 160 and most others), the idle lanes of the last dwell either wrote
        hypotheses above 2,047 onto addresses 0 to 31 through a 9-bit wrap or, being gated, stopped the dump chains.
-     - Only the accumulators are gated. The dump registers stay on the free-running clock, and the store discards every dump
-       with ``h`` above 2,047.
-     - Top-level testbench run ``acquire``, with the victim at ``h`` 0 to 31 and 2,016 to 2,047 (not yet written).
-       Unit test of the lane array and the store at ``LANES`` = 96 (not yet written).
+     - Only the accumulators are gated. The dump registers have gates of their own that no group enable closes, so the chains keep shifting, and the store
+       discards every dump with ``h`` above 2,047.
+     - Top-level testbench run ``acquire``, with the victim at ``h`` 0 to 31 and 2,016 to 2,047 (passes, commit d3fd024).
+       Unit bench ``lane_store_tb`` of the acquisition control, lane array and store at ``LANES`` = 96 and 160 (passes, commit 3e47bdf).
    * - R6
      - high
      - After a dwell step lane ``l`` kept correlating against the previous dwell's code for about l/4 cycles.
@@ -66,13 +66,13 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - The lanes accumulate nothing for the gap ``G = ceil((LANES + 3) / 4) + 16`` cycles after each replica step, and the
        segments count from the end of the gap (interface document, Acquisition).
      - Top-level testbench run ``acquire``, with the victim on the last lane of a dwell, checking that no hypothesis of the
-       next dwell crosses the threshold (not yet written).
+       next dwell crosses the threshold (passes, commit d3fd024).
    * - R7
      - high
      - The pipeline repeaters of the sample bus had no matching stage on the code delay line. Lanes behind a repeater tested
        offsets four samples early, some offsets were never tested, and the hand-over started tracking 2 chips off.
      - Every stage of the sample bus has a matching stage on the code delay line and on the lane controls.
-     - Lane array unit test that places a victim at every lane's offset in turn and checks the peak lane (not yet written).
+     - Lane array unit test that places a victim at every lane's offset in turn and checks the peak lane, ``lane_offset_tb`` at ``LANES`` = 48 and 128 (passes, commit 3e47bdf).
    * - R8
      - medium
      - With integrations that started on a quarter edge, the last sample was registered one cycle before a quarter edge,
@@ -80,16 +80,15 @@ specification now gives. A test that does not exist yet is marked as not yet wri
        no place in the schedule.
      - An integration is the ``TINT`` samples registered after a quarter edge, so it ends on one, and the loop filter forms both
        rate words on its own clock. The schedule gives 14 cycles at the DAC (specification, Code tracking loop).
-     - Figure ``bench_code_loop_latency_cycles`` of the top-level testbench run ``track``, at most 16 (not yet written).
-       Unit testbench of the loop that counts the cycles at the code NCO (not yet written).
+     - Figure ``bench_code_loop_latency_cycles`` of the top-level testbench run ``track``, at most 16, measured as 14 (passes, commit d3fd024).
+       Unit bench ``loop_count_tb``, which counts 10 edges to the first code NCO phase at the new rate (passes, commit 3e47bdf).
    * - R9
      - medium
      - A 32-bit timestamp left no room for lock and code phase, so each event took two words with no marker on the first.
        One dropped word misaligned every later event.
      - One event is one 32-bit word (lock, code phase in half-chips, low timestamp bits), and the queue counts dropped events
        (interface document, Events).
-     - Control testbench run ``events``, which overflows the event queue and decodes every word that follows (written, not yet run because the RTL is not
-       complete).
+     - Control testbench run ``events``, which overflows the event queue and decodes every word that follows (passes, commit f3a2ae6, once events were queued while ``evt_enable`` is clear).
    * - R10
      - high
      - With the dividers balanced as core sinks, the divided clocks reached their flops 0.9 to 1.3 ns after the core clock.
@@ -104,20 +103,20 @@ specification now gives. A test that does not exist yet is marked as not yet wri
        64 to 66% of that before repair, against the 62% target.
      - The core is set from the measured placed area at RTL freeze, with utilization counted outside the SRAMs and their
        halos. At the estimated 2.50 mm2 and halos of 40 um this gives about 3.26 by 2.04 mm (specification, Sizes and margins).
-     - Floorplan check script in CI (``scripts/check_floorplan``) on every placed layout (not yet written).
+     - Floorplan check script in CI (``scripts/check_floorplan.tcl``) on every placed layout, which measured 61.6% on the chosen outline of 3.08 by 1.92 mm in run r04.
    * - R12
      - high
      - An asynchronous ``rst_n`` assertion that cleared the dividers directly could cut ``clk_half`` short during an AXI transfer.
      - ``rst_n`` is retimed by two flops on ``clk_core`` before it clears any logic, the dividers clear synchronously and stop
        low on a clock edge, and the AXI slave and the registers keep their state through ``rst_n`` (interface document, Resets).
      - Control testbench run ``reset_core``, with ``rst_n`` asserted in each cycle of an AXI transfer, and its divider-phase
-       checks (written, not yet run because the RTL is not complete).
+       checks (passes, commit f3a2ae6).
    * - R13
      - high
      - There was no defined, time-exact way to take an acquired hypothesis into the tracking NCO.
      - The reference phase ``R`` runs without steps from the start of acquisition, and ``TRACK_START`` loads
        ``T = R - h * 2^32`` in one core cycle (interface document, Tracking).
-     - Top-level testbench run ``track``, with the hand-over through ``use_peak`` (not yet written).
+     - Top-level testbench run ``track``, with the hand-over through ``use_peak`` (passes, commit d3fd024).
    * - R14
      - medium
      - Scan capture had no defined clocking.
@@ -130,4 +129,4 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - The behaviour while ``adc_valid`` is low was not defined.
      - Every NCO, the replica and the sample pipeline advance in every core cycle, and an invalid cycle adds zero
        (interface document, Front end rotation).
-     - Top-level testbench run ``dropped``, with samples dropped rather than paused (not yet written).
+     - Top-level testbench run ``dropped``, with samples dropped rather than paused (passes, commit d3fd024).
