@@ -506,9 +506,11 @@ At 62% the cells need 2.50 / 0.62 = 4.03 mm2, so the core is 4.03 + 2.61 = 6.64 
 At 1.6 to 1 it is sqrt(6.64 x 1.6) = 3.26 mm wide and 3.26 / 1.6 = 2.04 mm high.
 With a margin of 10 um on each side the die is about 3.28 by 2.06 mm (6.75 mm2), inside the 7 mm2 of the die plan.
 With the larger scan figure above the core grows to 6.74 mm2 and the die to 6.85 mm2.
-This outline is an estimate until the placed area is measured, and it is set from that measurement at RTL freeze.
-Note that a core of 3.1 by 1.94 mm (6.01 mm2) leaves only 3.40 mm2 outside these halos, where 2.50 mm2 of cells reach 74%.
-It meets 62% only with halos of about 8 um.
+This outline is an estimate for the 128-lane plan.
+
+At the chosen 48 lanes the measured placed cell area is 2.03 mm2 (run r04), so the core is set to 3079.7 by 1920.2 um
+(5.91 mm2, die 3100 by 1943 um, 6.02 mm2). The area outside the SRAMs and their halos is 3.30 mm2, and the measured utilization
+is 2.03 / 3.30 = 61.6%. The outline is set again from the placed area at RTL freeze.
 The placement figure of sign-off counts the SRAMs with the cells over the whole core,
 so for the 6.64 mm2 core it reads (2.50 + 1.80) / 6.64 = 65%.
 
