@@ -1,0 +1,94 @@
+SIMULATOR_EXE ?= $(shell command -v poppy)
+EQUIVALENCE_EXE ?= $(shell command -v eqcheck)
+
+# netlists under test: the synthesis netlist, and the netlist written from a layout with its scan chains
+CHECKS ?= $(ROOT)/build/checks
+CHECK_THREADS ?= 4
+CHECK_SEED ?= 1
+CHECK_SYNTH_NETLIST ?= $(NETLIST)
+CHECK_STAGES ?= $(SYNTH_DIR)/stages
+CHECK_DEF ?= $(PLACED_DEF)
+CHECK_LEFS = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+LAYOUT_NETLIST = $(CHECKS)/layout/barbel_pae.v
+CHAINS_FILE = $(CHECKS)/scan/chains.f
+
+NETLIST_SIM = cd $(ROOT) && timeout 1200 $(SIMULATOR_EXE) sim --threads $(CHECK_THREADS) \
+  --build-threads $(CHECK_THREADS) --seed $(CHECK_SEED) -f tests/netlist/cells.f
+
+# bench, netlist, log, more options: a run passes only with a zero exit and its PASS line
+define netlist_run
+	@mkdir -p $(dir $(3))
+	@rm -f $(3)
+	@$(NETLIST_SIM) tests/netlist/$(1).sv $(2) $(4) --top $(1) > $(3).run 2>&1 \
+	  || { tail -30 $(3).run; echo "$(1) on $(2): FAIL"; exit 1; }
+	@grep -q "^PASS $(1)" $(3).run || { tail -30 $(3).run; echo "$(1) on $(2): no PASS line"; exit 1; }
+	@tail -2 $(3).run
+	@mv $(3).run $(3)
+endef
+
+# layout netlist and its chains, read from the DEF
+$(LAYOUT_NETLIST): $(CHECK_DEF) $(ROOT)/scripts/def_to_verilog.tcl
+	mkdir -p $(dir $@)
+	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECK_DEF) NETLIST=$@.new \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/def_to_verilog.tcl > $(dir $@)write.log 2>&1 \
+	  || { tail -20 $(dir $@)write.log; exit 1; }
+	mv $@.new $@
+
+$(CHAINS_FILE): $(CHECK_DEF) $(ROOT)/scripts/scan_chains.tcl
+	mkdir -p $(dir $@)
+	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECK_DEF) CHAINS_FILE=$@.new \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/scan_chains.tcl > $(dir $@)chains.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(dir $@)chains.log; echo "scan chains: FAIL"; exit 1; }
+	grep -E "^(chain|flops)" $(dir $@)chains.log
+	mv $@.new $@
+
+# four-state reset from X
+$(CHECKS)/reset/synth.log: $(CHECK_SYNTH_NETLIST) $(ROOT)/tests/netlist/reset_x_tb.sv $(ROOT)/tests/netlist/cells.f
+	$(call netlist_run,reset_x_tb,$(CHECK_SYNTH_NETLIST),$@)
+
+$(CHECKS)/reset/layout.log: $(LAYOUT_NETLIST) $(ROOT)/tests/netlist/reset_x_tb.sv $(ROOT)/tests/netlist/cells.f
+	$(call netlist_run,reset_x_tb,$(LAYOUT_NETLIST),$@)
+
+# scan shift through every chain
+$(CHECKS)/scan/shift.log: $(LAYOUT_NETLIST) $(CHAINS_FILE) $(ROOT)/tests/netlist/scan_shift_tb.sv $(ROOT)/tests/netlist/cells.f
+	$(call netlist_run,scan_shift_tb,$(LAYOUT_NETLIST),$@,-f $(CHAINS_FILE))
+
+# equivalence with the rtl
+# The reference is the rtl as one flat module with the SRAMs as boxes. eqcheck refuses a path through
+# a link and inputs in its own folder, so it runs in the real folder with its inputs in in/.
+define write_reference
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(SLOW_STDCELL_LIB) $(1)/in/stdcell.lib
+	cp $(SLOW_SRAM_LIB) $(1)/in/sram.lib
+	cp -r $(CHECK_STAGES) $(1)/in/st
+	$(SYNTHESIS_EXE) ref --top barbel_pae -G LANES=$(LANES) --lib $(SLOW_STDCELL_LIB) --lib $(SLOW_SRAM_LIB) \
+	  --threads $(CHECK_THREADS) $(2) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	  || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
+define run_equivalence
+	cp $(ROOT)/tools/eqcheck/$(2) $(1)/job.yaml
+	cd $$(readlink -f $(1)) && timeout 2400 $(EQUIVALENCE_EXE) --config job.yaml > run.log 2>&1 \
+	  || { tail -20 $(1)/run.log; echo "equivalence $(notdir $(1)): FAIL"; exit 1; }
+	grep -o "Verdict: .*" $(1)/run.log | tee $(1)/verdict.txt
+endef
+
+$(CHECKS)/equiv_synth/verdict.txt: $(CHECK_SYNTH_NETLIST) $(RTL_FILES) $(ROOT)/tools/eqcheck/synth.yaml
+	$(call write_reference,$(CHECKS)/equiv_synth,)
+	cp $(CHECK_SYNTH_NETLIST) $(CHECKS)/equiv_synth/in/net.v
+	$(call run_equivalence,$(CHECKS)/equiv_synth,synth.yaml)
+
+# the scan outputs leave the reference and a copy of the layout netlist, whose scan inputs are held
+$(CHECKS)/equiv_layout/verdict.txt: $(LAYOUT_NETLIST) $(RTL_FILES) $(ROOT)/tools/eqcheck/layout.yaml
+	$(call write_reference,$(CHECKS)/equiv_layout,--remove-port scan_out)
+	perl -0pe 's{^(module\s+barbel_pae\s*\()(.*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}sme; \
+	  s{^\s*output\s+\[15:0\]\s+scan_out;}{ wire [15:0] scan_out;}m' $(LAYOUT_NETLIST) > $(CHECKS)/equiv_layout/in/net.v
+	$(call run_equivalence,$(CHECKS)/equiv_layout,layout.yaml)
+
+.PHONY: netlist-reset netlist-scan equiv-synth equiv-layout netlist-checks
+netlist-reset: $(CHECKS)/reset/synth.log $(CHECKS)/reset/layout.log
+netlist-scan: $(CHECKS)/scan/shift.log
+equiv-synth: $(CHECKS)/equiv_synth/verdict.txt
+equiv-layout: $(CHECKS)/equiv_layout/verdict.txt
+netlist-checks: netlist-scan equiv-synth equiv-layout netlist-reset
