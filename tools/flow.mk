@@ -21,3 +21,17 @@ ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # a script in the router's own session, for what the flow's stages leave out
 PNR_SCRIPT = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# last repairs on the routed database, in the router's own session, written as the fill stage of a
+# flow variant of their own so that the flow's report and gds stages run on it
+ECO_VARIANT_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/barbel_pae/eco
+define run_eco
+	mkdir -p $(ECO_VARIANT_RESULTS)
+	ODB_FILE=$(ORFS_RESULTS)/6_final.odb ECO_ODB=$(ECO_VARIANT_RESULTS)/6_1_fill.odb FUNC_SDC=$(FUNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" \
+	  FAST_LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" HOLD_MARGIN=0.1 FILL_CELLS="$(FILL_CELLS)" \
+	  $(PNR_SCRIPT) $(ROOT)/flow/eco.tcl > $(ECO_VARIANT_RESULTS)/eco.log 2>&1 || { tail -20 $(ECO_VARIANT_RESULTS)/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_VARIANT_RESULTS)/6_1_fill.sdc
+	$(ORFS_MAKE_ECO) do-6_report do-gds
+endef
+ORFS_MAKE_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS_MAKE))
