@@ -24,10 +24,15 @@ ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/barbel_pae/base
 PLACED_DEF := $(RESULTS)/3_place.def
 PICTURE := $(BUILD)/barbel_pae_place.png
 PLACE_TIMING := $(BUILD)/place_timing.txt
+REPORTS := $(BUILD)/reports
+FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' $(ROOT)/flow/config.mk)
+ROUTED_DEF := $(RESULTS)/5_route.def
+FINAL_DEF := $(RESULTS)/6_final.def
 
 include $(ROOT)/tools/flow.mk
 
-.PHONY: all synth floorplan place place-timing picture check-floorplan ci clean FORCE
+.PHONY: all synth floorplan place place-timing picture check-floorplan cts grt route finish gds eco \
+  clock-check ci clean FORCE
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -44,6 +49,11 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/t
   $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/scan_stitch.tcl \
   $(ROOT)/flow/place_repair.tcl
+CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl
+GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl
+ROUTE_INPUTS := $(BUILD)/stamps/grt.hash
+FINISH_INPUTS := $(BUILD)/stamps/route.hash
+ECO_INPUTS := $(BUILD)/stamps/finish.hash $(ROOT)/flow/eco.tcl
 
 # synthesis
 $(BUILD)/stamps/synth.hash: FORCE
@@ -79,6 +89,71 @@ $(BUILD)/stamps/place.done: $(BUILD)/stamps/place.hash
 	touch $@
 
 place: $(BUILD)/stamps/place.done
+
+# clock trees, with timing repaired against them
+$(BUILD)/stamps/cts.hash: $(BUILD)/stamps/place.done FORCE
+	$(call write_stamp,$(CTS_INPUTS),cts)
+
+$(BUILD)/stamps/cts.done: $(BUILD)/stamps/cts.hash
+	$(ORFS_MAKE) do-cts
+	touch $@
+
+cts: $(BUILD)/stamps/cts.done
+
+# global route, with repair on its wires and antenna diodes
+$(BUILD)/stamps/grt.hash: $(BUILD)/stamps/cts.done FORCE
+	$(call write_stamp,$(GRT_INPUTS),grt)
+
+$(BUILD)/stamps/grt.done: $(BUILD)/stamps/grt.hash
+	$(ORFS_MAKE) do-grt
+	touch $@
+
+grt: $(BUILD)/stamps/grt.done
+
+# detailed route and fill cells
+$(BUILD)/stamps/route.hash: $(BUILD)/stamps/grt.done FORCE
+	$(call write_stamp,$(ROUTE_INPUTS),route)
+
+$(BUILD)/stamps/route.done: $(BUILD)/stamps/route.hash
+	$(ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ODB_FILE=$(ORFS_RESULTS)/5_route.odb DEF_FILE=$(ROUTED_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl
+	touch $@
+
+route: $(BUILD)/stamps/route.done
+
+# metal fill, final reports, and the gds merged with the cell and sram layouts
+$(BUILD)/stamps/finish.hash: $(BUILD)/stamps/route.done FORCE
+	$(call write_stamp,$(FINISH_INPUTS),finish)
+
+$(BUILD)/stamps/finish.done: $(BUILD)/stamps/finish.hash
+	$(ORFS_MAKE) do-finish do-gds
+	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl
+	touch $@
+
+finish gds: $(BUILD)/stamps/finish.done
+
+# last repairs on the routed database, written as a flow variant of their own
+$(BUILD)/stamps/eco.hash: $(BUILD)/stamps/finish.done FORCE
+	$(call write_stamp,$(ECO_INPUTS),eco)
+
+$(BUILD)/stamps/eco.done: $(BUILD)/stamps/eco.hash
+	$(run_eco)
+	touch $@
+
+eco: $(BUILD)/stamps/eco.done
+
+# insertion delay and skew of the functional clocks on the routed layout, one corner a session
+# Both corners run before the result is judged, so a failure at one still leaves the other's reports.
+FAST_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(ROUTED_DEF) FUNC_SDC=$(FUNC_SDC) \
+  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(REPORTS) openroad -no_init -exit $(ROOT)/scripts/clock_report.tcl
+
+clock-check: $(BUILD)/stamps/route.done $(ROOT)/scripts/clock_report.tcl
+	mkdir -p $(REPORTS)
+	CORNER=slow LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" $(CLOCK_REPORT); slow=$$?; \
+	CORNER=fast LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" $(CLOCK_REPORT); fast=$$?; \
+	test $$slow -eq 0 && test $$fast -eq 0
 
 # setup paths of the placed layout at the slow corner
 $(PLACE_TIMING): $(BUILD)/stamps/place.done $(ROOT)/flow/report_timing.tcl $(FUNC_SDC)

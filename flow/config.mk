@@ -52,8 +52,19 @@ export SCAN_CHAINS = 16
 export REMOVE_ABC_BUFFERS = 1
 
 # clock tree and repair
+# CTS_ARGS replaces the flow's own tree options, so the fanout limit of 8 is repeated here.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -root_buf sg13g2_buf_16 -max_skew 0.25
+export SRAM_CLOCK_LEAD = 0.3
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_setup.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# finishing
+# Decap cells break Metal1 spacing on this kit, so fill is plain filler.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,8 +1,200 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set root_net [[[$block findInst u_clock_reset.u_root_mux.u_cell] findITerm X] getNet]
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc latency {iterm} {
+  get_property [sta_pin $iterm] arrival_max_rise
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# clock pins of the flops, latches and srams on the tree that a net drives, through buffers
+proc tree_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf* [$master getName]] || [string match sg13g2_inv* [$master getName]]
+          || [string match sg13g2_slgcp* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm [expr {[string match sg13g2_slgcp* [$master getName]] ? "GCLK" : [string match sg13g2_inv* [$master getName]] ? "Y" : "X"}]] getNet]
+      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK GATE_N}} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# divider flops on the root mux, ahead of the core tree
+# The tree builder balances them as core sinks, which puts the whole core latency in front of the
+# divided clocks, so they are taken back onto the root net once the core tree stands.
+foreach name {u_clock_reset.half_q$_DFF_P_ u_clock_reset.quarter_q$_DFF_P_} {
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $root_net
+}
+
+# root mux straight on the clock pin
+# The tree builder buffers the wire from the pin to the root mux twice, which costs about 0.3 ns of the
+# insertion delay. The pin's driver carries that wire alone, so the buffers are taken out, and the mux
+# gets back the drive strength that its wrapper gives it.
+set root_mux [$block findInst u_clock_reset.u_root_mux.u_cell]
+set mux_input [$root_mux findITerm A0]
+set port_net [[$block findBTerm clk_core] getNet]
+set net [$mux_input getNet]
+set pin_buffers {}
+while {$net ne $port_net} {
+  set driver [lindex [lmap iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    $iterm getInst
+  }] 0]
+  lappend pin_buffers $driver
+  set net [[$driver findITerm A] getNet]
+}
+set buffer_nets [lmap buffer $pin_buffers {[$buffer findITerm X] getNet}]
+foreach buffer $pin_buffers {
+  odb::dbInst_destroy $buffer
+}
+$mux_input disconnect
+$mux_input connect $port_net
+foreach net $buffer_nets {
+  odb::dbNet_destroy $net
+}
+$root_mux swapMaster [$db findMaster sg13g2_mux2_2]
+puts "clock pin to root mux: [llength $pin_buffers] buffers taken out"
+
+# the constraints again, now against the built tree
 # Port budgets count from the mean clock arrival at the registers, which exists only once the tree is
 # built, so the constraints are read again here and timing is repaired against them.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# divided trees again, from their real start
+# They were first built behind a divider that sat at the end of the core tree. Built again with the
+# divider on the root, they come out near the core latency, which the crossings need.
+set divided_nets {}
+foreach mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell} {
+  lappend divided_nets [[[$block findInst $mux] findITerm X] getNet]
+}
+clock_tree_synthesis -clk_nets [lmap net $divided_nets {$net getName}] {*}$::env(CTS_ARGS)
+detailed_placement
+estimate_parasitics -placement
+
+set divider_flops {u_clock_reset.half_q$_DFF_P_ u_clock_reset.quarter_q$_DFF_P_}
+set core_sinks [lmap iterm [tree_sinks $root_net] {
+  if {[[$iterm getInst] getName] in $divider_flops} {
+    continue
+  }
+  set iterm
+}]
+puts "clk_core: [llength $core_sinks] sinks, mean latency [format %.3f [mean [lmap iterm $core_sinks {latency $iterm}]]] ns"
+foreach net $divided_nets {
+  set sinks [tree_sinks $net]
+  puts "[$net getName]: [llength $sinks] sinks, mean latency [format %.3f [mean [lmap iterm $sinks {latency $iterm}]]] ns"
+}
+
+# divided trees delayed at their roots to the core latency at the crossings
+# Each side of a crossing is taken at the endpoints of the paths that it captures, and a buffer is put
+# behind the divided clock's mux while that clock reaches its crossing flops over 0.1 ns early.
+proc capture_latency {from to} {
+  set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    error "no timed paths from $from to $to"
+  }
+  mean [lmap end $ends {expr {[$end target_clk_delay] * 1e9}}]
+}
+
+foreach clock {clk_half clk_quarter} mux {u_clock_reset.u_half_mux.u_cell u_clock_reset.u_quarter_mux.u_cell} {
+  for {set delays 0} {$delays < 6} {incr delays} {
+    set early [expr {[capture_latency $clock clk_core] - [capture_latency clk_core $clock]}]
+    if {$early <= 0.1} {
+      break
+    }
+    set root [[$block findInst $mux] findITerm X]
+    lassign [[$block findInst $mux] getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets [[$root getNet] getName]] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + 4}]] \
+      -buffer_name ${clock}_delay -net_name ${clock}_delayed
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "$clock: $delays delay buffers, crossing flops [format %.3f $early] ns ahead of the core's"
+}
+
+# srams clocked ahead of their read registers
+# The read data goes straight into registers, and the macro's clock-to-output is most of the cycle,
+# so each sram clock pin is moved up the tree, a buffer at a time, until it leads its registers by
+# the lead given.
+set lead $::env(SRAM_CLOCK_LEAD)
+foreach sram [lsort [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  $inst getName
+}]] {
+  set clock_pin [[$block findInst $sram] findITerm A_CLK]
+  set registers {}
+  foreach iterm [[$block findInst $sram] getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set flop [$load getInst]
+      if {[$load getIoType] eq "INPUT" && [$flop findITerm CLK] ne "NULL"} {
+        lappend registers [$flop findITerm CLK]
+      }
+    }
+  }
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set register_latency [mean [lmap iterm $registers {latency $iterm}]]
+  set first_lead [expr {$register_latency - [latency $clock_pin]}]
+  for {set step 0} {$step < 3} {incr step} {
+    set ahead [expr {$register_latency - [latency $clock_pin]}]
+    if {$ahead >= $lead - 0.05} {
+      break
+    }
+    set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      $iterm getInst
+    }] 0]
+    if {![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent_net [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent_net
+    estimate_parasitics -placement
+  }
+  puts "$sram: clock [format %.3f $first_lead] ns ahead of [llength $registers] read registers as built,\
+    [format %.3f [expr {$register_latency - [latency $clock_pin]}]] ns after $step moves"
+}
+
+# the root cells free again for the legalizations of the later stages
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [[$inst getMaster] getType] ne "BLOCK"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 repair_timing_helper
 detailed_placement

@@ -4,6 +4,8 @@ set chain_count $::env(SCAN_CHAINS)
 set buffer_master [$db findMaster sg13g2_buf_2]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
+set gate_master [$db findMaster sg13g2_and2_1]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
 # clock branch of a pin: the bypass mux, or the port, that its clock comes from
 set ::branch_of_net {}
@@ -133,7 +135,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr index
   }
 
-  # last flop through a buffer to the scan_out port, whose tie cell goes
+  # last flop to the scan_out port, whose tie cell goes
+  # An AND with scan_mode takes the place of a buffer, so the output stays low in functional mode as the RTL has it.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -141,8 +144,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  set out_buffer [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
   [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm B] connect $scan_mode_net
   [$out_buffer findITerm X] connect $out_net
   lassign [[lindex $links end 1] getLocation] x y
   place_near $out_buffer $x $y

@@ -266,7 +266,8 @@ proc through_buffers {net {inverted 0}} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+    set scan_gate [expr {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || $scan_gate} {
       set out [[lindex [lmap pin [$inst getITerms] {expr {[$pin getIoType] eq "OUTPUT" ? $pin : [continue]}}] 0] getNet]
       if {$out ne "NULL"} {
         lappend loads {*}[through_buffers $out [expr {$inverted ^ [string match sg13g2_inv_* $master]}]]

@@ -24,6 +24,11 @@ proc next_links {net depth inversions} {
       lappend found [list flop $inst $inversions]
     } elseif {[string match sg13g2_dllrq_* $master] && $pin eq "D"} {
       lappend found [list latch $inst $inversions]
+    } elseif {$depth < 32 && [string match scan_out_gate_* [$inst getName]] && $pin eq "A"} {
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[next_links $output [expr {$depth + 1}] $inversions]
+      }
     } elseif {$depth < 32 && [regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
