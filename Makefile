@@ -30,9 +30,11 @@ ROUTED_DEF := $(RESULTS)/5_route.def
 FINAL_DEF := $(RESULTS)/6_final.def
 
 include $(ROOT)/tools/flow.mk
+include $(ROOT)/tools/checks.mk
+include $(ROOT)/tools/unit.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan cts grt route finish gds eco \
-  clock-check ci clean FORCE
+  clock-check ci route-check signoff unit clean FORCE
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -128,6 +130,7 @@ $(BUILD)/stamps/finish.hash: $(BUILD)/stamps/route.done FORCE
 $(BUILD)/stamps/finish.done: $(BUILD)/stamps/finish.hash
 	$(ORFS_MAKE) do-finish do-gds
 	ODB_FILE=$(ORFS_RESULTS)/6_final.odb DEF_FILE=$(FINAL_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl
+	cp $(ORFS_RESULTS)/6_final.gds $(RESULTS)/6_final.gds
 	touch $@
 
 finish gds: $(BUILD)/stamps/finish.done
@@ -175,12 +178,37 @@ check-floorplan: $(BUILD)/stamps/place.done
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(PLACED_DEF) FLOW_CONFIG=$(ROOT)/flow/config.mk \
 	  openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
-# landing checks: the bench and the design's sources, the placed layout against its targets, and the
-# constraints and placement of both modes
+# landing checks: the sources, benches, coverage and mutants, the unit benches, the placed layout against its
+# targets and the early sign-off of both modes on it, the flow to the gds with its router DRC and slack held to
+# signoff/pending, and the routed netlist proved equal to the RTL
 SIGNOFF_CONFIG := signoff/barbel_pae.toml
-ci: check-floorplan
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+CI_OUT := $(BUILD)/ci
+ci:
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	$(MAKE) -f $(ROOT)/Makefile unit
+	$(MAKE) -f $(ROOT)/Makefile check-floorplan
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+	$(MAKE) -f $(ROOT)/Makefile route-check
+	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ROUTED_DEF)
+
+# router violations and slack of the routed layout, against the pending list
+route-check: $(BUILD)/stamps/finish.done $(ROOT)/scripts/route_check.py
+	python3 $(ROOT)/scripts/route_check.py --reports $(ORFS_WORK)/reports/ihp-sg13g2/barbel_pae/base \
+	  --logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/base --pending $(ROOT)/signoff/pending
+
+# the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the
+# project's own checks of what the command does not measure
+SIGNOFF_OUT := $(BUILD)/signoff
+signoff: eco
+	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).exit
+	status=0; \
+	$(MAKE) -f $(ROOT)/Makefile check-floorplan || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile clock-check || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile unit || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile netlist-checks CHECK_DEF=$(FINAL_DEF) || status=1; \
+	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0
+
+unit: unit-benches
 
 clean:
 	rm -rf $(BUILD)
