@@ -209,6 +209,7 @@ module barbel_pae_control_tb;
   int          core_c = -1;
   int          virt_c = -1000;
   int          low_run = 0;
+  int          low_edge = -10;
   int          release_edge = 0;
   bit          phase_checks = 1'b0;
   bit          reset_window = 1'b1;
@@ -245,6 +246,9 @@ module barbel_pae_control_tb;
     edge_index = edge_index + 1;
     if (!rst_n) begin
       low_run = low_run + 1;
+      if (low_run == 1) begin
+        low_edge = edge_index;
+      end
       core_c = -1;
       if (low_run <= 2) begin
         virt_c = virt_c + 1;
@@ -291,6 +295,16 @@ module barbel_pae_control_tb;
     end
   end
 
+  // evt_valid while the clk_quarter domain is in reset, from the edge after rst_n is first sampled low
+  always @(negedge clk_core) begin
+    if (phase_checks && (low_run >= 2 || (rst_n && core_c <= 2))) begin
+      checks++;
+      if (evt_valid !== 1'b0) begin
+        fail("evt_valid high while the clk_quarter domain is in reset");
+      end
+    end
+  end
+
   // outputs change only on the edges of their own clock
   function automatic void check_edge(input string what, input int kind);
     real now;
@@ -304,6 +318,9 @@ module barbel_pae_control_tb;
       return;
     end
     if (kind == 2) begin
+      if (!rst_n && k == low_edge + 1 && evt_valid === 1'b0) begin
+        return;
+      end
       if (!quarter_flag[k % RING]) begin
         fail($sformatf("%s changed off a clk_quarter edge", what));
       end
@@ -1134,6 +1151,14 @@ module barbel_pae_control_tb;
     read_okay(REG_STATUS, status);
   endtask
 
+  // BVALID is registered two edges before last_cmd_c, the command pulse follows one edge later and S two edges after that
+  function automatic void expect_start_cycle(input int start, input string what);
+    checks++;
+    if (start != last_cmd_c + 1) begin
+      fail($sformatf("%s: ACQ_START_CYCLE %0d, expected %0d from the write response", what, start, last_cmd_c + 1));
+    end
+  endfunction
+
   task automatic wait_results(input int count, input int limit, input string what);
     logic [31:0] value;
     int start;
@@ -1246,10 +1271,10 @@ module barbel_pae_control_tb;
     end
   endtask
 
-  task automatic check_results(input int amplitude, input string what);
+  task automatic check_results(input int amplitude, input logic [15:0] threshold, input string what);
     read_expect(REG_PEAK_ENERGY, energy_of(amplitude), OKAY, what);
     read_expect(REG_PEAK_HYP, 32'h0, OKAY, what);
-    read_expect(REG_OVER_COUNT, (energy_of(amplitude) > int'(reg_model[REG_THRESHOLD[7:2]][15:0])) ? 2048 : 0, OKAY, what);
+    read_expect(REG_OVER_COUNT, (energy_of(amplitude) > int'(threshold)) ? 2048 : 0, OKAY, what);
   endtask
 
   // code words read by tracking at PHASE0 and by acquisition at PHASE0 - d * LANES
@@ -1593,6 +1618,7 @@ module barbel_pae_control_tb;
     if (start1 < last_cmd_accept_c || start1 > last_cmd_c + 20) begin
       fail($sformatf("ACQ_START_CYCLE %0d, command accepted at %0d and answered at %0d", start1, last_cmd_accept_c, last_cmd_c));
     end
+    expect_start_cycle(start1, "first start");
     status_after_command(status);
     expect_true(status[ST_ACQ_RUNNING], "acquisition running after ACQ_START");
     wait_until_c(start1 + window_len / 2);
@@ -1603,6 +1629,11 @@ module barbel_pae_control_tb;
     if (start2 < last_cmd_accept_c || start2 > last_cmd_c + 20) begin
       fail($sformatf("ACQ_START_CYCLE %0d after the restart, command accepted at %0d and answered at %0d", start2, last_cmd_accept_c, last_cmd_c));
     end
+    expect_start_cycle(start2, "restart");
+
+    // THRESHOLD and ESHIFT are taken at ACQ_START, so these writes change none of the windows below
+    reg_set(REG_THRESHOLD, 32'h0000_4000);
+    reg_set(REG_ACQ_SHAPE, 32'h0012_0101);
     fork
       begin
         wait_until_c(start2 + window_len + gap / 2);
@@ -1628,7 +1659,7 @@ module barbel_pae_control_tb;
       fail($sformatf("store read during the search returned N %0d, expected the new half's %0d", n, energy_of(64)));
     end
     read_expect(REG_RESULT_COUNT, 32'h1, OKAY, "store read waited for the search");
-    check_results(64, "first window");
+    check_results(64, 16'h0FFF, "first window");
     check_store_word(h, 64, "first window");
     check_store_word(2047 - h, 64, "first window");
     read_okay(REG_STATUS, status);
@@ -1666,7 +1697,7 @@ module barbel_pae_control_tb;
     expect_true(new_seen, "the second window's half became readable");
     read_okay(REG_STATUS, status);
     expect_true(int'(status[ST_FINISHED_HALF]) != half1, "STATUS.finished_half changed with the second result");
-    check_results(32, "second window");
+    check_results(32, 16'h0FFF, "second window");
     check_store_word(h, 32, "second window");
 
     // stop during the third search, which completes, and drop the fourth window
@@ -1677,7 +1708,7 @@ module barbel_pae_control_tb;
     read_okay(REG_STATUS, status);
     expect_true(!status[ST_ACQ_RUNNING] && !status[ST_SEARCH_BUSY], $sformatf("STATUS 0x%02h after the stopped search", status));
     expect_true(int'(status[ST_FINISHED_HALF]) == half1, "STATUS.finished_half back to the first half");
-    check_results(64, "third window");
+    check_results(64, 16'h0FFF, "third window");
     check_store_word(h, 64, "third window");
     wait_until_c(start2 + 4 * window_len + 800);
     read_expect(REG_RESULT_COUNT, 32'h3, OKAY, "stopped window gave no result");
@@ -2303,8 +2334,9 @@ module barbel_pae_control_tb;
     command(CMD_ACQ_START, "acquisition");
     read_okay(REG_ACQ_START_CYCLE, value);
     start = int'(value);
+    expect_start_cycle(start, "acquisition event");
     wait_results(1, window_len + 2000, "acquisition event");
-    check_results(64, "acquisition event");
+    check_results(64, 16'h3FFF, "acquisition event");
     expect_event(1'b0, PHASE0, start + window_len, cur_c() + 8, 200, "acquisition event");
     expect_no_event("after the acquisition event");
 
@@ -2387,6 +2419,35 @@ module barbel_pae_control_tb;
     expect_true(!status[ST_TRACK_RUNNING] && !status[ST_LOCK], $sformatf("STATUS 0x%02h after TRACK_STOP", status));
     core_cycles(6 * tint);
     expect_no_event("after TRACK_STOP");
+
+    // rst_n while the queue sends: evt_valid falls with the retimed reset and the queued words are lost
+    reg_set(REG_CTRL, 32'h0);
+    adc_mode = 1;
+    command(CMD_TRACK_START, "tracking before rst_n");
+    for (int i = 0; i < 4; i++) begin
+      core_cycles(8 * tint);
+      adc_mode = 1 - adc_mode;
+    end
+    expect_no_event("queue filling before rst_n");
+    reg_set(REG_CTRL, 32'h0000_0010);
+    while (evt_words.size() < evt_cursor + 2) begin
+      @(negedge clk_core);
+    end
+    expect_true(evt_words[evt_cursor].word[31] && !evt_words[evt_cursor + 1].word[31],
+                "first two words before rst_n are lock set and lock cleared");
+    evt_cursor = evt_cursor + 2;
+    expect_true(evt_valid === 1'b1, "third queued word on the port when rst_n falls");
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    wait_until_c(12);
+    read_expect(REG_EVT_OVERFLOW, 32'h0, OKAY, "EVT_OVERFLOW after rst_n");
+    read_okay(REG_STATUS, status);
+    expect_true(!status[ST_TRACK_RUNNING] && !status[ST_LOCK], $sformatf("STATUS 0x%02h after rst_n", status));
+    core_cycles(16 * tint);
+    expect_no_event("after rst_n cleared the queue");
     axi_settle("events");
     glitch_enable = 1'b0;
   endtask

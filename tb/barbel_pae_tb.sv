@@ -553,6 +553,10 @@ module barbel_pae_tb;
                    model.segment_start(0, 0, 0)));
     if (model.start < request || model.start > response + 4)
       fail($sformatf("ACQ_START_CYCLE %0d is outside the command's edges %0d to %0d plus 4", model.start, request, response));
+
+    // BVALID is registered at response - 2, the acq_start pulse follows one edge later and S two edges after that
+    if (model.start != response + 1)
+      fail($sformatf("ACQ_START_CYCLE %0d, expected %0d from the write response", model.start, response + 1));
   endtask
 
   task automatic wait_result(input logic [31:0] count, input longint limit);
@@ -736,7 +740,7 @@ module barbel_pae_tb;
     join_any
     if (params_known) begin
       case (test_name)
-        "saturate": watchdog_cycles = 200000 + longint'(dwells) * 34000;
+        "saturate": watchdog_cycles = 250000 + longint'(dwells) * 52000;
         "workload": watchdog_cycles = 300000 + longint'(dwells) * 2400;
         default: watchdog_cycles = 200000 + longint'(dwells) * 2000;
       endcase

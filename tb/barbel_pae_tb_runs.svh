@@ -173,7 +173,7 @@
   // full scale at settings past every saturation bound
 
   task automatic saturate_window(input int seg, input int coh, input int ncoh, input int eshift, input int victim,
-                                 input logic [31:0] count, output acq_model model);
+                                 input logic [31:0] count, input phase_t rate, output acq_model model);
     int bad_words;
     bit dwell_ok[];
     model = new(lanes);
@@ -184,7 +184,7 @@
     model.eshift = eshift;
     model.threshold = 16'h8000;
     model.code_phase = 16'h0000;
-    model.rate = phase_t'(NOMINAL_RATE);
+    model.rate = rate;
     configure_acquisition(model, 32'h0, 1, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b0));
     adc_mode = ADC_SIGNAL;
     start_acquisition(model, 32'h0);
@@ -211,15 +211,43 @@
     noise_amp = 0;
 
     // lane and store coherent sums, energy clamp
-    saturate_window(16660, 2, 1, 28, victim, 1, model);
+    saturate_window(16660, 2, 1, 28, victim, 1, phase_t'(NOMINAL_RATE), model);
     if (model.lane_clamps == 0 || model.coherent_clamps == 0 || model.energy_clamps == 0)
       fail("the long window does not saturate the lane, the store coherent sum and the energy");
     if (model.store_i[victim] != SUM24_LIMIT || model.store_q[victim] != -SUM24_LIMIT || model.store_n[victim] != 16'hFFFF)
       fail("model victim word is not at full scale");
 
     // non-coherent sum of two clamped energies
-    saturate_window(128, 1, 2, 16, victim, 2, model);
+    saturate_window(128, 1, 2, 16, victim, 2, phase_t'(NOMINAL_RATE), model);
     if (model.noncoherent_clamps == 0) fail("the short window does not saturate the non-coherent sum");
+
+    // At rate 0 the input and every dwell's replica are constant, so every lane of a dwell clips with the sign
+    // of that dwell's chip. The code gives both signs over the dwells, which drives each lane's clamps both ways.
+    saturate_window(16660, 1, 1, 28, victim, 3, phase_t'(0), model);
+    lane_clamps_both_ways(model);
+  endtask
+
+  task automatic lane_clamps_both_ways(input acq_model model);
+    int missing;
+    bit low_i;
+    bit high_i;
+    bit low_q;
+    bit high_q;
+    missing = 0;
+    for (int l = 0; l < lanes; l++) begin
+      low_i = 1'b0;
+      high_i = 1'b0;
+      low_q = 1'b0;
+      high_q = 1'b0;
+      for (int h = l; h < HYPOTHESES; h += lanes) begin
+        low_i |= model.store_i[h] == -SUM24_LIMIT;
+        high_i |= model.store_i[h] == SUM24_LIMIT;
+        low_q |= model.store_q[h] == -SUM24_LIMIT;
+        high_q |= model.store_q[h] == SUM24_LIMIT;
+      end
+      if (!(low_i && high_i && low_q && high_q)) missing++;
+    end
+    if (missing != 0) fail($sformatf("%0d lanes do not clip both ways on I and Q in the model", missing));
   endtask
 
   // hand-off from acquisition and the code loop latency at the DAC
@@ -555,6 +583,7 @@
     logic [47:0] acq_rate;
     int new_amplitude;
     int cycles;
+    bit held;
   } agg_case_t;
 
   task automatic run_aggressor();
@@ -575,11 +604,16 @@
 
     load_code(2, barbel_code::lfsr(32'h0AB1, 7));
     load_code(3, barbel_code::lfsr(32'h1F00, 14));
-    cases.push_back('{1'b0, 32'h0, 8'h80, 48'h0, 16'h0000, 48'h1_0000_0000, -1, 300});
-    cases.push_back('{1'b1, 32'h0123_4567, 8'hFF, 48'h0000_3000_0000, 16'h8001, 48'h1_0000_1234, 8'h33, 400});
-    cases.push_back('{1'b0, 32'hF000_0001, 8'h01, 48'hFFFE_0000_0000, 16'hFFFF, 48'h1_0000_0000, 8'hC0, 300});
-    cases.push_back('{1'b1, 32'h8000_0000, 8'h7F, 48'h1_0000_0005, 16'h1234, 48'h1_7FFF_FFFF, 8'h00, 300});
-    cases.push_back('{1'b0, 32'h0400_0000, 8'h80, 48'hFFFF_FFFF_FC18, 16'h0002, 48'h1_0000_0000, 8'hA5, 2000});
+    cases.push_back('{1'b0, 32'h0, 8'h80, 48'h0, 16'h0000, 48'h1_0000_0000, -1, 300, 1'b0});
+    cases.push_back('{1'b1, 32'h0123_4567, 8'hFF, 48'h0000_3000_0000, 16'h8001, 48'h1_0000_1234, 8'h33, 400, 1'b0});
+    cases.push_back('{1'b0, 32'hF000_0001, 8'h01, 48'hFFFE_0000_0000, 16'hFFFF, 48'h1_0000_0000, 8'hC0, 300, 1'b0});
+    cases.push_back('{1'b1, 32'h8000_0000, 8'h7F, 48'h1_0000_0005, 16'h1234, 48'h1_7FFF_FFFF, 8'h00, 300, 1'b0});
+    cases.push_back('{1'b0, 32'h0400_0000, 8'h80, 48'hFFFF_FFFF_FC18, 16'h0002, 48'h1_0000_0000, 8'hA5, 2000, 1'b0});
+
+    // a standing phase in the middle of word 5, so the reader is left holding words 5 and 6,
+    // then a start whose sample 0 is the last chip of word 5 and whose samples 1 to 3 lie in word 6
+    cases.push_back('{1'b1, 32'h0200_0000, 8'h60, 48'h0, 16'h02C0, 48'h0, -1, 100, 1'b0});
+    cases.push_back('{1'b1, 32'h0010_0000, 8'h70, 48'h0, 16'h02FF, 48'h1_0000_0000, -1, 200, 1'b1});
     total_matched = 0;
     total_cycles = 0;
     worst_amp_latency = -100;
@@ -612,6 +646,14 @@
         fail($sformatf("case %0d: no DAC output after AGG_START", i));
         continue;
       end
+
+      // the agg_start pulse s is one edge after BVALID, which is registered at start_response - 2
+      if (first < start_response + 11 || first > start_response + 22)
+        fail($sformatf("case %0d: dac_valid first high at edge %0d, outside s+12 to s+23 for s = %0d", i, first,
+                       start_response - 1));
+      if (cases[i].held && first != start_response + 11)
+        fail($sformatf("case %0d: dac_valid first high at edge %0d with the words already held, expected s+12 = %0d", i,
+                       first, start_response + 11));
       fall = -1;
       for (longint e = first; e < cycle; e++) begin
         if (!dac_log_valid[e]) begin
