@@ -5,6 +5,7 @@ LANES ?= 48
 NUM_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard $(ROOT)/rtl/*.sv))
 FUNC_SDC := $(ROOT)/constraints/barbel_pae_func.sdc
+SHIFT_SDC := $(ROOT)/constraints/barbel_pae_shift.sdc
 
 # kit views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -28,6 +29,7 @@ REPORTS := $(BUILD)/reports
 FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' $(ROOT)/flow/config.mk)
 ROUTED_DEF := $(RESULTS)/5_route.def
 FINAL_DEF := $(RESULTS)/6_final.def
+ECO_DEF := $(RESULTS)/eco_final.def
 
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/checks.mk
@@ -55,7 +57,7 @@ CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flo
 GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl
 ROUTE_INPUTS := $(BUILD)/stamps/grt.hash
 FINISH_INPUTS := $(BUILD)/stamps/route.hash
-ECO_INPUTS := $(BUILD)/stamps/finish.hash $(ROOT)/flow/eco.tcl
+ECO_INPUTS := $(BUILD)/stamps/finish.hash $(ROOT)/flow/eco.tcl $(SHIFT_SDC)
 
 # synthesis
 $(BUILD)/stamps/synth.hash: FORCE
@@ -141,6 +143,8 @@ $(BUILD)/stamps/eco.hash: $(BUILD)/stamps/finish.done FORCE
 
 $(BUILD)/stamps/eco.done: $(BUILD)/stamps/eco.hash
 	$(run_eco)
+	ODB_FILE=$(ECO_VARIANT_RESULTS)/6_final.odb DEF_FILE=$(ECO_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl
+	cp $(ECO_VARIANT_RESULTS)/6_final.gds $(RESULTS)/eco_final.gds
 	touch $@
 
 eco: $(BUILD)/stamps/eco.done
@@ -149,7 +153,8 @@ eco: $(BUILD)/stamps/eco.done
 # Both corners run before the result is judged, so a failure at one still leaves the other's reports.
 FAST_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(ROUTED_DEF) FUNC_SDC=$(FUNC_SDC) \
+CLOCK_DEF ?= $(ROUTED_DEF)
+CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(REPORTS) openroad -no_init -exit $(ROOT)/scripts/clock_report.tcl
 
 clock-check: $(BUILD)/stamps/route.done $(ROOT)/scripts/clock_report.tcl
@@ -203,9 +208,9 @@ signoff: eco
 	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).exit
 	status=0; \
 	$(MAKE) -f $(ROOT)/Makefile check-floorplan || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile clock-check || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile clock-check CLOCK_DEF=$(ECO_DEF) || status=1; \
 	$(MAKE) -f $(ROOT)/Makefile unit || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile netlist-checks CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) -f $(ROOT)/Makefile netlist-checks CHECK_DEF=$(ECO_DEF) || status=1; \
 	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0
 
 unit: unit-benches

@@ -136,7 +136,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # last flop to the scan_out port, whose tie cell goes
-  # An AND with scan_mode takes the place of a buffer, so the output stays low in functional mode as the RTL has it.
+  # An AND with scan_mode ahead of the port buffer keeps the output low in functional mode, as the RTL has it.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -144,11 +144,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
-  set out_buffer [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm B] connect $scan_mode_net
+  set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
+  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm B] connect $scan_mode_net
+  set gated [odb::dbNet_create $block scan_out_gated_$chain]
+  [$out_gate findITerm X] connect $gated
+  set out_buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm X] connect $out_net
   lassign [[lindex $links end 1] getLocation] x y
+  place_near $out_gate $x $y
   place_near $out_buffer $x $y
   puts "scan chain $chain: [llength $links] flops"
 }
