@@ -737,3 +737,9 @@ The smallest ``ESHIFT`` that keeps ``N`` clear of 0xFFFF is the smallest value f
 A whole code period of coherent integration (``SEG`` 2,048 and ``COH`` 8) reaches 2^23 at full scale and clips by one count.
 With the reset values (``SEG`` 128, ``COH`` 1, ``ESHIFT`` 16) a full-scale input saturates the energy.
 Because C is bounded by 2^23 - 1, ``ESHIFT`` = 39 keeps ``E`` and ``N`` clear of saturation for every legal setting, inside the range of 0 to 48.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f3a2ae6, the state on which the first routed layout and the first whole sign-off run were made.
+Any later change to ``rtl/`` needs a reason from a report, a review row or a failing test, and is recorded in ``runs/``.

@@ -42,7 +42,10 @@ for {set i 0} {$i < 3} {incr i} {
 }
 
 # rows: edge rows one halo in from the core edge, the middle pair back to back
-set stack_h [expr {ceil($sram_h / $row_h) * $row_h}]
+# The back-to-back pair keeps at least 2 um between its macros: at the 1.44 um of one row pitch the wells of the
+# two macros broke the 1.8 um minimum P-well width between N-wells of different nets (NW.b1) along their whole length.
+set stack_gap 2.0
+set stack_h [expr {ceil(($sram_h + $stack_gap) / $row_h) * $row_h}]
 set south_y [expr {$core_y0 + ceil($halo_y / $row_h) * $row_h}]
 set north_y [expr {$core_y0 + floor(($core_y1 - $halo_y - $sram_h - $core_y0) / $row_h) * $row_h}]
 set band [expr {($north_y - $south_y - $sram_h - $stack_h - $sram_h) / 2.0}]

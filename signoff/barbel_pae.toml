@@ -1,10 +1,12 @@
-include = "signoff/barbel_pae.limits.toml"
+include = ["signoff/barbel_pae.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# the gate-level runs of the full-scale saturation run take about 25 minutes on the routed netlist
+patience = 2
 
 [files]
 synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/results/eco_final.def"
+gds = "build/flow/results/eco_final.gds"
 
 [[mode]]
 name = "func"
@@ -61,3 +63,18 @@ output_ns = [0.0, 20.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to the next, open only while the clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "every access is one 32-bit word chosen by address bits 15 to 2 and the write strobes, and the protection type is ignored, as the interface document gives"
