@@ -36,7 +36,7 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan cts grt route finish gds eco \
-  clock-check ci route-check signoff unit clean FORCE
+  clock-check ci route-check signoff unit doc-pictures clean FORCE
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -177,6 +177,14 @@ $(PICTURE): $(BUILD)/stamps/place.done $(ROOT)/flow/picture.tcl
 	  PICTURE=$@ openroad -no_init -exit $(ROOT)/flow/picture.tcl
 
 picture: $(PICTURE)
+
+# the pictures of the documents, drawn from the placed and the final layout and reduced to 640 pixels
+DRAW = QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" openroad -no_init -exit $(ROOT)/flow/picture.tcl
+doc-pictures: $(BUILD)/stamps/eco.done $(ROOT)/flow/picture.tcl
+	DEF_FILE=$(PLACED_DEF) PICTURE=$(BUILD)/placed_full.png $(DRAW)
+	DEF_FILE=$(ECO_DEF) PICTURE=$(BUILD)/routed_full.png $(DRAW)
+	convert $(BUILD)/placed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_placed.png
+	convert $(BUILD)/routed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_routed.png
 
 # floorplan and scan targets, held against the placed layout and the flow's settings
 check-floorplan: $(BUILD)/stamps/place.done

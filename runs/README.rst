@@ -61,3 +61,34 @@ and placement parasitics. Records of the runs that decided something are in this
 
 The commit of r01 and r02 is the one whose unit files they used. The r02 run used a snapshot of the RTL taken while
 the units were being written, at 128 lanes.
+
+.. list-table:: Routed runs
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r05 first route
+     - 1a00fd1 with working changes
+     - GDS, whole sign-off stopped in DRC
+     - +0.33 (flow's final report)
+     - 0
+     - +0.02 (func), -0.28 (shift)
+     - 23 tracks, adjusted capacity only
+     - 0 router, 2,328 NW.b1 in the deck
+     - 66% design area
+   * - r06 ECO and whole sign-off
+     - 07be29c
+     - GDS after ECO, whole sign-off complete
+     - +0.107 (sign-off)
+     - 0
+     - +0.060 (sign-off)
+     - 0 in detailed routing
+     - 0 router, 0 deck
+     - 5.91 mm2 core, 61.9% utilization

@@ -3,10 +3,14 @@ design = "design.json"
 # the gate-level runs of the full-scale saturation run take about 25 minutes on the routed netlist
 patience = 2
 
+# the flow's build folder, which a trial layout can replace with -D build=FOLDER
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/results/1_synth.v"
-def = "build/flow/results/eco_final.def"
-gds = "build/flow/results/eco_final.gds"
+synth = "$build/results/1_synth.v"
+def = "$build/results/eco_final.def"
+gds = "$build/results/eco_final.gds"
 
 [[mode]]
 name = "func"
