@@ -95,8 +95,9 @@ specification now gives. A test that does not exist yet is marked as not yet wri
        Delaying the core tree to match broke both the 3.0 ns cap and the 0.6 ns crossing skew.
      - The divider flops are clocked from the root mux ahead of the core tree and outside its balancing, and each divided
        clock's path is budgeted at 2.86 ns before derate (specification, Sizes and margins).
-     - Insertion-delay and crossing-skew script on each routed layout at the slow and fast corners (not yet written, and no
-       routed layout exists yet).
+     - Insertion-delay and crossing-skew script (``scripts/clock_report.tcl``) on each routed layout at the slow and fast corners.
+       On the r06 layout the divided clocks reach their crossing flops within 0.36 ns of the core clock; ``clk_core`` skew is
+       0.601 ns at the slow corner, 1 ps over its limit, and stays open.
    * - R11
      - medium
      - A core of 3.0 by 1.9 mm left 3.76 mm2 for cells. The placed cells, with scan, kept registers and the clock tree, fill
