@@ -77,3 +77,8 @@ min = 4.0
 [[goal]]
 figure = "bench_code_loop_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: 3100 by 1943 um, 62% utilization of the core outside the SRAMs and their halos
+[[goal]]
+figure = "die_area_um2"
+max = 6023300
