@@ -13,6 +13,31 @@ define run_synthesis
 	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 endef
 
+# cells and area by unit: the flat run and a run that keeps the units apart, at the same LANES
+SIZES_DIR = $(BUILD)/sizes
+SIZES_TIMEOUT ?= 900
+define run_unit_sizes
+	mkdir -p $(SIZES_DIR)/$(1)
+	SYNTH_DIR=$(SIZES_DIR)/$(1) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+	SYNTH_STDCELL_LIB=$(SLOW_STDCELL_LIB) SYNTH_SRAM_LIB=$(SLOW_SRAM_LIB) \
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SYNTH_SRAM_LEF=$(SRAM_LEF) \
+	RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	timeout $(SIZES_TIMEOUT) $(SYNTHESIS_EXE) $(ROOT)/tools/unit_sizes.tcl $(1) > $(SIZES_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(SIZES_DIR)/$(1)/synth.log; echo "unit sizes, $(1) run: FAIL"; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SIZES_DIR)/$(1)/synth.log
+endef
+
+.PHONY: unit-sizes
+unit-sizes:
+	rm -f $(SIZES_DIR)/flat/units.tsv $(SIZES_DIR)/units/units.tsv
+	$(call run_unit_sizes,flat)
+	$(call run_unit_sizes,units)
+	cd $(ROOT) && python3 scripts/size_table.py --flat $(SIZES_DIR)/flat/units.tsv \
+	  --units $(SIZES_DIR)/units/units.tsv --output doc/unit_sizes.rst
+
+# the rule above is not meant as the default goal of the Makefile
+.DEFAULT_GOAL :=
+
 # place and route: the stock flow, run by the router on the synthesized netlist
 ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
