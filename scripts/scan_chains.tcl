@@ -47,6 +47,13 @@ proc next_links {net depth inversions} {
 set failures 0
 set total 0
 set report [open $::env(CHAINS_FILE) w]
+
+# optional shift order: chain, position from scan_in, inversions up to the flop's SCD, instance name
+set order ""
+if {[info exists ::env(ORDER_FILE)]} {
+  set order [open $::env(ORDER_FILE) w]
+}
+
 for {set chain 0} {$chain < 16} {incr chain} {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set flops 0
@@ -66,6 +73,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         set end $object
       }
       flop {
+        if {$order ne ""} {
+          puts $order "$chain $flops $inversions [string map {\\ {}} [$object getName]]"
+        }
         incr flops
         set net [[$object findITerm Q] getNet]
       }
@@ -88,6 +98,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
   incr total $flops
 }
 close $report
+if {$order ne ""} {
+  close $order
+}
 
 set all_flops 0
 foreach inst [$block getInsts] {
