@@ -53,6 +53,60 @@ $(CHECKS)/reset/layout.log: $(LAYOUT_NETLIST) $(ROOT)/tests/netlist/reset_x_tb.s
 $(CHECKS)/scan/shift.log: $(LAYOUT_NETLIST) $(CHAINS_FILE) $(ROOT)/tests/netlist/scan_shift_tb.sv $(ROOT)/tests/netlist/cells.f
 	$(call netlist_run,scan_shift_tb,$(LAYOUT_NETLIST),$@,-f $(CHAINS_FILE))
 
+# scan capture on the functional clocks, with the delays of the routed layout
+# The layout netlist is compared with a copy of itself whose flops the bench writes directly. A run without delays
+# cannot stand in, because there the divided clocks rise after the core flops have changed.
+CAPTURE_DIR = $(CHECKS)/capture
+CAPTURE_ORDER ?= $(CAPTURE_DIR)/order.txt
+CAPTURE_PULSES ?= 1,2,4
+CAPTURE_CORNER ?= slow
+CAPTURE_LIBS_slow = $(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)
+CAPTURE_LIBS_fast = $(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)
+CAPTURE_SDF = $(CAPTURE_DIR)/$(CAPTURE_CORNER).sdf
+CAPTURE_LOG = $(CAPTURE_DIR)/capture_$(CAPTURE_CORNER).log
+
+$(CAPTURE_DIR)/order.txt: $(CHECK_DEF) $(CHAINS_FILE) $(ROOT)/scripts/scan_chains.tcl
+	mkdir -p $(dir $@)
+	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECK_DEF) CHAINS_FILE=$(dir $@)chains.f ORDER_FILE=$@.new \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/scan_chains.tcl > $(dir $@)order.log 2>&1 \
+	  || { grep -E "FAIL|Error" $(dir $@)order.log; echo "scan order: FAIL"; exit 1; }
+	cmp $(dir $@)chains.f $(CHAINS_FILE) || { echo "scan order: its chains differ from $(CHAINS_FILE)"; exit 1; }
+	mv $@.new $@
+
+$(CAPTURE_DIR)/reference.v: $(LAYOUT_NETLIST)
+	mkdir -p $(dir $@)
+	sed -e 's/^module barbel_pae /module barbel_pae_reference /' -e 's/^ sg13g2_sdfrbp_[12] / capture_flop /' $< > $@.new
+	test "$$(grep -c '^ capture_flop ' $@.new)" -eq "$$(grep -c '^ sg13g2_sdfrbp_' $<)" \
+	  && grep -q '^module barbel_pae_reference ' $@.new || { echo "capture reference: FAIL"; exit 1; }
+	mv $@.new $@
+
+$(CAPTURE_SDF): $(CHECK_DEF) $(ROOT)/scripts/capture_sdf.tcl
+	mkdir -p $(dir $@)
+	test -n "$(CAPTURE_LIBS_$(CAPTURE_CORNER))" || { echo "capture delays: no libraries for corner $(CAPTURE_CORNER)"; exit 1; }
+	LEF_FILES="$(CHECK_LEFS)" LIB_FILES="$(CAPTURE_LIBS_$(CAPTURE_CORNER))" DEF_FILE=$(CHECK_DEF) \
+	  RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF_FILE=$(CAPTURE_DIR)/$(CAPTURE_CORNER).spef SDF_FILE=$@.new \
+	  openroad -no_init -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/capture_sdf.tcl > $(basename $@)_sdf.log 2>&1 \
+	  || { tail -20 $(basename $@)_sdf.log; echo "capture delays: FAIL"; exit 1; }
+	mv $@.new $@
+
+# A run passes with a zero exit, its PASS line, every cell of the netlist annotated and no timing check violated.
+$(CAPTURE_LOG): $(LAYOUT_NETLIST) $(CAPTURE_DIR)/reference.v $(CHAINS_FILE) $(CAPTURE_ORDER) $(CAPTURE_SDF) \
+  $(ROOT)/tests/netlist/scan_capture_tb.sv $(ROOT)/tests/netlist/cells.f
+	rm -f $@ $(CAPTURE_DIR)/timing_checks.txt
+	grep -v -- '^-nospecify' $(ROOT)/tests/netlist/cells.f > $(CAPTURE_DIR)/cells_timed.f
+	cd $(ROOT) && timeout 900 $(SIMULATOR_EXE) sim --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
+	  --seed $(CHECK_SEED) -f $(CAPTURE_DIR)/cells_timed.f -sdf max:scan_capture_tb.dut=$(CAPTURE_SDF) \
+	  -tchk_xgen -tchk_report $(CAPTURE_DIR)/timing_checks.txt tests/netlist/scan_capture_tb.sv $(LAYOUT_NETLIST) \
+	  $(CAPTURE_DIR)/reference.v -f $(CHAINS_FILE) +order=$(CAPTURE_ORDER) +pulses=$(CAPTURE_PULSES) \
+	  --top scan_capture_tb > $@.run 2>&1 || { tail -30 $@.run; echo "scan_capture_tb: FAIL"; exit 1; }
+	@grep -q "^PASS scan_capture_tb" $@.run || { tail -30 $@.run; echo "scan_capture_tb: no PASS line"; exit 1; }
+	@grep -Eq "cells ([0-9]+)/\1 matched \(0 not found" $@.run && grep -q "parse errors 0;" $@.run \
+	  || { grep "^\[sdf\]" $@.run; echo "scan_capture_tb: delays not annotated"; exit 1; }
+	@test "$$(wc -l < $(CAPTURE_DIR)/timing_checks.txt)" -eq 1 \
+	  || { head -20 $(CAPTURE_DIR)/timing_checks.txt; echo "scan_capture_tb: timing checks violated"; exit 1; }
+	@grep -E "^\[tchk\]|^PASS" $@.run
+	@mv $@.run $@
+
 # equivalence with the rtl
 # The reference is the rtl as one flat module with the SRAMs as boxes. eqcheck refuses a path through
 # a link and inputs in its own folder, so it runs in the real folder with its inputs in in/.
@@ -86,9 +140,14 @@ $(CHECKS)/equiv_layout/verdict.txt: $(LAYOUT_NETLIST) $(RTL_FILES) $(ROOT)/tools
 	  s{^\s*output\s+\[15:0\]\s+scan_out;}{ wire [15:0] scan_out;}m' $(LAYOUT_NETLIST) > $(CHECKS)/equiv_layout/in/net.v
 	$(call run_equivalence,$(CHECKS)/equiv_layout,layout.yaml)
 
-.PHONY: netlist-reset netlist-scan equiv-synth equiv-layout netlist-checks
+.PHONY: netlist-reset netlist-scan netlist-capture capture-corner equiv-synth equiv-layout netlist-checks
 netlist-reset: $(CHECKS)/reset/synth.log $(CHECKS)/reset/layout.log
 netlist-scan: $(CHECKS)/scan/shift.log
+# both corners, one delay file each
+netlist-capture:
+	$(MAKE) -f $(ROOT)/Makefile capture-corner CAPTURE_CORNER=slow
+	$(MAKE) -f $(ROOT)/Makefile capture-corner CAPTURE_CORNER=fast
+capture-corner: $(CAPTURE_LOG)
 equiv-synth: $(CHECKS)/equiv_synth/verdict.txt
 equiv-layout: $(CHECKS)/equiv_layout/verdict.txt
-netlist-checks: netlist-scan equiv-synth equiv-layout netlist-reset
+netlist-checks: netlist-scan netlist-capture equiv-synth equiv-layout netlist-reset
