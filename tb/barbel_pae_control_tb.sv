@@ -2452,6 +2452,228 @@ module barbel_pae_control_tb;
     glitch_enable = 1'b0;
   endtask
 
+  // a command write with one code memory access queued behind it, which the slave takes once the command is answered
+  task automatic command_then_access(input logic [31:0] bits, input logic [15:0] addr, input bit write,
+                                     input logic [31:0] data, input int lead, output int resp, output logic [31:0] rdata);
+    axi_item_t command_address;
+    axi_item_t command_payload;
+    axi_item_t request;
+    axi_item_t payload;
+    int command_id;
+    int id;
+    int waited;
+    command_id = wr_issued;
+    wr_issued++;
+    command_address.addr = REG_CMD;
+    command_address.data = '0;
+    command_address.strb = '0;
+    command_address.due = step_count + 1;
+    command_payload.addr = REG_CMD;
+    command_payload.data = bits;
+    command_payload.strb = 4'hF;
+    command_payload.due = step_count + 1;
+    aw_q.push_back(command_address);
+    w_q.push_back(command_payload);
+    request.addr = addr;
+    request.data = '0;
+    request.strb = '0;
+    request.due = step_count + 1 + lead;
+    payload.addr = addr;
+    payload.data = data;
+    payload.strb = 4'hF;
+    payload.due = step_count + 1 + lead;
+    if (write) begin
+      id = wr_issued;
+      wr_issued++;
+      aw_q.push_back(request);
+      w_q.push_back(payload);
+    end else begin
+      id = rd_issued;
+      rd_issued++;
+      ar_q.push_back(request);
+    end
+    waited = 0;
+    while ((b_resp_q.size() <= command_id || (write ? b_resp_q.size() <= id : r_resp_q.size() <= id)) && waited < wait_limit) begin
+      @(step_event);
+      waited++;
+    end
+    resp = TIMEOUT;
+    rdata = '0;
+    if (b_resp_q.size() <= command_id || (write ? b_resp_q.size() <= id : r_resp_q.size() <= id)) begin
+      fail($sformatf("command 0x%02h with an access to 0x%04h behind it got no response", bits, addr));
+      return;
+    end
+    checks++;
+    if (b_resp_q[command_id] != OKAY) begin
+      fail($sformatf("command 0x%02h answered %0d", bits, b_resp_q[command_id]));
+    end
+    last_cmd_c = b_c_q[command_id];
+    last_cmd_accept_c = (aw_c_q[command_id] > w_c_q[command_id]) ? aw_c_q[command_id] : w_c_q[command_id];
+    if (write) begin
+      resp = b_resp_q[id];
+      last_accept_c = (aw_c_q[id] > w_c_q[id]) ? aw_c_q[id] : w_c_q[id];
+      last_done_c = b_c_q[id];
+    end else begin
+      resp = r_resp_q[id];
+      rdata = r_data_q[id];
+      last_accept_c = ar_c_q[id];
+      last_first_c = r_first_q[id];
+      last_done_c = r_c_q[id];
+    end
+    if (trace) begin
+      $display("c=%0d command 0x%02h answered at %0d, access to 0x%04h taken at %0d and answered at %0d",
+               cur_c(), bits, last_cmd_c, addr, last_accept_c, last_done_c);
+    end
+  endtask
+
+  // run urgent
+  localparam int READ_WORD = 400;
+
+  task automatic run_urgent();
+    logic [31:0] data;
+    logic [31:0] status;
+    int resp;
+    int tint;
+    int idle_latency;
+    int latency;
+    start_up();
+    glitch_enable = 1'b1;
+
+    // victim memory 0 holds +1 chips everywhere but in the word that the bench reads
+    for (int w = 0; w < 512; w++) begin
+      cm_load(0, w, (w == READ_WORD) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0);
+    end
+    idle_latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      cm_check(0, READ_WORD, i % 2, "idle");
+      latency = last_done_c - last_accept_c;
+      idle_latency = (latency > idle_latency) ? latency : idle_latency;
+    end
+
+    // nominal rate, loop with no shift and no gain
+    tint = 8;
+    reg_set(REG_ACQ_RATE_LO, 32'h0);
+    reg_set(REG_ACQ_RATE_HI, 32'h1);
+    reg_set(REG_CARRIER_FREQ, 32'h0);
+    reg_set(REG_ACQ_WINDOWS, 32'h0);
+    reg_set(REG_TINT, tint);
+    reg_set(REG_LOOP_SHAPE, 32'h0);
+    reg_set(REG_CTRL, 32'h0);
+    adc_mode = 1;
+    adc_i = 8'd64;
+    adc_q = 8'd0;
+    reg_set(REG_ACQ_CODE_PHASE, 32'h0800);
+    command(CMD_ACQ_START, "first acquisition");
+    core_cycles(100);
+
+    // With the start pulse in cycle s, acquisition fetches its two new words in s+5 and s+7 and tracking in s+6 and s+8.
+    // The read is taken after the command's write response, so its request comes in s+6 and has waited two cycles in s+8.
+    // A tracking fetch granted beside it would fill the buffer with the read word, and D would no longer be 0 where the phase crosses it.
+    for (int i = 0; i < 6; i++) begin
+      reg_set(REG_ACQ_CODE_PHASE, 32'h1000 * (i + 1));
+      reg_set(REG_TRACK_HYP, 32'(i));
+      command_then_access(CMD_ACQ_START | CMD_TRACK_START, cm_address(0, READ_WORD, i % 2), 1'b0, 32'h0,
+                          1 + i % 3, resp, data);
+      expect_true(resp == OKAY, $sformatf("start %0d: read behind the command answered %0d", i, resp));
+      expect_equal(data, 32'hFFFF_FFFF, $sformatf("start %0d: read behind the command", i));
+      latency = last_done_c - last_accept_c;
+      checks++;
+      if (latency > idle_latency + 2) begin
+        fail($sformatf("start %0d: read took %0d core cycles, idle %0d, grant within two cycles of the request", i, latency, idle_latency));
+      end
+      wait_until_c(last_cmd_c + 16 * tint);
+      read_okay(REG_STATUS, status);
+      expect_true(status[ST_TRACK_RUNNING] && status[ST_ACQ_RUNNING], $sformatf("start %0d: STATUS 0x%02h", i, status));
+      read_expect(REG_TRACK_RATE_LO, 32'h0, OKAY, $sformatf("start %0d: TRACK_RATE_LO with equal early and late chips", i));
+      read_expect(REG_TRACK_RATE_HI, 32'h1, OKAY, $sformatf("start %0d: TRACK_RATE_HI with equal early and late chips", i));
+    end
+    command(CMD_ACQ_STOP | CMD_TRACK_STOP, "stop");
+    cm_check(0, READ_WORD, 0, "after the starts");
+    cm_check(0, READ_WORD - 1, 1, "after the starts");
+    axi_settle("urgent");
+    glitch_enable = 1'b0;
+  endtask
+
+  // first dac word after each start
+  int          dac_first_c = -1;
+  logic [79:0] dac_first_data = '0;
+  logic        dac_valid_before = 1'b0;
+
+  always @(negedge clk_core) begin
+    if (dac_valid && !dac_valid_before && dac_first_c < 0) begin
+      dac_first_c = cur_c();
+      dac_first_data = dac_data;
+    end
+    dac_valid_before = dac_valid;
+  end
+
+  // sample k of the first dac word, at half a half-chip a sample with AGG_FREQ 0 and AMP 0x80
+  function automatic logic [19:0] first_sample(input int phase, input int k);
+    int chip;
+    chip = (2 * phase + k) / 4;
+    return cm_word[2][chip / 64][chip % 64] ? 20'h0_0300 : 20'h0_0100;
+  endfunction
+
+  // run refill
+  // The Aggressor timing section bounds the first dac_valid at s+23 after a refill. The test reads that bound as
+  // holding also while an AXI write to the word being fetched cancels and repeats the fetch, with the value
+  // unchanged, so that the order of the two accesses does not matter. The RTL meets it with one cycle to spare.
+  task automatic run_refill();
+    int phases [3];
+    int resp;
+    int start;
+    logic [31:0] data;
+    logic [63:0] word;
+    int w;
+    int hi;
+    start_up();
+    glitch_enable = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      cm_load(2, i, {$urandom, $urandom});
+    end
+    reg_set(REG_ACQ_RATE_LO, 32'h8000_0000);
+    reg_set(REG_ACQ_RATE_HI, 32'h0);
+    reg_set(REG_CTRL, 32'h0);
+
+    // Each start phase straddles two words that the reader does not hold. The write behind the command is taken 3, 5 or 7
+    // cycles after the start pulse and puts back the value of the first word, so it only cancels that fetch.
+    phases[0] = 639;
+    phases[1] = 767;
+    phases[2] = 1023;
+    for (int p = 0; p < 3; p++) begin
+      for (int j = 0; j < 3; j++) begin
+        reg_set(REG_AGG_CODE_PHASE, 32'd300);
+        command(CMD_AGG_START, "park");
+        core_cycles(30);
+        command(CMD_AGG_STOP, "park");
+        reg_set(REG_AGG_CODE_PHASE, 32'(phases[p]));
+        w = phases[p] / 128;
+        hi = j % 2;
+        word = cm_word[2][w];
+        dac_first_c = -1;
+        command_then_access(CMD_AGG_START, cm_address(2, w, hi), 1'b1, (hi != 0) ? word[63:32] : word[31:0], 4 + j, resp, data);
+        expect_true(resp == OKAY, $sformatf("phase %0d: write behind AGG_START answered %0d", phases[p], resp));
+        start = last_cmd_c - 1;
+        wait_until_c(start + 40);
+        checks++;
+        if (dac_first_c < start + 12 || dac_first_c > start + 23) begin
+          fail($sformatf("phase %0d, write taken at s+%0d: dac_valid rose in cycle s+%0d, expected s+12 to s+23",
+                         phases[p], last_accept_c - start, dac_first_c - start));
+        end
+        for (int k = 0; k < 4; k++) begin
+          checks++;
+          if (dac_first_data[20*k +: 20] !== first_sample(phases[p], k)) begin
+            fail($sformatf("phase %0d: first dac word sample %0d is 0x%05h, expected 0x%05h", phases[p], k,
+                           dac_first_data[20*k +: 20], first_sample(phases[p], k)));
+          end
+        end
+        command(CMD_AGG_STOP, "stop");
+      end
+    end
+    axi_settle("refill");
+    glitch_enable = 1'b0;
+  endtask
+
   // watchdog and run selection
   initial begin
     real limit_ns;
@@ -2490,6 +2712,8 @@ module barbel_pae_control_tb;
       "reset_axi": run_reset_axi();
       "reset_both": run_reset_both();
       "events": run_events();
+      "urgent": run_urgent();
+      "refill": run_refill();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     core_cycles(8);
