@@ -55,7 +55,9 @@ export REMOVE_ABC_BUFFERS = 1
 # CTS_ARGS replaces the flow's own tree options, so the fanout limit of 8 is repeated here.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -root_buf sg13g2_buf_16 -max_skew 0.25
-export SRAM_CLOCK_LEAD = 0.3
+export SRAM_CLOCK_LEAD = 0.25
+export SRAM_CLOCK_LEAD_MAX = 0.32
+export CLOCK_TRIM_BAND = 0.08
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

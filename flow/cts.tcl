@@ -137,11 +137,87 @@ foreach clock {clk_half clk_quarter} mux {u_clock_reset.u_half_mux.u_cell u_cloc
   puts "$clock: $delays delay buffers, crossing flops [format %.3f $early] ns ahead of the core's"
 }
 
+# the core tree's tails brought to its bulk
+# The tree builder leaves a few leaf nets well before or after the mean latency of the flops. Each
+# leaf buffer whose flops arrive more than the band early gets a small buffer in front of it alone,
+# and each one whose flops arrive more than the band late takes its input one level up the tree,
+# where that level keeps within the fanout limit. The srams are left to the lead below.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+set band $::env(CLOCK_TRIM_BAND)
+for {set pass 0} {$pass < 2} {incr pass} {
+  set leaves {}
+  foreach iterm [tree_sinks $root_net] {
+    set inst [$iterm getInst]
+    if {[$inst getName] in $divider_flops || [[$inst getMaster] getType] eq "BLOCK"} {
+      continue
+    }
+    dict lappend leaves [[$iterm getNet] getName] [latency $iterm]
+  }
+  set flop_mean [mean [concat {*}[dict values $leaves]]]
+  set delayed 0
+  set advanced 0
+  dict for {name values} $leaves {
+    set leaf_mean [mean $values]
+    set net [$block findNet $name]
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set leaf_buffer [$driver getInst]
+    set input [$leaf_buffer findITerm A]
+    set parent [$input getNet]
+    if {$leaf_mean < $flop_mean - $band} {
+      lassign [$leaf_buffer getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell sg13g2_buf_1 -net [get_nets [$parent getName]] \
+        -load_pins [get_pins [$leaf_buffer getName]/A] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name clock_trim_delay -net_name clock_trim_delayed
+      incr delayed
+    } elseif {$leaf_mean > $flop_mean + $band} {
+      set parent_driver [driver_of $parent]
+      if {$parent_driver eq "" || ![string match sg13g2_buf* [[[$parent_driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+      if {[input_loads $grandparent] >= 8 || [input_loads $parent] <= 1} {
+        continue
+      }
+      $input disconnect
+      $input connect $grandparent
+      incr advanced
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "clock trim pass $pass: flop mean [format %.3f $flop_mean] ns, band $band ns,\
+    $delayed leaves delayed, $advanced advanced"
+}
+
 # srams clocked ahead of their read registers
 # The read data goes straight into registers, and the macro's clock-to-output is most of the cycle,
 # so each sram clock pin is moved up the tree, a buffer at a time, until it leads its registers by
 # the lead given.
 set lead $::env(SRAM_CLOCK_LEAD)
+set lead_max $::env(SRAM_CLOCK_LEAD_MAX)
 foreach sram [lsort [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -181,13 +257,63 @@ foreach sram [lsort [lmap inst [$block getInsts] {
       break
     }
     set parent_net [[$driver findITerm A] getNet]
+    # the parent keeps within the fanout limit of 8 with the sram pin added
+    set parent_loads 0
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr parent_loads
+      }
+    }
+    if {$parent_loads >= 8} {
+      break
+    }
     $clock_pin disconnect
     $clock_pin connect $parent_net
     estimate_parasitics -placement
   }
+  # A move takes a whole buffer out of the path, about 0.15 ns. Where that leaves the sram further
+  # ahead than the skew budget allows, a small buffer in front of its clock pin alone takes part back.
+  set trimmed ""
+  if {$register_latency - [latency $clock_pin] > $lead_max} {
+    set pin_box [$clock_pin getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set dbu [$block getDbUnitsPerMicron]
+    set y [expr {[$pin_box yMin] - 2 * $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [[$clock_pin getNet] getName]] \
+      -load_pins [get_pins $sram/A_CLK] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_clock_trim -net_name sram_clock_trimmed
+    detailed_placement
+    estimate_parasitics -placement
+    set trimmed ", trimmed by a buffer"
+  }
   puts "$sram: clock [format %.3f $first_lead] ns ahead of [llength $registers] read registers as built,\
-    [format %.3f [expr {$register_latency - [latency $clock_pin]}]] ns after $step moves"
+    [format %.3f [expr {$register_latency - [latency $clock_pin]}]] ns after $step moves$trimmed"
 }
+
+# clock buffers left without a load by the moves above are taken out, down the tree and up again
+source [file join [file dirname [info script]] clock_fanout.tcl]
+set removed 0
+for {set round 0} {$round < 8} {incr round} {
+  set dead {}
+  foreach net [clock_tree_nets $block] {
+    set driver [driver_of $net]
+    if {[input_loads $net] == 0 && [llength [$net getBTerms]] == 0 && $driver ne ""
+        && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      lappend dead [list [$driver getInst] $net]
+    }
+  }
+  if {[llength $dead] == 0} {
+    break
+  }
+  foreach pair $dead {
+    lassign $pair inst net
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "clock buffers without a load taken out: $removed"
+estimate_parasitics -placement
 
 # the root cells free again for the legalizations of the later stages
 foreach inst [$block getInsts] {
@@ -198,3 +324,6 @@ foreach inst [$block getInsts] {
 
 repair_timing_helper
 detailed_placement
+
+# no clock net over the fanout limit once the tree and its repair stand
+report_clock_fanout [ord::get_db_block] 8

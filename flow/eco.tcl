@@ -11,15 +11,26 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
-define_scene func_slow -mode func -liberty $slow
-define_scene func_fast -mode func -liberty $fast
-define_scene shift_slow -mode shift -liberty $slow
-define_scene shift_fast -mode shift -liberty $fast
 set scenes {func_slow func_fast shift_slow shift_fast}
 
+# parasitics as sign-off takes them: the rules' one nominal model, with its capacitance times 1.12 at the
+# slow corner and 0.88 at the fast one
 source $::env(PLATFORM_DIR)/setRC.tcl
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
+set spef_base [file rootname $::env(ECO_ODB)]
+proc corner_parasitics {rules base} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $base.nominal.spef
+  foreach {name factor} {max 1.12 min 0.88} {
+    exec python3 $::env(SCALE_SPEF) $base.nominal.spef $factor $base.$name.spef
+    read_spef -name rc_$name $base.$name.spef
+  }
+}
+corner_parasitics $rules $spef_base
+define_scene func_slow -mode func -liberty $slow -spef rc_max
+define_scene func_fast -mode func -liberty $fast -spef rc_min
+define_scene shift_slow -mode shift -liberty $slow -spef rc_max
+define_scene shift_fast -mode shift -liberty $fast -spef rc_min
 
 proc report_scenes {title scenes} {
   puts "$title"
@@ -40,7 +51,7 @@ report_scenes "before the eco" $scenes
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(ECO_ODB)].drc.rpt
@@ -52,5 +63,9 @@ global_connect
 # the database is written ahead of extraction, which drops the router's patches
 check_antennas
 write_db $::env(ECO_ODB)
-extract_parasitics -ext_model_file $rules -for_timing
+corner_parasitics $rules $spef_base
 report_scenes "after the eco" $scenes
+
+# no clock net over the fanout limit after the eco
+source [file join [file dirname [info script]] clock_fanout.tcl]
+report_clock_fanout [ord::get_db_block] 8

@@ -5,6 +5,7 @@ set buffer_master [$db findMaster sg13g2_buf_2]
 set latch_master [$db findMaster sg13g2_dllrq_1]
 set tie_master [$db findMaster sg13g2_tiehi]
 set gate_master [$db findMaster sg13g2_and2_1]
+set driver_master [$db findMaster sg13g2_buf_8]
 set scan_mode_net [[$block findBTerm scan_mode] getNet]
 
 # clock branch of a pin: the bypass mux, or the port, that its clock comes from
@@ -47,6 +48,16 @@ proc net_of {block iterm name} {
     $iterm connect $net
   }
   return $net
+}
+
+# a site inside the core next to a port, for the cells that drive it
+proc port_site {block bterm} {
+  set core [$block getCoreArea]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set margin [expr {4 * [$block getDbUnitsPerMicron]}]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - $margin)}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - $margin)}]
+  list $x $y
 }
 
 proc place_near {inst x y} {
@@ -137,6 +148,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # last flop to the scan_out port, whose tie cell goes
   # An AND with scan_mode ahead of the port buffer keeps the output low in functional mode, as the RTL has it.
+  # Gate and port buffer stand at the port, and the long wire to them is driven from the chain's end by a
+  # buffer sized for it, so that the wire's load does not rest on the functional repair, which leaves a
+  # net that scan_mode holds constant alone.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$out_port getNet]
   foreach iterm [$out_net getITerms] {
@@ -144,8 +158,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       odb::dbInst_destroy [$iterm getInst]
     }
   }
+  set out_driver [odb::dbInst_create $block $driver_master scan_out_driver_$chain]
+  [$out_driver findITerm A] connect $previous
+  set driven [odb::dbNet_create $block scan_out_driven_$chain]
+  [$out_driver findITerm X] connect $driven
   set out_gate [odb::dbInst_create $block $gate_master scan_out_gate_$chain]
-  [$out_gate findITerm A] connect $previous
+  [$out_gate findITerm A] connect $driven
   [$out_gate findITerm B] connect $scan_mode_net
   set gated [odb::dbNet_create $block scan_out_gated_$chain]
   [$out_gate findITerm X] connect $gated
@@ -153,6 +171,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   [$out_buffer findITerm A] connect $gated
   [$out_buffer findITerm X] connect $out_net
   lassign [[lindex $links end 1] getLocation] x y
+  place_near $out_driver $x $y
+  lassign [port_site $block $out_port] x y
   place_near $out_gate $x $y
   place_near $out_buffer $x $y
   puts "scan chain $chain: [llength $links] flops"
