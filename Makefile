@@ -34,9 +34,11 @@ ECO_DEF := $(RESULTS)/eco_final.def
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
+VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
+include $(ROOT)/flow/views.mk
 
-.PHONY: all synth floorplan place place-timing picture check-floorplan cts grt route finish gds eco \
-  clock-check ci route-check signoff unit doc-pictures clean FORCE
+.PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
+  clock-check clock-report ci route-check signoff unit doc-pictures views clean FORCE
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -53,11 +55,11 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/t
   $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl
 PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/scan_stitch.tcl \
   $(ROOT)/flow/place_repair.tcl
-CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl
+CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_fanout.tcl
 GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl
 ROUTE_INPUTS := $(BUILD)/stamps/grt.hash
 FINISH_INPUTS := $(BUILD)/stamps/route.hash
-ECO_INPUTS := $(BUILD)/stamps/finish.hash $(ROOT)/flow/eco.tcl $(SHIFT_SDC)
+ECO_INPUTS := $(BUILD)/stamps/finish.hash $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_fanout.tcl $(ROOT)/scripts/scale_spef.py $(SHIFT_SDC)
 
 # synthesis
 $(BUILD)/stamps/synth.hash: FORCE
@@ -154,14 +156,32 @@ eco: $(BUILD)/stamps/eco.done
 FAST_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CLOCK_DEF ?= $(ROUTED_DEF)
-CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) \
+CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(REPORTS) openroad -no_init -exit $(ROOT)/scripts/clock_report.tcl
 
 clock-check: $(BUILD)/stamps/route.done $(ROOT)/scripts/clock_report.tcl
+	$(MAKE) -f $(ROOT)/Makefile clock-report
+
+# the same on a given DEF, with no stage ahead of it
+clock-report:
 	mkdir -p $(REPORTS)
 	CORNER=slow LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" $(CLOCK_REPORT); slow=$$?; \
 	CORNER=fast LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" $(CLOCK_REPORT); fast=$$?; \
 	test $$slow -eq 0 && test $$fast -eq 0
+
+# the clock-latency report of the hand-off: the functional clocks and scan_clk at both corners, on the
+# final layout with the views' own parasitics, one corner and mode a session
+$(VIEWS_CLOCK_REPORT): $(BUILD)/views/barbel_pae_slow.spef $(BUILD)/views/barbel_pae_fast.spef $(ECO_DEF) \
+  $(ROOT)/scripts/clock_report.tcl
+	mkdir -p $(BUILD)/views_log/clock
+	status=0; for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%%:*}; corner=$${run##*:}; \
+	  if [ $$corner = slow ]; then libs="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)"; else libs="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)"; fi; \
+	  MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE=$(BUILD)/views/barbel_pae_$$corner.spef \
+	  $(subst DEF_FILE=$(CLOCK_DEF),DEF_FILE=$(ECO_DEF),$(subst REPORT_DIR=$(REPORTS),REPORT_DIR=$(BUILD)/views_log/clock,$(CLOCK_REPORT))) \
+	    > $(BUILD)/views_log/clock/$${mode}_$${corner}.log 2>&1 || status=1; done; \
+	  cat $(BUILD)/views_log/clock/clock_latency_slow.rpt $(BUILD)/views_log/clock/clock_latency_shift_slow.rpt \
+	    $(BUILD)/views_log/clock/clock_latency_fast.rpt $(BUILD)/views_log/clock/clock_latency_shift_fast.rpt > $@.new \
+	  && test $$status -eq 0 && mv $@.new $@
 
 # setup paths of the placed layout at the slow corner
 $(PLACE_TIMING): $(BUILD)/stamps/place.done $(ROOT)/flow/report_timing.tcl $(FUNC_SDC)
@@ -188,6 +208,10 @@ doc-pictures: $(BUILD)/stamps/eco.done $(ROOT)/flow/picture.tcl
 
 # floorplan and scan targets, held against the placed layout and the flow's settings
 check-floorplan: $(BUILD)/stamps/place.done
+	$(MAKE) -f $(ROOT)/Makefile floorplan-report
+
+# the same on a given DEF, with no stage ahead of it
+floorplan-report:
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(PLACED_DEF) FLOW_CONFIG=$(ROOT)/flow/config.mk \
 	  openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 

@@ -6,25 +6,43 @@ foreach lib $::env(LIB_FILES) {
 }
 read_def $::env(DEF_FILE)
 
+# mode: func times the three functional clocks against the specification's limits; shift reports scan_clk
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  puts "FAIL unknown mode $mode"
+  exit 1
+}
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 set_propagated_clock [all_clocks]
 
-# parasitics: the flow's spef where given, else extracted here
+# parasitics: the flow's spef where given, else extracted here and read back into the timer
+# The extractor keeps its wires to itself: until the spef is read, the timer sees pin loads only.
 if {[info exists ::env(SPEF_FILE)]} {
   read_spef $::env(SPEF_FILE)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(REPORT_DIR) clock_$::env(CORNER).spef]
+  write_spef $spef
+  read_spef $spef
+}
+# a run whose clock pin net has no wire capacitance in the timer fails, rather than time pin loads only
+set clock_port [expr {$mode eq "func" ? "clk_core" : "scan_clk"}]
+with_output_to_variable pin_net_report "report_net -digits 4 $clock_port"
+puts $pin_net_report
+if {![regexp {Wire capacitance: *([0-9.e+-]+)} $pin_net_report -> wire_cap] || $wire_cap <= 0} {
+  puts "FAIL the clock pin net has no extracted wire capacitance"
+  exit 1
 }
 
 # limits of the specification, in ns
 set corner $::env(CORNER)
 set max_latency [expr {[info exists ::env(MAX_LATENCY)] ? $::env(MAX_LATENCY) : 3.0}]
 set max_skew [expr {[info exists ::env(MAX_SKEW)] ? $::env(MAX_SKEW) : 0.6}]
-set clocks {clk_core clk_half clk_quarter}
+set clocks [expr {$mode eq "func" ? {clk_core clk_half clk_quarter} : {scan_clk}}]
 set failures {}
-set report [open [file join $::env(REPORT_DIR) clock_latency_$corner.rpt] w]
+set report [open [file join $::env(REPORT_DIR) [expr {$mode eq "func" ? "clock_latency_$corner.rpt" : "clock_latency_${mode}_$corner.rpt"}]] w]
 
 proc line {report text} {
   puts $text
@@ -36,7 +54,7 @@ proc summary {values} {
   list [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-line $report "clock latency at the $corner corner, from the clk_core pin to every register and sram clock pin (ns)"
+line $report "clock latency in $mode mode at the $corner corner, from the [expr {$mode eq {func} ? {clk_core} : {scan_clk}}] pin to every register and sram clock pin (ns)"
 line $report [format "%-12s %7s %7s %7s %7s %7s %11s" clock sinks min max mean skew "early min"]
 
 # insertion delay and skew within each domain
@@ -64,11 +82,28 @@ foreach clock $clocks {
   set skew [expr {$most - $least}]
   line $report [format "%-12s %7d %7.3f %7.3f %7.3f %7.3f %11.3f" $clock [llength $pins] $least $most $average $skew \
     [lindex [lsort -real $early] 0]]
-  if {$most > $max_latency} {
+  # the srams' share of the domain, which the sram clock lead sets apart from the flops
+  set sram_late {}
+  set flop_late {}
+  foreach pin $pins value $late {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+      lappend sram_late $value
+    } else {
+      lappend flop_late $value
+    }
+  }
+  if {[llength $sram_late] > 0} {
+    foreach part {flops srams} values [list $flop_late $sram_late] {
+      lassign [summary $values] part_least part_most part_average
+      line $report [format "%-12s %7d %7.3f %7.3f %7.3f %7.3f" "  $part" [llength $values] $part_least $part_most \
+        $part_average [expr {$part_most - $part_least}]]
+    }
+  }
+  if {$mode eq "func" && $most > $max_latency} {
     set worst [lindex $pins [lsearch -exact $late $most]]
     lappend failures "$clock insertion delay [format %.3f $most] ns at [get_full_name $worst], over $max_latency"
   }
-  if {$skew > $max_skew} {
+  if {$mode eq "func" && $skew > $max_skew} {
     lappend failures "$clock skew [format %.3f $skew] ns, over $max_skew"
   }
 }
@@ -80,10 +115,12 @@ set clock_pin_of {}
 foreach pin [all_registers -clock_pins] {
   dict set clock_pin_of [get_full_name [get_cells -of_objects $pin]] $pin
 }
-line $report ""
-line $report "skew at the crossings, launch clock pin less capture clock pin, late derate on both (ns)"
-line $report [format "%-12s %-12s %7s %8s %8s" from to paths least most]
-foreach divided {clk_half clk_quarter} {
+if {$mode eq "func"} {
+  line $report ""
+  line $report "skew at the crossings, launch clock pin less capture clock pin, late derate on both (ns)"
+  line $report [format "%-12s %-12s %7s %8s %8s" from to paths least most]
+}
+foreach divided [expr {$mode eq "func" ? {clk_half clk_quarter} : {}}] {
   foreach {from to} [list clk_core $divided $divided clk_core] {
     set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1000000 \
       -endpoint_path_count 16 -unique_paths_to_endpoint]
@@ -123,11 +160,38 @@ foreach divided {clk_half clk_quarter} {
   }
 }
 
+# the sram paths that set the sram clock lead: read from the macro's clock to its registers, and
+# write from the registers to the macro's inputs, worst setup and hold slack over the twelve macros
+line $report ""
+line $report "sram paths at the $corner corner, worst slack over all macros (ns)"
+line $report [format "%-8s %8s %8s  %s" path setup hold "worst setup path"]
+set srams [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"]
+set sram_inputs [get_pins -of_objects $srams -filter "direction == input && name != A_CLK"]
+foreach {kind args} [list read [list -from $srams] write [list -to $sram_inputs]] {
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths {*}$args -path_delay $delay -group_path_count 1]
+    if {[llength $paths] == 0} {
+      lappend failures "no sram $kind path ($delay)"
+      lappend slacks nan
+      continue
+    }
+    set path [lindex $paths 0]
+    lappend slacks [expr {[$path slack] * 1e9}]
+    if {$delay eq "max"} {
+      set worst "[get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+    }
+  }
+  line $report [format "%-8s %8.3f %8.3f  %s" $kind {*}$slacks $worst]
+}
+
 line $report ""
 foreach failure $failures {
   line $report "FAIL $failure"
 }
-if {[llength $failures] == 0} {
+if {[llength $failures] == 0 && $mode eq "shift"} {
+  line $report "PASS scan_clk reported at the $corner corner; the limits bind the functional clocks only"
+} elseif {[llength $failures] == 0} {
   line $report "PASS insertion delay at most $max_latency ns and skew at most $max_skew ns at the $corner corner"
 }
 close $report
