@@ -332,6 +332,27 @@ Clock gates take ``scan_en`` on their test input.
 Scan capture is run on the functional clocks: the muxes are switched with all clocks low,
 patterns load the divider flops with their reset state, and a capture is one or more ``clk_core`` pulses.
 
+The capture sequence is as follows. Times are from the last shift edge of ``scan_clk``, with ``scan_clk`` and ``clk_core`` low.
+
+#. The last shift leaves the divider flops and their core-domain copies (``half_q``, ``quarter_q``, ``half_copy``,
+   ``quarter_copy``) at 0, their reset state, and both reset retiming flops at 1, the released state, so that the
+   retimed reset does not clear the core once the bypass is off.
+#. ``scan_en`` goes to 0, and at least 12.5 ns later ``scan_mode`` goes to 0. At least 25 ns later comes the first
+   ``clk_core`` pulse, and the pulses follow at the functional period of 7.81 ns.
+#. After the last pulse, with ``clk_core`` low, ``scan_mode`` and then ``scan_en`` go back to 1, and the chains shift out.
+   Where the pulse count is not a multiple of four, ``clk_half`` or ``clk_quarter`` is still high when its mux returns
+   to ``scan_clk``. The switch then gives a falling edge only, which no flop samples.
+
+The functional mode's timing covers every capture path. With ``scan_mode`` and ``scan_en`` at 0 the netlist is in
+the configuration that the ``func`` constraints hold by case analysis, and the capture pulses come from ``clk_core`` at its
+functional period. Each divided clock starts from the reset state of its divider, so its first edge follows the first
+``clk_core`` edge through the divider, as after a functional reset, and the crossings are timed as in function.
+The first edge after the switch launches nothing that the shift did not settle: the state was loaded by ``scan_clk``
+at least 37.5 ns before, more than the longest functional path. The paths from ``scan_en`` and ``scan_mode`` are held
+constant in both modes and so are not timed; the sequence above gives them at least 25 ns to settle.
+The capture bench of the routed netlist (``make netlist-capture``) runs this sequence with the layout's delays at the slow
+and the fast corner, with one, two and four pulses, and compares every captured flop with the next state.
+
 Unit interfaces
 ---------------
 
@@ -513,6 +534,31 @@ At the chosen 48 lanes the measured placed cell area is 2.03 mm2 (run r04), so t
 is 2.03 / 3.30 = 61.6%. The outline is set again from the placed area at RTL freeze.
 The placement figure of sign-off counts the SRAMs with the cells over the whole core,
 so for the 6.64 mm2 core it reads (2.50 + 1.80) / 6.64 = 65%.
+
+Planned size at 48 lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell figures of the requirements are estimates, and ``LANES`` = 48 is the legal value nearest them, since 128 lanes
+gave 178,686 cells in synthesis, past the 150,000 that sign-off fits at 130 nm.
+The planned size at 48 lanes is the synthesis result by unit in the table below, which replaces the estimate.
+
+.. include:: unit_sizes.rst
+
+The requirements estimate about 65,000 cells at 48 lanes: about 24,000 for the lanes (64,000 x 48 / 128) and
+about 41,000 for the rest. Synthesis gives 112,894, or 47,900 more, in two parts:
+
+- Lanes, about 15,800 more. A lane takes 828 cells against the 500 of the estimate. Each ``corr_lane`` has 752 cells,
+  96 of them flops (two 24-bit saturating accumulators and a 48-bit dump register), with sign selection, two saturating
+  adders and the chain load and shift. ``lane_array`` adds 3,594 cells (808 flops) for the bus repeaters, the sign
+  combination stages and the code delay line.
+- The rest, about 32,100 more (73,138 cells against 41,000), mostly arithmetic that the estimate leaves out:
+  the pipelined 24 x 24 squarer pairs of the four store banks (12,975 cells), the squares of the discriminator
+  (10,297), the four complex rotators of the front end (6,908), the Doppler tables and amplitude scaling of the
+  aggressor (7,600), the loop filter (4,794) and the three code readers (5,194).
+
+Registers kept as written cost 2,582 cells (486 registers): a synthesis run with the register policy free gave
+110,312 cells. Cells average 14.6 um2 against the 18 um2 assumed, so the standard-cell area, 1.65 mm2 in synthesis,
+departs less than the count. No function is padded or cut to meet the estimate.
 
 Core cycle
 ~~~~~~~~~~
