@@ -157,6 +157,7 @@ FAST_STDCELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_SRAM_LIB := $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CLOCK_DEF ?= $(ROUTED_DEF)
 CLOCK_REPORT = LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(CLOCK_DEF) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  SCALE_SPEF=$(ROOT)/scripts/scale_spef.py \
   RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_DIR=$(REPORTS) openroad -no_init -exit $(ROOT)/scripts/clock_report.tcl
 
 clock-check: $(BUILD)/stamps/route.done $(ROOT)/scripts/clock_report.tcl
@@ -165,8 +166,8 @@ clock-check: $(BUILD)/stamps/route.done $(ROOT)/scripts/clock_report.tcl
 # the same on a given DEF, with no stage ahead of it
 clock-report:
 	mkdir -p $(REPORTS)
-	CORNER=slow LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" $(CLOCK_REPORT); slow=$$?; \
-	CORNER=fast LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" $(CLOCK_REPORT); fast=$$?; \
+	CORNER=slow RC_FACTOR=1.12 LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" $(CLOCK_REPORT); slow=$$?; \
+	CORNER=fast RC_FACTOR=0.88 LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" $(CLOCK_REPORT); fast=$$?; \
 	test $$slow -eq 0 && test $$fast -eq 0
 
 # the clock-latency report of the hand-off: the functional clocks and scan_clk at both corners, on the
@@ -175,8 +176,9 @@ $(VIEWS_CLOCK_REPORT): $(BUILD)/views/barbel_pae_slow.spef $(BUILD)/views/barbel
   $(ROOT)/scripts/clock_report.tcl
 	mkdir -p $(BUILD)/views_log/clock
 	status=0; for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%%:*}; corner=$${run##*:}; \
-	  if [ $$corner = slow ]; then libs="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)"; else libs="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)"; fi; \
-	  MODE=$$mode CORNER=$$corner LIB_FILES="$$libs" SPEF_FILE=$(BUILD)/views/barbel_pae_$$corner.spef \
+	  if [ $$corner = slow ]; then libs="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)"; factor=1.12; \
+	  else libs="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)"; factor=0.88; fi; \
+	  MODE=$$mode CORNER=$$corner RC_FACTOR=$$factor LIB_FILES="$$libs" SPEF_FILE=$(BUILD)/views/barbel_pae_$$corner.spef \
 	  $(subst DEF_FILE=$(CLOCK_DEF),DEF_FILE=$(ECO_DEF),$(subst REPORT_DIR=$(REPORTS),REPORT_DIR=$(BUILD)/views_log/clock,$(CLOCK_REPORT))) \
 	    > $(BUILD)/views_log/clock/$${mode}_$${corner}.log 2>&1 || status=1; done; \
 	  cat $(BUILD)/views_log/clock/clock_latency_slow.rpt $(BUILD)/views_log/clock/clock_latency_shift_slow.rpt \
@@ -235,15 +237,25 @@ route-check: $(BUILD)/stamps/finish.done $(ROOT)/scripts/route_check.py
 
 # the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the
 # project's own checks of what the command does not measure
+# The command runs in the background while the own checks run one after another beside it; the verdict
+# needs both. SIGNOFF_FLAGS takes --record after a change that moves the main figures.
 SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := floorplan-report clock-report unit netlist-checks views route-check
 signoff: eco
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(SIGNOFF_OUT).exit
-	status=0; \
-	$(MAKE) -f $(ROOT)/Makefile check-floorplan || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile clock-check CLOCK_DEF=$(ECO_DEF) || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile unit || status=1; \
-	$(MAKE) -f $(ROOT)/Makefile netlist-checks CHECK_DEF=$(ECO_DEF) || status=1; \
-	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0
+	rm -f $(SIGNOFF_OUT).exit $(SIGNOFF_OUT).log
+	cd $(ROOT) && { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).exit; } &
+	status=0; for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(ROOT)/Makefile $$check CLOCK_DEF=$(ECO_DEF) CHECK_DEF=$(ECO_DEF) > $(BUILD)/own_$$check.log 2>&1 \
+	    && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; tail -5 $(BUILD)/own_$$check.log; status=1; }; \
+	done; \
+	while [ ! -s $(SIGNOFF_OUT).exit ]; do sleep 30; done; \
+	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(SIGNOFF_OUT).log; \
+	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0 && tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" \
+	  && echo "make signoff: SIGNOFF PASS and every own check passes" \
+	  || { echo "make signoff: FAIL"; exit 1; }
 
 unit: unit-benches
 

@@ -18,15 +18,28 @@ set_propagated_clock [all_clocks]
 
 # parasitics: the flow's spef where given, else extracted here and read back into the timer
 # The extractor keeps its wires to itself: until the spef is read, the timer sees pin loads only.
+# The rules hold one nominal model. As in sign-off, the slow corner takes its capacitance times 1.12 and the
+# fast corner times 0.88 (RC_FACTOR), on a scaled copy of the spef.
 if {[info exists ::env(SPEF_FILE)]} {
-  read_spef $::env(SPEF_FILE)
+  set spef $::env(SPEF_FILE)
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file join $::env(REPORT_DIR) clock_$::env(CORNER).spef]
   write_spef $spef
-  read_spef $spef
 }
+set rc_factor [expr {[info exists ::env(RC_FACTOR)] ? $::env(RC_FACTOR) : 1.0}]
+if {$rc_factor != 1.0} {
+  set scaled [file join $::env(REPORT_DIR) clock_$::env(CORNER)_scaled.spef]
+  if {[catch {exec python3 $::env(SCALE_SPEF) $spef $rc_factor $scaled} message]} {
+    puts "FAIL scaling the parasitics: $message"
+    exit 1
+  }
+  set spef $scaled
+}
+read_spef $spef
+puts "parasitics: $spef, capacitance factor $rc_factor"
+
 # a run whose clock pin net has no wire capacitance in the timer fails, rather than time pin loads only
 set clock_port [expr {$mode eq "func" ? "clk_core" : "scan_clk"}]
 with_output_to_variable pin_net_report "report_net -digits 4 $clock_port"
@@ -54,7 +67,7 @@ proc summary {values} {
   list [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-line $report "clock latency in $mode mode at the $corner corner, from the [expr {$mode eq {func} ? {clk_core} : {scan_clk}}] pin to every register and sram clock pin (ns)"
+line $report "clock latency in $mode mode at the $corner corner, capacitance x $rc_factor, from the [expr {$mode eq {func} ? {clk_core} : {scan_clk}}] pin to every register and sram clock pin (ns)"
 line $report [format "%-12s %7s %7s %7s %7s %7s %11s" clock sinks min max mean skew "early min"]
 
 # insertion delay and skew within each domain

@@ -82,3 +82,20 @@ reason = "the slave answers only OKAY (00) and SLVERR (10), so the low bit of ea
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
 reason = "every access is one 32-bit word chosen by address bits 15 to 2 and the write strobes, and the protection type is ignored, as the interface document gives"
+
+# the project's own checks, each seen to fail on a bad input (release runs only)
+[[fault]]
+name = "floorplan_routing_layer"
+build = "sed -i 's/^export MAX_ROUTING_LAYER = Metal5$/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk"
+command = "make floorplan-report"
+says = "FAIL  layers"
+needs = ["build/flow/results/3_place.def"]
+release = true
+
+[[fault]]
+name = "clock_skew_limit"
+build = "sed -i 's/MAX_SKEW) : 0.6}/MAX_SKEW) : 0.3}/' scripts/clock_report.tcl"
+command = "make clock-report CLOCK_DEF=build/flow/results/eco_final.def"
+says = "FAIL clk_core skew"
+needs = ["build/flow/results/eco_final.def"]
+release = true
