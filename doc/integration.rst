@@ -1,67 +1,228 @@
 Barbel-PAE integration
 ======================
 
-``barbel_pae`` is a hard block placed between the ADC and DAC interface blocks of the chip.
-It takes one clock, ``clk_core``, from the ADC interface block's sample clock through the top, and makes ``clk_half`` and
-``clk_quarter`` itself. The top builds its own copies of the divided clocks for the AXI fabric and the timing controller,
-and these must run in phase with the block's. Port behaviour and the register map are given in the interface document.
+``barbel_pae`` is a hard block of 3100 by 1943 um that is placed between the ADC and DAC interface blocks of the chip.
+It takes one functional clock, ``clk_core``, which the top brings from the ADC interface block's sample clock,
+and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies of the two divided clocks for the AXI fabric
+and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
+Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-Clocks
-------
+The figures below come from the routed layout of run r09, which is the layout of the working tree before the closing run,
+unless a figure names another run. The block is not signed off.
 
-The ``clk_core`` pin stands at the middle of the south edge.
-From that pin the block reaches every flop and SRAM within 3.0 ns on each functional clock, the divider included,
-which is the figure the ADC and DAC interface blocks are built to. The block is delivered with a clock-latency report
-that gives, for each clock at the slow and fast corners, the earliest, mean and latest arrival at the registers behind each port group.
-The top balances its own clocks against that report.
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout into ``build/flow/views``, with the log of each session in
+``build/flow/views_log``. It takes the database and the GDS of the ECO stage and runs that stage first when it is out of date.
+The sessions that write and check the views have a time-out of 600 s, and each must exit with status 0.
+The views are read back by the view check (see below), and the clock-latency report is written last.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Period (ns)
-     - Made by
-     - Ports timed on it
-   * - ``clk_core``
-     - 7.81
-     - the top, from the ADC interface block's sample clock
-     - ``adc_*``, ``dac_*``, ``rst_n``
-   * - ``clk_half``
-     - 15.625
-     - the block, divide-by-2, and the top's own copy
-     - ``s_axi_*``
-   * - ``clk_quarter``
-     - 31.25
-     - the block, divide-by-4, and the top's own copy
-     - ``evt_*``
-   * - ``scan_clk``
-     - 50
-     - a test pin
-     - ``scan_*``
+   * - File
+     - Contents
+     - Corner
+     - How it is written
+   * - ``barbel_pae.gds``
+     - the routed layout, merged with the cell and SRAM layouts
+     - all
+     - copied from the GDS of the ECO stage
+   * - ``barbel_pae.lef``
+     - outline, 337 signal pins, ``VDD`` and ``VSS`` pins on TopMetal1, obstructions over the die on Metal1 to Metal5
+     - all
+     - abstract of the final database, with its obstructions cut back to the signal layers
+   * - ``barbel_pae.v``, ``barbel_pae_pg.v``
+     - routed netlist, without and with supply pins
+     - all
+     - written from the final database
+   * - ``barbel_pae_func.sdc``, ``barbel_pae_shift.sdc``
+     - constraints of each mode
+     - all
+     - the project's constraints read on the extracted layout and written back by the timer, with ``scan_en`` held as in sign-off
+   * - ``barbel_pae_slow.lib``, ``barbel_pae_typ.lib``, ``barbel_pae_fast.lib``
+     - timing model of the block in functional mode, one clock pin
+     - one each
+     - one corner a session, with only that corner's cell and SRAM Liberty files loaded, and the driving cell taken off ``clk_core``
+   * - ``barbel_pae_slow.spef``, ``barbel_pae_typ.spef``, ``barbel_pae_fast.spef``
+     - extracted parasitics of the routed nets
+     - one each
+     - extracted in the same session as the Liberty model of that corner
+   * - ``barbel_pae_clock_latency.rpt``
+     - clock arrival at the registers and SRAMs, crossing skew and SRAM path slack
+     - slow and fast
+     - the clock script in ``func`` and ``shift`` mode, with the SPEF view of each corner
 
-A port on a divided clock is timed on that clock as it stands at the block's boundary.
-The AXI ports are therefore launched and captured by the top on its copy of ``clk_half``, and the event port is captured on its copy
-of ``clk_quarter``. Each copy must arrive at the top's registers with the latency that the report gives for the block's clock,
-within the skew of 0.6 ns that the block keeps at its own crossings.
+The corners are those of the kit's Liberty files.
 
-Reset
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Standard cells
+     - SRAM
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C``
+   * - typ
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C``
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C``
+
+The kit's extraction rules hold one nominal process model, so the three SPEF views carry the same wires with the same resistance
+and capacitance. In run r09 they differ only in a few values of one net, in the fourth digit. Sign-off times the slow corner with
+1.12 times that capacitance and the fast corner with 0.88 times it (sign-off run r06 reports 1,381 pF of wire at slow, 1,233 pF at
+typical and 1,085 pF at fast). A top that reads the SPEF views must scale them by the same factors to time the block as sign-off did.
+The Liberty models and the clock-latency report are computed at the nominal capacitance.
+
+The SDC views need no file or procedure of the project. Each port budget is written against a named reference register,
+the one whose clock arrival is nearest the mean arrival of its clock at the block's registers. Both views hold ``scan_mode``
+and ``scan_en`` by case analysis, and both set the 5% early and late derates and the clock uncertainties of the specification.
+
+A layout other than the flow's is given by three overrides, as it was for the views of run r09, with ``LAYOUT``
+standing for the folder that holds it. ``ECO_DEF`` is the DEF that the clock-latency rule reads.
+
+.. code-block:: sh
+
+   make views BUILD=build/VIEWS_FOLDER VIEWS_ODB=LAYOUT/6_final.odb \
+     VIEWS_GDS=LAYOUT/eco_final.gds ECO_DEF=LAYOUT/eco_final.def
+
+View check
+~~~~~~~~~~
+
+The view check (``make views-check``, part of ``make views``) holds the views against the layout at the slow corner.
+It reads both SDC views back into the netlist and requires them to be written again unchanged (1,021 lines in ``func`` and
+1,013 in ``shift``, run r09). It checks that each signal pin of the LEF stands on its edge and layer, that the supply pins lie on
+TopMetal1 only, that the obstructions cover Metal1 to Metal5, and that the Liberty model has the same 337 pins.
+It then places the block under a small top with registers and divided clocks of its own, and times 16 ports (32 setup and hold slacks)
+once through the slow model and once flat, through the routed netlist with the slow SPEF. The check fails when a slack is missing
+or when the two differ by more than 25 ps. In run r09 it passed with a worst difference of 20.4 ps, at ``adc_valid`` hold.
+The model gives each port a lumped capacitance where the flat timing drives the resistance of the port net, so the two can
+differ by some picoseconds on a long port net.
+
+Ports
 -----
 
-The top's reset controller asserts ``rst_n`` at any time and releases it synchronously to ``clk_core``.
-The release is a timed input with a budget of 3.9 ns, and the same release must drive the top's divider copies,
-so that the block and the top agree on the phase of both divided clocks.
-``rst_n`` must stay low for at least 8 ``clk_core`` cycles. The block retimes its assertion by two flops before it clears anything.
+Every data and control input has a register directly behind it, and every data and control output comes from a register,
+apart from the AXI ready outputs (interface document, Ports). Pin positions are read from the LEF view of run r09 and are given
+in um along the edge from the south-west corner. All pins are 0.2 by 0.72 um.
 
-The top's copies must follow the same sequence as the block's dividers, with ``c`` counting the rising edges of ``clk_core``
-and ``c = 0`` at the first edge that samples ``rst_n`` high.
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+     - Clock
+     - Budget outside the block, ``func`` (ns)
+     - Budget, ``shift`` (ns)
+   * - ``adc_valid``, ``adc_data[63:0]``
+     - west
+     - Metal3
+     - y 1112.6 to 1166.3
+     - ``clk_core``
+     - input 3.1
+     - input 20.0
+   * - ``dac_valid``, ``dac_data[79:0]``
+     - east
+     - Metal3
+     - y 1436.0 to 1886.2
+     - ``clk_core``
+     - output 3.5
+     - output 20.0
+   * - ``s_axi_*``
+     - north
+     - Metal2
+     - x 20.6 to 201.1
+     - ``clk_half``
+     - input and output 7.0
+     - input and output 20.0
+   * - ``evt_valid``, ``evt_data[31:0]``
+     - north
+     - Metal2
+     - x 202.1 to 232.8
+     - ``clk_quarter``
+     - output 15.6
+     - output 20.0
+   * - ``clk_core``
+     - south
+     - Metal2
+     - x 1559.5
+     - clock pin
+     - --
+     - --
+   * - ``rst_n``
+     - south
+     - Metal2
+     - x 232.8
+     - ``clk_core``
+     - input 3.9
+     - input 20.0
+   * - ``scan_clk``
+     - south
+     - Metal2
+     - x 231.8
+     - clock pin in ``shift``
+     - --
+     - --
+   * - ``scan_mode``, ``scan_en``
+     - south
+     - Metal2
+     - x 230.9 and 109.0
+     - none, held by case analysis
+     - --
+     - --
+   * - ``scan_in[15:0]``
+     - south
+     - Metal2
+     - x 20.6 to 229.9
+     - ``clk_core`` in ``func``, ``scan_clk`` in ``shift``
+     - input 3.1
+     - input 20.0
+   * - ``scan_out[15:0]``
+     - south
+     - Metal2
+     - x 2867.0 to 2881.4
+     - ``clk_core`` in ``func``, ``scan_clk`` in ``shift``
+     - output 3.1
+     - output 20.0
+
+Each budget is the maximum input or output delay outside the block, counted from the mean arrival of its clock at the block's
+registers. All minimum delays are 0 ns. A port on a divided clock is timed on that clock as it stands at the boundary,
+so the AXI ports are launched and captured by the top on its copy of ``clk_half``, and the event port is captured
+on its copy of ``clk_quarter``. In ``func`` the scan ports carry the 3.1 ns budget against ``clk_core`` only so that they are timed
+there. They have no function in that mode.
+
+The requirements give no drive or load for the neighbouring blocks. The constraints assume that an ``sg13g2_buf_4`` drives every
+input and that every output carries 10 fF, and the top must confirm both. The Liberty model leaves the driver off ``clk_core``,
+because the top drives that pin from its own tree.
+
+Clocks
+------
+
+``clk_core`` enters at x 1559.5 um on the south edge, 9.5 um east of the middle. Inside, the core bypass mux drives the core tree
+and clocks the two divider flops directly, ahead of the core tree. Each divided clock passes a bypass mux before its tree.
+The trees are built so that every functional clock reaches every flop and SRAM within 3.0 ns of the pin, the divider included,
+which is the figure the ADC and DAC interface blocks are built to. Skew is at most 0.6 ns within each domain and between
+``clk_core`` and each divided clock at the flops of every crossing.
+
+The dividers are aligned by reset, so the top's copies of ``clk_half`` and ``clk_quarter`` must be built from the same ``rst_n``
+and follow the same sequence. In the table, ``e`` is the first ``clk_core`` edge that samples ``rst_n`` low and ``c`` counts the
+rising edges of ``clk_core``, with ``c = 0`` at the first edge that samples ``rst_n`` high.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Divided clocks
-   * - second edge after the one that samples ``rst_n`` low
-     - ``clk_half`` and ``clk_quarter`` stop low on that edge, so no pulse is shorter than a core cycle
+   * - ``e + 1``
+     - last possible rising edge of either clock, and the last high phase of ``clk_quarter`` can be one core cycle long
+   * - ``e + 2``
+     - both low from this edge on, with no pulse shorter than one core cycle
    * - until ``c = 2``
      - both held low
    * - ``c = 2``
@@ -71,116 +232,338 @@ and ``c = 0`` at the first edge that samples ``rst_n`` high.
    * - every ``c`` with ``c mod 4 = 2``
      - rising edge of ``clk_quarter``
 
-``s_axi_aresetn`` is synchronous to ``clk_half``, lasts at least 2 ``clk_half`` cycles and is asserted while ``rst_n`` is high.
-It alone clears the AXI channel state. While ``rst_n`` is low and until the dividers restart, the AXI ready outputs are low,
-and a transfer accepted before ``rst_n`` fell is answered once after the release.
+Clock latency
+~~~~~~~~~~~~~
 
-Ports
------
+The clock-latency report gives the arrival of each clock at each register and SRAM clock pin, from the ``clk_core`` pin in ``func``
+and from the ``scan_clk`` pin in ``shift``. The top balances its clocks against it. Arrivals are read with the 5% late derate,
+and the early column gives the least arrival with the early derate. The divider column is the arrival at the two divider flops,
+which are clocked from the root mux and count for insertion delay but not for skew. Crossing skew is the launch clock pin less
+the capture clock pin over all register-to-register paths between ``clk_core`` and the divided clock, in both directions,
+with the late derate on both.
 
-Budgets count from the mean clock arrival at the block's port registers, at the slow corner with 5% derates.
-Every port has a register directly behind it.
+.. list-table:: Clock arrival in ns, run r09, layout of the working tree before the closing run
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least
+     - Mean
+     - Largest
+     - Early least
+     - Divider
+     - Crossing skew
+   * - ``clk_core``
+     - slow
+     - 13,995
+     - 2.122
+     - 2.466
+     - 2.551
+     - 1.916
+     - 0.325
+     - --
+   * - ``clk_half``
+     - slow
+     - 475
+     - 2.356
+     - 2.392
+     - 2.414
+     - 2.118
+     - 0.325
+     - -0.149 to +0.147
+   * - ``clk_quarter``
+     - slow
+     - 729
+     - 2.383
+     - 2.398
+     - 2.412
+     - 2.142
+     - 0.325
+     - -0.122 to +0.101
+   * - ``clk_core``
+     - fast
+     - 13,995
+     - 0.932
+     - 1.071
+     - 1.105
+     - 0.840
+     - 0.138
+     - --
+   * - ``clk_half``
+     - fast
+     - 475
+     - 1.057
+     - 1.067
+     - 1.074
+     - 0.950
+     - 0.138
+     - -0.043 to +0.032
+   * - ``clk_quarter``
+     - fast
+     - 729
+     - 1.076
+     - 1.081
+     - 1.085
+     - 0.967
+     - 0.138
+     - -0.026 to +0.017
+   * - ``scan_clk``
+     - slow
+     - 15,199
+     - 2.781
+     - 3.562
+     - 3.711
+     - 2.506
+     - 1.485
+     - --
+   * - ``scan_clk``
+     - fast
+     - 15,199
+     - 1.218
+     - 1.515
+     - 1.574
+     - 1.098
+     - 0.607
+     - --
+
+The least ``clk_core`` arrival is at an SRAM, since the SRAM clock pins are clocked ahead of their read registers.
+The 12 SRAMs take ``clk_core`` at 2.122 to 2.273 ns and the flops at 2.359 to 2.551 ns at the slow corner.
+The 3.0 ns and 0.6 ns limits hold at both corners in this run. They bind the functional clocks only, and ``scan_clk``
+is reported for the balancing of the test clock.
+
+Timing with the Liberty model
+-----------------------------
+
+The model has one clock pin, ``clk_core``, so the arcs of the AXI ports and the event port stand against ``clk_core``
+although their registers run on ``clk_half`` and ``clk_quarter``. The top must give those paths the cycles of the clock that
+their registers run on, wherever it uses the model. These multicycle paths are not exceptions of the design. They restore the
+periods that the single clock pin hides, and the netlist with the SDC views needs none of them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
-     - Edge
-     - Clock
-     - Budget outside the block
-   * - ``adc_valid``, ``adc_data``
-     - west
-     - ``clk_core``
-     - input 3.1 ns
-   * - ``dac_valid``, ``dac_data``
-     - east
-     - ``clk_core``
-     - output 3.5 ns
-   * - ``s_axi_*``
-     - north, west part
-     - ``clk_half``
-     - input and output 7.0 ns of 15.625
-   * - ``evt_valid``, ``evt_data``
-     - north, west part
-     - ``clk_quarter``
-     - output 15.6 ns of 31.25
-   * - ``clk_core``, ``rst_n``
-     - south, middle
-     - ``clk_core``
-     - reset input 3.9 ns
-   * - ``scan_*``
-     - south, below the end columns
-     - ``scan_clk``
-     - 20 ns, 40% of 50
+   * - Paths at the model
+     - Setup
+     - Hold
+   * - inputs launched by the top on ``clk_half``
+     - 2, ``-end``
+     - 1, ``-end``
+   * - outputs captured by the top on ``clk_half``
+     - 2, ``-start``
+     - 1, ``-start``
+   * - outputs captured by the top on ``clk_quarter``
+     - 4, ``-start``
+     - 3, ``-start``
 
-The requirements give no drive or load for the neighbouring blocks.
-The constraints assume that an ``sg13g2_buf_4`` drives every input and that every output carries 10 fF, and the top must confirm both.
-In functional mode the scan ports are timed against ``clk_core`` at 3.1 ns, since ``scan_en`` low leaves them with no function there.
+With ``top_core`` standing for the top's clock at the ``clk_core`` pin and ``top_half`` and ``top_quarter`` for its copies,
+the view check applies them as follows, with its clock names replaced.
+
+.. code-block:: tcl
+
+   set_multicycle_path -setup -end 2 -from [get_clocks top_half] -to [get_clocks top_core]
+   set_multicycle_path -hold -end 1 -from [get_clocks top_half] -to [get_clocks top_core]
+   set_multicycle_path -setup -start 2 -from [get_clocks top_core] -to [get_clocks top_half]
+   set_multicycle_path -hold -start 1 -from [get_clocks top_core] -to [get_clocks top_half]
+   set_multicycle_path -setup -start 4 -from [get_clocks top_core] -to [get_clocks top_quarter]
+   set_multicycle_path -hold -start 3 -from [get_clocks top_core] -to [get_clocks top_quarter]
+
+The model's setup and hold checks include the block's 5% derates, but its clock-to-output and clock-tree delays do not,
+so the top applies its own derates to the model as to any cell. In a session on the run r09 views with the top's derates
+taken off, the output slacks of the model still agreed with the flat timing within 6 ps, and its input slacks came out
+130 to 200 ps below it.
+
+The small top of the view check clocks its registers at the clock pin, with no tree. The block's inputs then show hold slacks
+of -0.38 to -0.72 ns on the ADC ports, -0.84 to -0.86 ns on the AXI ports and -1.27 ns on ``rst_n`` (run r09, slow corner, in the model
+and the flat timing alike). A top whose launching registers are clocked near the latencies of the report clears them.
+Otherwise the top must repair hold on those nets.
+
+Reset
+-----
+
+The top's reset controller asserts ``rst_n`` at any time and releases it synchronously to ``clk_core``. The release is a timed
+input with a budget of 3.9 ns, and the same release must drive the top's divider copies. The block retimes ``rst_n`` by two flops
+on the muxed core clock before it clears anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Condition
+   * - ``rst_n``
+     - ``clk_core``
+     - 8 ``clk_core`` cycles
+     - asserted at any time, released synchronously
+   * - ``s_axi_aresetn``
+     - ``clk_half``
+     - 2 ``clk_half`` cycles
+     - asserted while ``rst_n`` is high, and at power-up held low until at least edge ``c = 2``
+
+As built, ``rst_n`` needs only two edges low to stop both divided clocks, and the eight cycles leave margin for the top's
+dividers. ``s_axi_aresetn`` must be held at power-up because the AXI side has no clock while ``rst_n`` is low.
+After the release the retimed reset goes high after edge ``c = 1``, the divided clocks first rise at ``c = 2``,
+and the first AXI transfer can be accepted at ``c = 4``. While ``rst_n`` is low and until the dividers restart, the AXI ready
+outputs are low. What each reset clears and keeps is given in the interface document (Resets).
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+     - Constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``clk_core`` from the pin, ``clk_half`` and ``clk_quarter`` from the dividers
+     - ``barbel_pae_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at 50 ns through all three bypass muxes, with the dividers and the reset retiming bypassed
+     - ``barbel_pae_shift.sdc``
+   * - capture
+     - 0
+     - 0
+     - ``clk_core`` pulses at 7.81 ns, the dividers starting from their reset state
+     - timed by ``func``
+
+The constraints hold ``scan_mode`` and ``scan_en`` by case analysis in both modes, so neither has a timed path and the top must keep
+them static within a mode. Every flop is an ``sg13g2_sdfrbp_1`` on one of 16 chains, the divider and reset retiming flops included,
+and every clock gate takes ``scan_en`` on its test input.
+
+Capture runs on the functional clocks. The test controller drives this sequence, with times from the last shift edge of
+``scan_clk`` and with ``scan_clk`` and ``clk_core`` low (specification, Clocks, resets and modes).
+
+#. The last shift loads the divider flops and their core-domain copies with 0 and both reset retiming flops with 1,
+   so that the core is not cleared when the bypass turns off.
+#. ``scan_en`` falls, and ``scan_mode`` falls at least 12.5 ns later.
+#. The first ``clk_core`` pulse comes at least 25 ns after ``scan_mode`` falls, and further pulses follow at 7.81 ns.
+#. After the last pulse, with ``clk_core`` low, ``scan_mode`` and then ``scan_en`` rise, and the chains shift out.
+
+When the pulse count is not a multiple of four, a divided clock can still be high when its mux returns to ``scan_clk``.
+The switch then gives only a falling edge, which no flop samples.
+
+Scan chains
+~~~~~~~~~~~
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below were traced on the run r09 layout, and the scan shift
+bench (``make netlist-scan``) shifted all 16 chains of its netlist with no wrong bit. No chain inverts between its ports.
+The chains hold all 15,187 scan flops of the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Lockup latches each
+   * - 0, 1
+     - 950
+     - 1
+   * - 2
+     - 950
+     - 0
+   * - 3 to 15
+     - 949
+     - 0
+
+A load of the longest chain takes 950 ``scan_clk`` cycles, 47.5 us at 20 MHz.
+
+SRAM test pins
+~~~~~~~~~~~~~~
+
+The 12 SRAMs are RM_IHPSG13_1P_512x64_c2_bm_bist macros behind the ``sram_512x64`` wrapper, which ties ``A_BIST_CLK``,
+``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN`` and ``A_BIST_REN`` to 0 and ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM`` to zero,
+and holds ``A_DLY`` at 1. No BIST pin of a macro reaches the block's ports, and the macros are not on the scan chains.
+The four code memories can be written and read back over AXI, and the finished half of the store can be read
+(interface document, Register map).
 
 Power
 -----
 
-The block has one supply net, ``VDD``, and one ground net, ``VSS``. Its supply pins are the vertical TopMetal1 straps that cover the core.
-TopMetal2 is not used in the block and is left to the chip grid, whose straps join the block where they cross its TopMetal1 straps.
-The SRAM array supply is joined to ``VDD`` inside the block.
-
-The chip's TopMetal2 strap pitch is assumed to be 100 um, with a ``VDD`` and a ``VSS`` strap in each pitch.
-The block's static IR drop is judged with feed points where those straps cross its TopMetal1 straps.
-This pitch is an assumption, and the chip plan must confirm it.
-
-The static drop limit is 3% per rail, 32.4 mV at the slow corner. The drops of the chip grid and of the block add,
-and the block takes the whole 3% because the chip plan gives it no share yet. When the chip plan sets a share,
-the block's limit is tightened to it.
-
-Scan
-----
-
-The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are 0.
-In ``shift`` both ``scan_mode`` and ``scan_en`` are 1, every clock of the block is ``scan_clk`` through its bypass mux,
-and the dividers and the reset retiming are bypassed.
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. The SRAM array supply is joined to ``VDD`` inside the block.
+Its supply pins are the vertical TopMetal1 straps that cover the core, and TopMetal2 is left to the chip grid, whose straps
+join the block where they cross its TopMetal1 straps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Layer
+     - Direction
      - Use
-   * - ``scan_clk``
-     - 20 MHz shift clock
-   * - ``scan_mode``
-     - 1 selects ``scan_clk`` on every clock and bypasses the dividers and the reset retiming
-   * - ``scan_en``
-     - shift enable, also on the test input of every clock gate
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - 16 chains, driven low at ``scan_out`` until they are stitched
-
-Every flop is a scan flop on one of the 16 chains, the divider and retiming flops included, so a chain holds about 1,000 flops (estimate).
-Capture is defined on the functional clocks, with the bypass muxes switched while all clocks are low and the divider flops
-loaded with their reset state. It is not yet in the constraints and has not been simulated with timing.
-
-Views
------
+   * - Metal1
+     - horizontal
+     - followpins of the cell rows
+   * - Metal5
+     - horizontal
+     - straps 2.0 um wide at a pitch of 75.6 um, and straps across every SRAM
+   * - TopMetal1
+     - vertical
+     - the supply pins, 3.2 um wide, pitch 75.6 um
+   * - TopMetal2
+     - horizontal
+     - not used in the block, left to the chip grid
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Contents
-   * - GDS
-     - the routed layout
-   * - LEF
-     - outline, pins, TopMetal1 supply pins and routing obstructions
-   * - Liberty
-     - one timing view for each of the slow, typical and fast corners, each written with only its own corner loaded
-   * - netlist
-     - the routed Verilog netlist
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - the constraints for ``func`` and for ``shift``
-   * - clock-latency report
-     - arrival of each clock at the registers of each port group, at the slow and fast corners
+   * - Pin
+     - Straps
+     - x of the strap centres (um)
+     - y (um)
+   * - ``VDD``
+     - 40
+     - 85.68 + 75.6 k
+     - 11.12 to 1931.80
+   * - ``VSS``
+     - 41
+     - 47.88 + 75.6 k
+     - 10.71 to 1932.21
 
-Status
-------
+The chip's TopMetal2 grid is assumed to run one ``VDD`` and one ``VSS`` strap in every 100 um, ``VDD`` at y = 25 + 100 k um
+and ``VSS`` at y = 75 + 100 k um. The block's static drop is computed with ideal supplies at the points where those straps cross
+its TopMetal1 straps, 800 points on ``VDD`` and 779 on ``VSS``. The pitch is an assumption, and the chip plan must confirm it.
 
-The views are produced by the flow. None of them has been produced yet, so every view in the table above is pending.
+The limit is 3% per rail, 32.4 mV at the slow corner. The drops of the chip grid and of the block add, and the block takes the
+whole 3% because the chip plan gives it no share yet. When the chip plan sets a share, the block's limit is tightened to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop, sign-off run r06
+   * - ``VDD``
+     - 2.17 mV (0.18%)
+   * - ``VSS``
+     - 1.36 mV (0.11%)
+
+Sign-off computed the drop from the power of its workload run at the typical corner (150.1 mW), so the percentages are of 1.20 V.
+
+Not run and assumed
+-------------------
+
+- The typical Liberty and SPEF views are written but not checked, and the typical corner is not a target.
+- The view check runs at the slow corner only. The fast model, which carries the hold target, is not compared with flat timing.
+- The view check compares 16 of the 337 signal ports.
+- No SPEF view is scaled to its corner. The three SPEFs carry the nominal capacitance, where sign-off uses 1.12 and 0.88 times it.
+- The Liberty model covers ``func`` only. Shift-mode timing at the top needs the netlist, the SPEF and the ``shift`` SDC view.
+- The model has no timing on 31 pins: ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_out[15:0]`` (held low by ``scan_mode``
+  in ``func``), ``s_axi_araddr[1:0]``, ``s_axi_awaddr[1:0]``, ``s_axi_arprot``, ``s_axi_awprot`` (not read), and
+  ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` (always 0, since the slave answers only OKAY and SLVERR).
+- The SPEF view joins the hierarchy only where a port net goes on at the top, so a top that leaves a port unconnected
+  gets that net partly annotated. The view check's top joins all ports for this reason.
+- ``rst_n`` stands at x 232.8 um on the south edge, beside the scan ports in the west end column, and not at mid-south
+  beside ``clk_core`` as the floorplan document gives (Pins). The view check holds only its edge.
+- ``clk_core`` stands 9.5 um from the middle of the south edge, against the 10 um that the view check allows.
+- The static drop figure is of the run r06 layout, not of run r09, and rests on the assumed chip strap pitch.
+- The drivers and loads at the ports are assumed and must be confirmed by the top.
+- The capture bench of the routed netlist (``make netlist-capture``) was not run on the run r09 layout.
+- Sign-off run r06 failed its electrical check on a clock buffer with a fanout of 9 and on two scan outputs that drive
+  over 600 fF in ``shift``. That check has not been run on the run r09 layout.
+- The figures here are of run r09 or r06 and will be replaced by the figures of the release run.
