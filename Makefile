@@ -230,10 +230,11 @@ ci:
 	$(MAKE) -f $(ROOT)/Makefile route-check
 	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ROUTED_DEF)
 
-# router violations and slack of the routed layout, against the pending list
-route-check: $(BUILD)/stamps/finish.done $(ROOT)/scripts/route_check.py
+# router violations of the routed layout and slack of the final one after the ECO, against the pending list
+route-check: $(BUILD)/stamps/eco.done $(ROOT)/scripts/route_check.py
 	python3 $(ROOT)/scripts/route_check.py --reports $(ORFS_WORK)/reports/ihp-sg13g2/barbel_pae/base \
-	  --logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/base --pending $(ROOT)/signoff/pending
+	  --logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/base --final-logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/eco \
+	  --pending $(ROOT)/signoff/pending
 
 # the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the
 # project's own checks of what the command does not measure

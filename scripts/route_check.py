@@ -30,14 +30,17 @@ def main():
     parser.add_argument("--logs", required=True, type=pathlib.Path)
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--pending", required=True, type=pathlib.Path)
+    # the final report of the layout that is handed off, after the ECO; the router's own logs by default
+    parser.add_argument("--final-logs", type=pathlib.Path)
     args = parser.parse_args()
+    final_logs = args.final_logs or args.logs
 
     listed = pending_keys(args.pending)
     figures = [
         ("route_drc", metric(args.logs, "5_2_route", "detailedroute__route__drc_errors"), "router DRC violations", lambda v: v == 0),
         ("route_antenna", metric(args.logs, "5_2_route", "detailedroute__antenna__violating__nets"), "nets with antenna violations", lambda v: v == 0),
-        ("route_setup", metric(args.logs, "6_report", "finish__timing__setup__ws"), "worst setup slack (ns)", lambda v: v >= 0),
-        ("route_hold", metric(args.logs, "6_report", "finish__timing__hold__ws"), "worst hold slack (ns)", lambda v: v >= 0),
+        ("route_setup", metric(final_logs, "6_report", "finish__timing__setup__ws"), "worst setup slack (ns)", lambda v: v >= 0),
+        ("route_hold", metric(final_logs, "6_report", "finish__timing__hold__ws"), "worst hold slack (ns)", lambda v: v >= 0),
     ]
 
     # the router's own report must exist, and an empty one means no violation
