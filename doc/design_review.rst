@@ -3,7 +3,7 @@ Barbel-PAE design review
 
 Each row below is a concrete case that failed against the plan, with its severity, the fix that the plan and the specification
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
-Rows R1 to R11 were found in the plan before design work. Rows R12 to R15 were added later, with the dispositions that the
+Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
 specification now gives. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
@@ -23,8 +23,8 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - The top releases ``rst_n`` synchronously to ``clk_core`` as a timed input, and the dividers restart a fixed number of
        cycles after the release (interface document, Clocks and cycle count).
      - Control testbench run ``reset_core``, which models the top's divider copies from the same ``rst_n`` and checks every
-       AXI and event output against their phase (passes, commit f3a2ae6). The main bench checks the same phase in every run. Recovery and removal on ``rst_n`` in sign-off timing
-       (not yet run, since there is no routed layout).
+       AXI and event output against their phase (passes, commit f3a2ae6). The main bench checks the same phase in every run. Recovery and removal on the
+       retimed reset in sign-off timing, both modes at every corner (check ``slack``, passes in the closing run r10).
    * - R2
      - high
      - The coherent sums of the lanes and the store were 24 bits with neither saturation nor bound.
@@ -95,9 +95,9 @@ specification now gives. A test that does not exist yet is marked as not yet wri
        Delaying the core tree to match broke both the 3.0 ns cap and the 0.6 ns crossing skew.
      - The divider flops are clocked from the root mux ahead of the core tree and outside its balancing, and each divided
        clock's path is budgeted at 2.86 ns before derate (specification, Sizes and margins).
-     - Insertion-delay and crossing-skew script (``scripts/clock_report.tcl``) on each routed layout at the slow and fast corners.
-       On the r06 layout the divided clocks reach their crossing flops within 0.36 ns of the core clock; ``clk_core`` skew is
-       0.601 ns at the slow corner, 1 ps over its limit, and stays open.
+     - Insertion-delay and crossing-skew script (``scripts/clock_report.tcl``, ``make clock-check``) on each routed layout at the slow
+       and fast corners, with the extracted wires at the capacitance of sign-off's corners. The closing run r10 and its figures are in
+       the run record of the clock closure (runs folder); on the r09 layout the crossings are within 0.197 ns and ``clk_core`` skew is 0.451 ns at the slow corner.
    * - R11
      - medium
      - A core of 3.0 by 1.9 mm left 3.76 mm2 for cells. The placed cells, with scan, kept registers and the clock tree, fill
@@ -121,13 +121,24 @@ specification now gives. A test that does not exist yet is marked as not yet wri
    * - R14
      - medium
      - Scan capture had no defined clocking.
-     - The specification now defines capture on the functional clocks, with the bypass muxes switched while all clocks are
-       low and the divider flops loaded with their reset state. This is not yet in the constraints and has not been simulated
-       with timing, so the case stays open.
-     - None yet. The case is open.
+     - Capture runs on the functional clocks, with the bypass muxes switched while all clocks are low, the divider flops
+       loaded with their reset state and the reset retiming flops loaded as released. The functional mode's timing covers
+       every capture path (specification, Clocks, resets and modes).
+     - Capture bench of the routed netlist (``tests/netlist/scan_capture_tb.sv``, ``make netlist-capture``) with the layout's
+       delays, one, two and four pulses, every flop of the 16 chains compared with the next state, at the slow and fast
+       corners (passes on the r06 and r09 layouts, and in the closing run r10).
    * - R15
      - medium
      - The behaviour while ``adc_valid`` is low was not defined.
      - Every NCO, the replica and the sample pipeline advance in every core cycle, and an invalid cycle adds zero
        (interface document, Front end rotation).
      - Top-level testbench run ``dropped``, with samples dropped rather than paused (passes, commit d3fd024).
+   * - R16
+     - medium
+     - Found while writing the control bench's ``urgent`` run: with ``ACQ_START`` and ``TRACK_START`` in one command, tracking
+       loads the reference phase from before the new acquisition. With a rate of 0, an old phase of 0x1000 and a new
+       ``ACQ_CODE_PHASE`` of 0x3000, ``TRACK_PHASE`` reads 0x1000, where ``TRACK_START`` alone reads 0x3000. The formula of the
+       specification's Tracking timing section, with its start cycle two cycles after the command, gives the new phase.
+     - None yet. The RTL is frozen, and the case is open: either the specification states that a combined command takes the
+       phase from before the acquisition, or a later RTL change makes the combined command follow the formula.
+     - None yet. The ``urgent`` run issues the combined command but does not depend on the phase it loads.

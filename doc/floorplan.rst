@@ -107,11 +107,14 @@ Pins
      - ``s_axi_*``, ``evt_valid``, ``evt_data``
      - 154
    * - south, middle
-     - ``clk_core``, ``rst_n``
-     - 2
-   * - south, below the end columns
-     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - 35
+     - ``clk_core``
+     - 1
+   * - south, below the west end column
+     - ``rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``
+     - 20
+   * - south, below the east end column
+     - ``scan_out``
+     - 16
 
 The 154 north pins over a west end column of about 353 um stand at a pitch of about 2.3 um (estimate).
 
