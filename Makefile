@@ -171,18 +171,21 @@ clock-report:
 	test $$slow -eq 0 && test $$fast -eq 0
 
 # the clock-latency report of the hand-off: the functional clocks and scan_clk at both corners, on the
-# final layout with the views' own parasitics, one corner and mode a session
-$(VIEWS_CLOCK_REPORT): $(BUILD)/views/barbel_pae_slow.spef $(BUILD)/views/barbel_pae_fast.spef $(ECO_DEF) \
-  $(ROOT)/scripts/clock_report.tcl
-	mkdir -p $(BUILD)/views_log/clock
+# final layout, one corner and mode a session, with the extraction of the clock check so that the two agree
+# The first session extracts; the others read its nominal spef, which the script scales to each corner.
+VIEWS_CLOCK_LOG = $(BUILD)/views_log/clock
+$(VIEWS_CLOCK_REPORT): $(ECO_DEF) $(ROOT)/scripts/clock_report.tcl $(ROOT)/scripts/scale_spef.py
+	rm -rf $(VIEWS_CLOCK_LOG)
+	mkdir -p $(VIEWS_CLOCK_LOG) $(dir $@)
 	status=0; for run in func:slow shift:slow func:fast shift:fast; do mode=$${run%%:*}; corner=$${run##*:}; \
 	  if [ $$corner = slow ]; then libs="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)"; factor=1.12; \
 	  else libs="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)"; factor=0.88; fi; \
-	  MODE=$$mode CORNER=$$corner RC_FACTOR=$$factor LIB_FILES="$$libs" SPEF_FILE=$(BUILD)/views/barbel_pae_$$corner.spef \
-	  $(subst DEF_FILE=$(CLOCK_DEF),DEF_FILE=$(ECO_DEF),$(subst REPORT_DIR=$(REPORTS),REPORT_DIR=$(BUILD)/views_log/clock,$(CLOCK_REPORT))) \
-	    > $(BUILD)/views_log/clock/$${mode}_$${corner}.log 2>&1 || status=1; done; \
-	  cat $(BUILD)/views_log/clock/clock_latency_slow.rpt $(BUILD)/views_log/clock/clock_latency_shift_slow.rpt \
-	    $(BUILD)/views_log/clock/clock_latency_fast.rpt $(BUILD)/views_log/clock/clock_latency_shift_fast.rpt > $@.new \
+	  spef=; [ $$run = func:slow ] || spef=SPEF_FILE=$(VIEWS_CLOCK_LOG)/clock_slow.spef; \
+	  env $$spef MODE=$$mode CORNER=$$corner RC_FACTOR=$$factor LIB_FILES="$$libs" \
+	  $(subst DEF_FILE=$(CLOCK_DEF),DEF_FILE=$(ECO_DEF),$(subst REPORT_DIR=$(REPORTS),REPORT_DIR=$(VIEWS_CLOCK_LOG),$(CLOCK_REPORT))) \
+	    > $(VIEWS_CLOCK_LOG)/$${mode}_$${corner}.log 2>&1 || status=1; done; \
+	  cat $(VIEWS_CLOCK_LOG)/clock_latency_slow.rpt $(VIEWS_CLOCK_LOG)/clock_latency_shift_slow.rpt \
+	    $(VIEWS_CLOCK_LOG)/clock_latency_fast.rpt $(VIEWS_CLOCK_LOG)/clock_latency_shift_fast.rpt > $@.new \
 	  && test $$status -eq 0 && mv $@.new $@
 
 # setup paths of the placed layout at the slow corner
