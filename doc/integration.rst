@@ -7,8 +7,8 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-The figures below come from the routed layout of run r09, which is the layout of the working tree before the closing run,
-unless a figure names another run. The block is not signed off.
+The figures below come from the release run r10 (``make signoff`` from an empty build folder), whose layout is the same as
+that of run r09 (the final DEF is identical), unless a figure names another run. The block is not signed off.
 
 Views
 -----
@@ -73,16 +73,18 @@ The corners are those of the kit's Liberty files.
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C``
 
 The kit's extraction rules hold one nominal process model, so the three SPEF views carry the same wires with the same resistance
-and capacitance. In run r09 they differ only in a few values of one net, in the fourth digit. Sign-off times the slow corner with
-1.12 times that capacitance and the fast corner with 0.88 times it (sign-off run r06 reports 1,381 pF of wire at slow, 1,233 pF at
-typical and 1,085 pF at fast). A top that reads the SPEF views must scale them by the same factors to time the block as sign-off did.
-The Liberty models and the clock-latency report are computed at the nominal capacitance.
+and capacitance. In run r10 they differ only in a few values of one net, in the fourth digit. Sign-off times the slow corner with
+1.12 times that capacitance and the fast corner with 0.88 times it (sign-off of run r10 reports 1,376 pF of wire at slow, 1,229 pF at
+typical and 1,081 pF at fast). A top that reads the SPEF views must scale them by the same factors to time the block as sign-off did.
+The Liberty models are computed at the nominal capacitance of the router's extraction. The clock-latency report is timed on
+OpenROAD's extraction of the same layout at the capacitance of sign-off's corners; on the clock tree the two extractions differ by up to 0.09 ns
+of arrival at the slow corner.
 
 The SDC views need no file or procedure of the project. Each port budget is written against a named reference register,
 the one whose clock arrival is nearest the mean arrival of its clock at the block's registers. Both views hold ``scan_mode``
 and ``scan_en`` by case analysis, and both set the 5% early and late derates and the clock uncertainties of the specification.
 
-A layout other than the flow's is given by three overrides, as it was for the views of run r09, with ``LAYOUT``
+A layout other than the flow's is given by three overrides, as it was for the views of run r09 during the closure, with ``LAYOUT``
 standing for the folder that holds it. ``ECO_DEF`` is the DEF that the clock-latency rule reads.
 
 .. code-block:: sh
@@ -95,11 +97,11 @@ View check
 
 The view check (``make views-check``, part of ``make views``) holds the views against the layout at the slow corner.
 It reads both SDC views back into the netlist and requires them to be written again unchanged (1,021 lines in ``func`` and
-1,013 in ``shift``, run r09). It checks that each signal pin of the LEF stands on its edge and layer, that the supply pins lie on
+1,013 in ``shift``, runs r09 and r10). It checks that each signal pin of the LEF stands on its edge and layer, that the supply pins lie on
 TopMetal1 only, that the obstructions cover Metal1 to Metal5, and that the Liberty model has the same 337 pins.
 It then places the block under a small top with registers and divided clocks of its own, and times 16 ports (32 setup and hold slacks)
 once through the slow model and once flat, through the routed netlist with the slow SPEF. The check fails when a slack is missing
-or when the two differ by more than 25 ps. In run r09 it passed with a worst difference of 20.4 ps, at ``adc_valid`` hold.
+or when the two differ by more than 25 ps. In runs r09 and r10 it passed with a worst difference of 20.4 ps, at ``adc_valid`` hold.
 The model gives each port a lumped capacitance where the flat timing drives the resistance of the port net, so the two can
 differ by some picoseconds on a long port net.
 
@@ -107,7 +109,7 @@ Ports
 -----
 
 Every data and control input has a register directly behind it, and every data and control output comes from a register,
-apart from the AXI ready outputs (interface document, Ports). Pin positions are read from the LEF view of run r09 and are given
+apart from the AXI ready outputs (interface document, Ports). Pin positions are read from the LEF view of run r09, the same layout as r10, and are given
 in um along the edge from the south-west corner. All pins are 0.2 by 0.72 um.
 
 .. list-table::
@@ -242,7 +244,7 @@ which are clocked from the root mux and count for insertion delay but not for sk
 the capture clock pin over all register-to-register paths between ``clk_core`` and the divided clock, in both directions,
 with the late derate on both.
 
-.. list-table:: Clock arrival in ns, run r09, layout of the working tree before the closing run
+.. list-table:: Clock arrival in ns, release run r10 (build/flow/views/barbel_pae_clock_latency.rpt)
    :header-rows: 1
 
    * - Clock
@@ -257,80 +259,82 @@ with the late derate on both.
    * - ``clk_core``
      - slow
      - 13,995
-     - 2.122
-     - 2.466
-     - 2.551
-     - 1.916
-     - 0.325
+     - 2.271
+     - 2.628
+     - 2.722
+     - 2.049
+     - 0.339
      - --
    * - ``clk_half``
      - slow
      - 475
-     - 2.356
-     - 2.392
-     - 2.414
-     - 2.118
-     - 0.325
-     - -0.149 to +0.147
+     - 2.509
+     - 2.540
+     - 2.563
+     - 2.254
+     - 0.339
+     - -0.178 to +0.197
    * - ``clk_quarter``
      - slow
      - 729
-     - 2.383
-     - 2.398
-     - 2.412
-     - 2.142
-     - 0.325
-     - -0.122 to +0.101
+     - 2.527
+     - 2.537
+     - 2.551
+     - 2.270
+     - 0.339
+     - -0.191 to +0.158
    * - ``clk_core``
      - fast
      - 13,995
-     - 0.932
-     - 1.071
-     - 1.105
-     - 0.840
-     - 0.138
+     - 0.952
+     - 1.113
+     - 1.171
+     - 0.859
+     - 0.134
      - --
    * - ``clk_half``
      - fast
      - 475
-     - 1.057
-     - 1.067
-     - 1.074
-     - 0.950
-     - 0.138
-     - -0.043 to +0.032
+     - 1.116
+     - 1.130
+     - 1.142
+     - 1.003
+     - 0.134
+     - -0.051 to +0.032
    * - ``clk_quarter``
      - fast
      - 729
-     - 1.076
-     - 1.081
-     - 1.085
-     - 0.967
-     - 0.138
-     - -0.026 to +0.017
+     - 1.132
+     - 1.142
+     - 1.154
+     - 1.018
+     - 0.134
+     - -0.024 to +0.025
    * - ``scan_clk``
      - slow
      - 15,199
-     - 2.781
-     - 3.562
-     - 3.711
-     - 2.506
-     - 1.485
+     - 3.025
+     - 3.818
+     - 3.977
+     - 2.726
+     - 1.594
      - --
    * - ``scan_clk``
      - fast
      - 15,199
-     - 1.218
-     - 1.515
-     - 1.574
-     - 1.098
-     - 0.607
+     - 1.245
+     - 1.521
+     - 1.601
+     - 1.123
+     - 0.565
      - --
 
 The least ``clk_core`` arrival is at an SRAM, since the SRAM clock pins are clocked ahead of their read registers.
-The 12 SRAMs take ``clk_core`` at 2.122 to 2.273 ns and the flops at 2.359 to 2.551 ns at the slow corner.
-The 3.0 ns and 0.6 ns limits hold at both corners in this run. They bind the functional clocks only, and ``scan_clk``
-is reported for the balancing of the test clock.
+The 12 SRAMs take ``clk_core`` at 2.271 to 2.453 ns and the flops at 2.542 to 2.722 ns at the slow corner.
+The figures are timed with the extracted wires at the capacitance of sign-off's corners (1.12 times nominal at the slow corner,
+0.88 at the fast one), by the same script and extraction as the clock check of ``make signoff``.
+The 3.0 ns and 0.6 ns limits hold at both corners, with 0.28 ns and 0.15 ns to spare at the slow corner. They bind the
+functional clocks only, and ``scan_clk`` is reported for the balancing of the test clock.
 
 Timing with the Liberty model
 -----------------------------
@@ -453,7 +457,7 @@ The switch then gives only a falling edge, which no flop samples.
 Scan chains
 ~~~~~~~~~~~
 
-Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below were traced on the run r09 layout, and the scan shift
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The lengths below were traced on the run r09 layout, the same as r10's, and the scan shift
 bench (``make netlist-scan``) shifted all 16 chains of its netlist with no wrong bit. No chain inverts between its ports.
 The chains hold all 15,187 scan flops of the block.
 
@@ -558,12 +562,10 @@ Not run and assumed
   ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` (always 0, since the slave answers only OKAY and SLVERR).
 - The SPEF view joins the hierarchy only where a port net goes on at the top, so a top that leaves a port unconnected
   gets that net partly annotated. The view check's top joins all ports for this reason.
-- ``rst_n`` stands at x 232.8 um on the south edge, beside the scan ports in the west end column, and not at mid-south
-  beside ``clk_core`` as the floorplan document gives (Pins). The view check holds only its edge.
+- ``rst_n`` stands at x 232.8 um on the south edge, beside the scan ports in the west end column, as the floorplan
+  document gives (Pins). The view check holds only its edge.
 - ``clk_core`` stands 9.5 um from the middle of the south edge, against the 10 um that the view check allows.
 - The static drop figure is of the run r06 layout, not of run r09, and rests on the assumed chip strap pitch.
 - The drivers and loads at the ports are assumed and must be confirmed by the top.
-- The capture bench of the routed netlist (``make netlist-capture``) was not run on the run r09 layout.
-- Sign-off run r06 failed its electrical check on a clock buffer with a fanout of 9 and on two scan outputs that drive
-  over 600 fF in ``shift``. That check has not been run on the run r09 layout.
-- The figures here are of run r09 or r06 and will be replaced by the figures of the release run.
+- The capture bench of the routed netlist (``make netlist-capture``) runs with the delays of a nominal extraction of the layout,
+  not scaled to sign-off's corners.

@@ -92,3 +92,42 @@ the units were being written, at 128 lanes.
      - 0 in detailed routing
      - 0 router, 0 deck
      - 5.91 mm2 core, 61.9% utilization
+   * - r07 scan outputs at their ports, SRAM moves within fanout
+     - working changes on 3581c9d
+     - routed, tree stage judged
+     - not timed
+     - --
+     - --
+     - 0
+     - not run
+     - --
+   * - r08 SRAM lead window
+     - working changes on 3581c9d
+     - ECO, partial sign-off t08
+     - -0.472 (sign-off)
+     - -1.793
+     - +0.346 (sign-off)
+     - 0
+     - not run
+     - --
+   * - r09 ECO on scaled extraction, dead clock buffers out
+     - f017b3b and later, uncommitted Makefile parts
+     - ECO, partial sign-off t09
+     - +0.045 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - not run
+     - --
+   * - r10 closing run, ``make signoff`` from an empty build folder
+     - bebb192
+     - GDS after ECO, whole sign-off with ``--record``, own checks
+     - +0.045 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 5.91 mm2 core, 61.8% utilization
+
+Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, and run r10 in ``r10_closing_run.rst``.
+The final DEF of r10 is identical to that of r09.
