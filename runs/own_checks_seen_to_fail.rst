@@ -1,0 +1,45 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a bad input and failed, as below. The two marked as release faults are
+also entries of ``signoff/barbel_pae.toml`` (``[[fault]]``, ``release = true``), which sign-off plants in a copy of the project
+at a release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - floorplan and scan targets (``make floorplan-report``)
+     - ``MAX_ROUTING_LAYER = TopMetal1`` in a copy of ``flow/config.mk`` (release fault ``floorplan_routing_layer``)
+     - "FAIL  layers: signals route up to TopMetal1", exit 2 (copy of commit 7662710 with the r09 placed DEF)
+   * - insertion delay and skew (``make clock-report``)
+     - a skew limit of 0.3 ns (``MAX_SKEW=0.3``; release fault ``clock_skew_limit`` lowers the default in the script)
+     - "FAIL clk_core skew 0.451 ns, over 0.3", exit 1 (r09 layout, slow corner)
+   * - route check (``make route-check``)
+     - the routed stage's slack before the ECO, read by the first version of the check
+     - "FAIL route_setup worst setup slack (ns): -0.226223" (r09)
+   * - scan shift (``tests/netlist/scan_shift_tb.sv``)
+     - a chain file that gives chain 5 one flop less (948 for 949)
+     - "chain 5: edge 947 gives x", "scan shift: 1 of 16 chains do not shift", exit 1 (r10 layout netlist)
+   * - scan capture (``make netlist-capture``)
+     - an order file with one flop's inversion count raised (chain 5, position 400), and one with a flop left out
+     - 2 mismatches and "scan_capture_tb: FAIL", exit 2; "chain 5: 948 flops in the order, 949 in the chain", exit 2 (r06 layout)
+   * - four-state reset (``tests/netlist/reset_x_tb.sv``)
+     - the layout netlist with the reset of ``u_aggressor_gen.dac_valid`` tied off and its input fed back from its output
+     - "dac_valid: 518 cycles failed", "reset from X: 522 of 5169 checks failed", exit 1 (r10 layout netlist)
+   * - view check (``make views-check``)
+     - a slow model with the arcs of ``evt_data[0]`` removed; a model written without extracted wires; the LEF abstract with
+       its full obstructions; a missing Liberty file; an SPEF with every 50th net removed; a garbage line in the flat slack file
+     - each a FAIL line and a non-zero exit (r06 layout): 2 missing arcs; 32 slacks over the tolerance, by up to 1.3 ns;
+       an obstruction on TopMetal1; a missing file; 2,632 unannotated nets; an unparsed line
+   * - size table (``scripts/size_table.py``)
+     - a missing report, a corrupted line, lane cells raised by 1,200, a report cut to 5 lines
+     - "missing", "cannot parse", "more than 1% from the flat run", "units without cells", each exit 1 or 2
+   * - SPEF scaler (``scripts/scale_spef.py``)
+     - a SPEF whose ``*D_NET`` line has no capacitance; a factor of 3
+     - "cannot read '``*D_NET a``'" and "factor 3.0 outside 0.5 to 2", each exit 1
+
+The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
+``make netlist-checks`` builds, with the same options as its rules.
