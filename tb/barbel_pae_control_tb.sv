@@ -2536,16 +2536,19 @@ module barbel_pae_control_tb;
     int tint;
     int idle_latency;
     int latency;
+    string what;
     start_up();
     glitch_enable = 1'b1;
 
-    // victim memory 0 holds +1 chips everywhere but in the word that the bench reads
-    for (int w = 0; w < 512; w++) begin
-      cm_load(0, w, (w == READ_WORD) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0);
+    // both victim memories hold +1 chips everywhere but in the word that the bench reads
+    for (int v = 0; v < 2; v++) begin
+      for (int w = 0; w < 512; w++) begin
+        cm_load(v, w, (w == READ_WORD) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0);
+      end
     end
     idle_latency = 0;
     for (int i = 0; i < 4; i++) begin
-      cm_check(0, READ_WORD, i % 2, "idle");
+      cm_check(i / 2, READ_WORD, i % 2, "idle");
       latency = last_done_c - last_accept_c;
       idle_latency = (latency > idle_latency) ? latency : idle_latency;
     end
@@ -2558,38 +2561,43 @@ module barbel_pae_control_tb;
     reg_set(REG_ACQ_WINDOWS, 32'h0);
     reg_set(REG_TINT, tint);
     reg_set(REG_LOOP_SHAPE, 32'h0);
-    reg_set(REG_CTRL, 32'h0);
     adc_mode = 1;
     adc_i = 8'd64;
     adc_q = 8'd0;
-    reg_set(REG_ACQ_CODE_PHASE, 32'h0800);
-    command(CMD_ACQ_START, "first acquisition");
-    core_cycles(100);
 
-    // With the start pulse in cycle s, acquisition fetches its two new words in s+5 and s+7 and tracking in s+6 and s+8.
-    // The read is taken after the command's write response, so its request comes in s+6 and has waited two cycles in s+8.
-    // A tracking fetch granted beside it would fill the buffer with the read word, and D would no longer be 0 where the phase crosses it.
-    for (int i = 0; i < 6; i++) begin
-      reg_set(REG_ACQ_CODE_PHASE, 32'h1000 * (i + 1));
-      reg_set(REG_TRACK_HYP, 32'(i));
-      command_then_access(CMD_ACQ_START | CMD_TRACK_START, cm_address(0, READ_WORD, i % 2), 1'b0, 32'h0,
-                          1 + i % 3, resp, data);
-      expect_true(resp == OKAY, $sformatf("start %0d: read behind the command answered %0d", i, resp));
-      expect_equal(data, 32'hFFFF_FFFF, $sformatf("start %0d: read behind the command", i));
-      latency = last_done_c - last_accept_c;
-      checks++;
-      if (latency > idle_latency + 2) begin
-        fail($sformatf("start %0d: read took %0d core cycles, idle %0d, grant within two cycles of the request", i, latency, idle_latency));
+    // Acquisition and tracking both read victim memory v, so the collision is repeated on the arbiter of each victim memory.
+    for (int v = 0; v < 2; v++) begin
+      reg_set(REG_CTRL, (v != 0) ? 32'h3 : 32'h0);
+      reg_set(REG_ACQ_CODE_PHASE, 32'h0800);
+      command(CMD_ACQ_START, "first acquisition");
+      core_cycles(100);
+
+      // With the start pulse in cycle s, acquisition fetches its two new words in s+5 and s+7 and tracking in s+6 and s+8.
+      // The read is taken after the command's write response, so its request comes in s+6 and has waited two cycles in s+8.
+      // A tracking fetch granted beside it would fill the buffer with the read word, and D would no longer be 0 where the phase crosses it.
+      for (int i = 0; i < 6; i++) begin
+        what = $sformatf("memory %0d start %0d", v, i);
+        reg_set(REG_ACQ_CODE_PHASE, 32'h1000 * (i + 1));
+        reg_set(REG_TRACK_HYP, 32'(i));
+        command_then_access(CMD_ACQ_START | CMD_TRACK_START, cm_address(v, READ_WORD, i % 2), 1'b0, 32'h0,
+                            1 + i % 3, resp, data);
+        expect_true(resp == OKAY, $sformatf("%s: read behind the command answered %0d", what, resp));
+        expect_equal(data, 32'hFFFF_FFFF, $sformatf("%s: read behind the command", what));
+        latency = last_done_c - last_accept_c;
+        checks++;
+        if (latency > idle_latency + 2) begin
+          fail($sformatf("%s: read took %0d core cycles, idle %0d, grant within two cycles of the request", what, latency, idle_latency));
+        end
+        wait_until_c(last_cmd_c + 16 * tint);
+        read_okay(REG_STATUS, status);
+        expect_true(status[ST_TRACK_RUNNING] && status[ST_ACQ_RUNNING], $sformatf("%s: STATUS 0x%02h", what, status));
+        read_expect(REG_TRACK_RATE_LO, 32'h0, OKAY, $sformatf("%s: TRACK_RATE_LO with equal early and late chips", what));
+        read_expect(REG_TRACK_RATE_HI, 32'h1, OKAY, $sformatf("%s: TRACK_RATE_HI with equal early and late chips", what));
       end
-      wait_until_c(last_cmd_c + 16 * tint);
-      read_okay(REG_STATUS, status);
-      expect_true(status[ST_TRACK_RUNNING] && status[ST_ACQ_RUNNING], $sformatf("start %0d: STATUS 0x%02h", i, status));
-      read_expect(REG_TRACK_RATE_LO, 32'h0, OKAY, $sformatf("start %0d: TRACK_RATE_LO with equal early and late chips", i));
-      read_expect(REG_TRACK_RATE_HI, 32'h1, OKAY, $sformatf("start %0d: TRACK_RATE_HI with equal early and late chips", i));
+      command(CMD_ACQ_STOP | CMD_TRACK_STOP, "stop");
+      cm_check(v, READ_WORD, 0, "after the starts");
+      cm_check(v, READ_WORD - 1, 1, "after the starts");
     end
-    command(CMD_ACQ_STOP | CMD_TRACK_STOP, "stop");
-    cm_check(0, READ_WORD, 0, "after the starts");
-    cm_check(0, READ_WORD - 1, 1, "after the starts");
     axi_settle("urgent");
     glitch_enable = 1'b0;
   endtask
