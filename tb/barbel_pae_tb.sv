@@ -34,6 +34,7 @@ module barbel_pae_tb;
   localparam logic [15:0] REG_AGG_CODE_PHASE  = 16'h006C;
   localparam logic [15:0] REG_AGG_FREQ        = 16'h0070;
   localparam logic [15:0] REG_AGG_AMPLITUDE   = 16'h0074;
+  localparam logic [15:0] REG_EVT_OVERFLOW    = 16'h0078;
   localparam logic [15:0] STORE_BASE          = 16'h4000;
   localparam logic [15:0] CODE_BASE           = 16'h8000;
 
@@ -355,6 +356,12 @@ module barbel_pae_tb;
     evt_outputs_seen = evt_now;
   end
 
+  // evt_valid in reset, from the third edge that samples rst_n low
+
+  always @(negedge clk_core) begin
+    if (!rst_n && low_edges >= 3 && evt_valid !== 1'b0) fail("evt_valid high while rst_n is low");
+  end
+
   // AXI master on the clk_half copy: inputs change just after a rise and are judged just before the next
 
   longint last_response_edge = 0;
@@ -501,6 +508,29 @@ module barbel_pae_tb;
       reg_read(CODE_BASE + 16'(memory * 16'h1000 + 4 * half), value);
       if (value !== code.half_word(half))
         fail($sformatf("code memory %0d half %0d reads %h, written %h", memory, half, value, code.half_word(half)));
+    end
+  endtask
+
+  // every readable register that holds still after both resets
+  task automatic check_reset_values();
+    logic [15:0] address[$];
+    logic [31:0] expected[$];
+    logic [31:0] value;
+    address = '{REG_CTRL, REG_CMD, REG_STATUS, REG_CARRIER_FREQ, REG_ACQ_RATE_LO, REG_ACQ_RATE_HI,
+                REG_ACQ_CODE_PHASE, REG_SEG, REG_ACQ_SHAPE, REG_ACQ_WINDOWS, REG_THRESHOLD, REG_ACQ_START_CYCLE,
+                REG_PEAK_ENERGY, REG_PEAK_HYP, REG_OVER_COUNT, REG_RESULT_COUNT, REG_TINT, REG_LOOP_SHAPE,
+                REG_TRACK_HYP, REG_LOCK_THRESHOLD, REG_TRACK_RATE_LO, REG_TRACK_RATE_HI, REG_TRACK_PHASE,
+                REG_AGG_OFFSET_LO, REG_AGG_OFFSET_HI, REG_AGG_CODE_PHASE, REG_AGG_FREQ, REG_AGG_AMPLITUDE,
+                REG_EVT_OVERFLOW};
+    expected = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1,
+                 32'h0, 32'd128, 32'h0010_0101, 32'h1, 32'hFFFF, 32'h0,
+                 32'h0, 32'h0, 32'h0, 32'h0, 32'd2048, 32'h0002_0810,
+                 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
+                 32'h0, 32'h0, 32'h0, 32'h0, 32'h80,
+                 32'h0};
+    foreach (address[i]) begin
+      reg_read(address[i], value);
+      if (value !== expected[i]) fail($sformatf("register %h reads %h after reset, reset value %h", address[i], value, expected[i]));
     end
   endtask
 
@@ -757,6 +787,7 @@ module barbel_pae_tb;
     reset_block();
     read_params();
     params_known = 1'b1;
+    check_reset_values();
     case (test_name)
       "workload": run_workload();
       "acquire": run_acquire();

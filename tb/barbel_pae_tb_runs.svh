@@ -168,6 +168,35 @@
       reg_read(STORE_BASE + 16'(8 * h + 4), high);
       if ({high, low} !== model.store_word(h)) fail($sformatf("store h=%0d changed after a stopped window", h));
     end
+
+    reset_while_sending();
+  endtask
+
+  // rst_n while the queued result event is on the port: evt_valid falls and the queue is emptied
+  task automatic reset_while_sending();
+    logic [31:0] value;
+    longint begun;
+    longint words_before;
+    words_before = evt_words;
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1));
+    begun = cycle;
+    while (evt_valid !== 1'b1 && cycle - begun < 200) @(negedge clk_core);
+    if (evt_valid !== 1'b1) begin
+      fail("no queued event word after evt_enable is set");
+      return;
+    end
+
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    rst_n = 1'b1;
+    wait_until(16);
+    reg_read(REG_CTRL, value);
+    if (value !== ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1)) fail($sformatf("CTRL %h after rst_n alone", value));
+    reg_read(REG_STATUS, value);
+    if (value !== 32'h0) fail($sformatf("STATUS %h after rst_n alone", value));
+    wait_cycles(64);
+    if (evt_words != words_before + 1)
+      fail($sformatf("%0d event words sent around rst_n, expected the one on the port", evt_words - words_before));
   endtask
 
   // full scale at settings past every saturation bound
@@ -508,6 +537,30 @@
                    end_edge, end_edge + latency, visible_edge));
     figure("code_loop_latency_cycles", real'(latency));
     if (latency > 16) fail($sformatf("code loop latency %0d cycles", latency));
+
+    // TRACK_STOP, then an acquisition rate below 2^32, which zero input leaves where tracking starts it
+    command(CMD_TRACK_STOP);
+    wait_cycles(16);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0 || value[4] !== 1'b0) fail($sformatf("tracking or lock still set after TRACK_STOP, STATUS %h", value));
+    reg_write(REG_ACQ_RATE_LO, 32'hC000_1234);
+    reg_write(REG_ACQ_RATE_HI, 32'h0);
+    command(CMD_ACQ_START);
+    command(CMD_ACQ_STOP);
+    command(CMD_TRACK_START);
+    wait_cycles(20 * TRACK_TINT);
+    reg_read(REG_TRACK_RATE_LO, value);
+    final_rate[31:0] = value;
+    reg_read(REG_TRACK_RATE_HI, value);
+    final_rate[47:32] = value[15:0];
+    if (value[31:16] !== 16'h0 || final_rate !== phase_t'(48'h0_C000_1234))
+      fail($sformatf("TRACK_RATE %h with zero input from ACQ_RATE C0001234", final_rate));
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b1) fail($sformatf("tracking not running after TRACK_START, STATUS %h", value));
+    command(CMD_TRACK_STOP);
+    wait_cycles(16);
+    reg_read(REG_STATUS, value);
+    if (value[3] !== 1'b0) fail($sformatf("tracking still running after TRACK_STOP, STATUS %h", value));
   endtask
 
   // mismatching DAC samples for one choice of integration phase, latency and sample offset;
