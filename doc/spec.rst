@@ -618,6 +618,13 @@ At a clock slew of 0.107 ns and a load of 5.1 fF it reads 6.47 ns rising and 6.3
 Without the 0.3 ns lead the slack is 0.45 ns. In either case no logic is placed between the pins and the register.
 The lead is taken from the input side, where the same view gives the address a negative setup time over its whole table (-1.27 to -0.07 ns).
 
+The budget above is an estimate. On the routed layout of run r06 the read paths came out tighter: the worst,
+``bank[3].half[0]`` to its read registers, had 0.225 ns of setup slack with a lead of 0.32 ns, so it needs a lead of
+at least 0.1 ns to meet setup and of 0.2 ns to keep 0.1 ns in hand. The flow therefore sets the lead at the tree step to
+0.25 ns (``SRAM_CLOCK_LEAD``), at most 0.32 ns (``SRAM_CLOCK_LEAD_MAX``), measured from the mean clock arrival of each SRAM's
+read registers. In the closing run r10 the SRAMs take ``clk_core`` 0.18 to 0.36 ns ahead of the flops' mean arrival at the slow corner, the worst read path has
+0.215 ns of setup slack and the worst write path 0.744 ns (clock script, capacitance of sign-off's slow corner).
+
 Clock insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -655,8 +662,42 @@ so it needs at least five buffer levels below its trunk.
 The divided trees are built to the core latency at their crossing flops rather than to their own minimum.
 
 Skew is at most 0.6 ns within each domain, and between ``clk_core`` and each divided clock at the flops of every crossing.
-The 0.3 ns lead of the SRAM clock pins counts within the core domain's 0.6 ns.
+The lead of the SRAM clock pins, 0.25 ns set and at most 0.32 ns at the tree step, counts within the core domain's 0.6 ns.
 The hold uncertainty is 0.05 ns on every clock.
+
+Margins on the routed layout of the closing run r10 (``make clock-check``, extracted wires at the capacitance of sign-off's corners):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner (ns)
+     - Fast corner (ns)
+     - Limit (ns)
+     - Margin at the slow corner (ns)
+   * - insertion delay, latest flop or SRAM of the three functional clocks
+     - 2.722
+     - 1.171
+     - 3.0
+     - 0.278
+   * - ``clk_core`` skew (flops 0.180, SRAMs 0.182 at slow)
+     - 0.451
+     - 0.219
+     - 0.6
+     - 0.149
+   * - ``clk_half`` and ``clk_quarter`` skew
+     - 0.054
+     - 0.026
+     - 0.6
+     - 0.546
+   * - crossing skew, largest magnitude
+     - 0.197
+     - 0.051
+     - 0.6
+     - 0.403
+
+A rebuild of the same commit gives the same layout (runs r09 and r10 wrote the same final DEF at 8 threads), so the margins
+hold for it. A change of placement can move the flop spread: it was 0.33 ns on the r06 layout against 0.18 ns here.
 
 Ports
 ~~~~~
