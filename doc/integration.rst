@@ -7,8 +7,9 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-The figures below come from the release run r10 (``make signoff`` from an empty build folder), whose layout is the same as
-that of run r09 (the final DEF is identical), unless a figure names another run. The block is not signed off.
+Release 1.0 is commit 6ad884a. The figures below come from run r10 (``make signoff`` from an empty build folder), whose layout
+the release run r11 rebuilt unchanged and which is also that of run r09 (the final DEFs are identical), unless a figure names
+another run. The block is signed off at release 1.0 (run r11).
 
 Views
 -----
@@ -244,7 +245,7 @@ which are clocked from the root mux and count for insertion delay but not for sk
 the capture clock pin over all register-to-register paths between ``clk_core`` and the divided clock, in both directions,
 with the late derate on both.
 
-.. list-table:: Clock arrival in ns, release run r10 (build/flow/views/barbel_pae_clock_latency.rpt)
+.. list-table:: Clock arrival in ns, runs r10 and r11, release 1.0 (build/flow/views/barbel_pae_clock_latency.rpt)
    :header-rows: 1
 
    * - Clock
@@ -541,13 +542,13 @@ whole 3% because the chip plan gives it no share yet. When the chip plan sets a 
    :header-rows: 1
 
    * - Rail
-     - Static drop, sign-off run r06
+     - Static drop, sign-off runs r10 and r11
    * - ``VDD``
-     - 2.17 mV (0.18%)
+     - 1.74 mV (0.15%)
    * - ``VSS``
-     - 1.36 mV (0.11%)
+     - 1.57 mV (0.13%)
 
-Sign-off computed the drop from the power of its workload run at the typical corner (150.1 mW), so the percentages are of 1.20 V.
+Sign-off computed the drop from the power of its workload run at the typical corner (148.9 mW), so the percentages are of 1.20 V.
 
 Not run and assumed
 -------------------
@@ -565,7 +566,7 @@ Not run and assumed
 - ``rst_n`` stands at x 232.8 um on the south edge, beside the scan ports in the west end column, as the floorplan
   document gives (Pins). The view check holds only its edge.
 - ``clk_core`` stands 9.5 um from the middle of the south edge, against the 10 um that the view check allows.
-- The static drop figure is of the run r06 layout, not of run r09, and rests on the assumed chip strap pitch.
+- The static drop figure rests on the assumed chip strap pitch.
 - The drivers and loads at the ports are assumed and must be confirmed by the top.
 - The capture bench of the routed netlist (``make netlist-capture``) runs with the delays of a nominal extraction of the layout,
   not scaled to sign-off's corners.

@@ -129,5 +129,16 @@ the units were being written, at 128 lanes.
      - 0 router, 0 deck
      - 5.91 mm2 core, 61.8% utilization
 
-Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, and run r10 in ``r10_closing_run.rst``.
-The final DEF of r10 is identical to that of r09.
+   * - r11 release run of release 1.0, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
+     - 6ad884a
+     - GDS after ECO, whole sign-off at the release bars with its faults, own checks
+     - +0.045 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 5.91 mm2 core, 61.8% utilization
+
+Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
+and run r11 in ``r11_release.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
+``own_checks_seen_to_fail.rst``.
