@@ -32,7 +32,7 @@ layout with extracted parasitics gave:
      - 0.80 to 0.82
      - 0.10
 
-The whole sign-off run on that layout (``build/lead/full1``, not committed) passed lock, design, size, bench, placement,
+The whole sign-off run on that layout (run in a build folder of its own, not kept) passed lock, design, size, bench, placement,
 antenna, grid, crossings, equiv, corners, macros, coverage, exceptions, constrained, clocks, sdc, lvs, power, routing, ir, rtl
 and mutants. It failed these, each fixed in r06 unless stated:
 
