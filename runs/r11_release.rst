@@ -77,8 +77,9 @@ At a release the sign-off command counts the design's own bench alone, without t
      - written
      - 21 items within 2%
 
-Mutant 19 survived in r11 because the release counts the own bench alone; the control bench's ``urgent`` run catches it on
-sign-off's mutant build since commit 5d43be7 (not yet seen in a whole run that counts the control bench).
+Mutants 19, 97, 102 and 108 survived in r11 because the release counts the own bench alone. With the control bench counted,
+sign-off's mutants check in a local run of ``.ci/run`` at commit 8563b48 caught all four: 19 by ``urgent``, 97 by ``reset_core``,
+102 by ``refill`` and 108 by ``collide``.
 
 Main figures (sign-off report of r11): setup slack +0.045 ns (``func``, slow), hold slack +0.091 ns (``func`` and ``shift``, fast),
 power 148.9 mW on the workload, static drop 0.15% (1.74 mV), 0 router violations, 0 DRC markers, LVS clean, 112,894 synthesized cells.
