@@ -70,9 +70,11 @@
       "+test=workload",
       "+test=acquire",
       "+test=saturate",
+      "+test=saturate_lane",
       "+test=track",
       "+test=aggressor",
-      "+test=dropped"
+      "+test=dropped",
+      "+test=urgent"
     ]
   },
   "spec": "doc/spec.rst",

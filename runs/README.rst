@@ -138,7 +138,16 @@ the units were being written, at 128 lanes.
      - 0
      - 0 router, 0 deck
      - 5.91 mm2 core, 61.8% utilization
+   * - r12 release 1.0 sign-off on a second host, ``make signoff`` from a fresh clone
+     - 12c1b28
+     - GDS after ECO, whole sign-off, own checks
+     - +0.045 (sign-off)
+     - 0
+     - +0.091 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - FAIL: ``gatesim``, the saturation run on the routed netlist out of time
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
-and run r11 in ``r11_release.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
+run r11 in ``r11_release.rst`` and run r12 in ``r12_gatesim_timeout.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.

@@ -8,6 +8,10 @@ own checks beside it. The sign-off command and ``make signoff`` were thus one ru
 sign-off command is a whole run (its bars, the release faults and the record included), and a second whole run would not
 have ended within the working session. The final DEF is identical to those of runs r09 and r10.
 
+The verdict held on this run's host. On a slower host (run r12, ``r12_gatesim_timeout.rst``) the same command failed ``gatesim``,
+because the saturation run on the routed netlist needed 1,444 to 1,465 s here and more than its 20-minute time-out there; the
+gate-level figures below are this host's.
+
 Output of ``make signoff`` (its check lines and last lines; the sign-off command's last line is the release verdict):
 
 .. code-block:: text

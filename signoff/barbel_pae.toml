@@ -1,7 +1,10 @@
 include = ["signoff/barbel_pae.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-# the gate-level runs of the full-scale saturation run take about 25 minutes on the routed netlist
-patience = 2
+# A gate-level run had 20 minutes at patience 2. The slowest gate-level runs on the routed netlist, at 8 sign-off
+# jobs, took 457 s (saturate) and 423 s (saturate_lane), where the single saturation run before took 1,465 s
+# (runs/r12_gatesim_timeout.rst); patience 3 gives 30 minutes, so the slowest run uses a quarter of its time-out
+# here and two fifths on a host 1.6 times slower, as the one where the single run timed out was.
+patience = 3
 
 # the flow's build folder, which a trial layout can replace with -D build=FOLDER
 [vars]

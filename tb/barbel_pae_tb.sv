@@ -208,12 +208,13 @@ module barbel_pae_tb;
 
   // ADC stimulus
 
-  typedef enum {ADC_ZERO, ADC_SIGNAL} adc_mode_t;
+  typedef enum {ADC_ZERO, ADC_SIGNAL, ADC_CONSTANT} adc_mode_t;
 
   adc_record adc_log = new();
   acq_model gen_acq;
   adc_mode_t adc_mode = ADC_ZERO;
   longint signal_from = 64'h7FFF_FFFF_FFFF_FFFF;
+  logic [63:0] constant_word = '0;
   int victim_hyp[$];
   int victim_amp_i[$];
   int victim_amp_q[$];
@@ -305,6 +306,9 @@ module barbel_pae_tb;
     end else if (adc_mode == ADC_SIGNAL && c >= signal_from && gen_acq != null) begin
       adc_valid <= 1'b1;
       adc_data <= signal_word(c);
+    end else if (adc_mode == ADC_CONSTANT) begin
+      adc_valid <= 1'b1;
+      adc_data <= constant_word;
     end else begin
       adc_valid <= 1'b1;
       adc_data <= '0;
@@ -770,7 +774,8 @@ module barbel_pae_tb;
     join_any
     if (params_known) begin
       case (test_name)
-        "saturate": watchdog_cycles = 250000 + longint'(dwells) * 52000;
+        "saturate": watchdog_cycles = 200000 + longint'(dwells) * 20000;
+        "saturate_lane": watchdog_cycles = 150000 + longint'(dwells) * 19000;
         "workload": watchdog_cycles = 300000 + longint'(dwells) * 2400;
         default: watchdog_cycles = 200000 + longint'(dwells) * 2000;
       endcase
@@ -792,6 +797,8 @@ module barbel_pae_tb;
       "workload": run_workload();
       "acquire": run_acquire();
       "saturate": run_saturate();
+      "saturate_lane": run_saturate_lane();
+      "urgent": run_urgent();
       "track": run_track();
       "aggressor": run_aggressor();
       "dropped": run_dropped();

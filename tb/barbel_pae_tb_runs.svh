@@ -130,6 +130,10 @@
     configure_acquisition(model, 32'h00A0_0000, 1, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b0));
     adc_mode = ADC_SIGNAL;
     start_acquisition(model, 32'h00A0_0000);
+
+    // THRESHOLD and ESHIFT are taken at ACQ_START, so these writes must leave the window alone
+    reg_write(REG_THRESHOLD, 32'hFFFF);
+    reg_write(REG_ACQ_SHAPE, {10'h0, 6'(model.eshift - 4), 8'(model.ncoh), 8'(model.coh)});
     wait_result(1, 3 * model.window_length());
     model.run_window(0, adc_log, fe);
     check_results(model, 1);
@@ -177,6 +181,18 @@
     logic [31:0] value;
     longint begun;
     longint words_before;
+    logic [15:0] kept_address[$];
+    logic [31:0] kept_value[$];
+
+    // configuration that rst_n must keep, every field away from its reset value
+    kept_address = '{REG_CARRIER_FREQ, REG_ACQ_RATE_LO, REG_ACQ_RATE_HI, REG_ACQ_CODE_PHASE, REG_SEG, REG_ACQ_SHAPE,
+                     REG_ACQ_WINDOWS, REG_THRESHOLD, REG_TINT, REG_LOOP_SHAPE, REG_TRACK_HYP, REG_LOCK_THRESHOLD,
+                     REG_AGG_OFFSET_LO, REG_AGG_OFFSET_HI, REG_AGG_CODE_PHASE, REG_AGG_FREQ, REG_AGG_AMPLITUDE};
+    kept_value = '{32'h5A5A_C3C3, 32'h89AB_CDEF, 32'h0000_0001, 32'h0000_BEEF, 32'h0000_3579, 32'h002A_5CA3,
+                   32'h0000_1234, 32'h0000_7E81, 32'h0000_1FFC, 32'h002E_1B25, 32'h0001_05A5, 32'hC0FF_EE11,
+                   32'h1357_9BDF, 32'h0000_FEDC, 32'h0000_8421, 32'h7654_3210, 32'h0000_00B7};
+    foreach (kept_address[i]) reg_write(kept_address[i], kept_value[i]);
+
     words_before = evt_words;
     reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1));
     begun = cycle;
@@ -197,6 +213,11 @@
     wait_cycles(64);
     if (evt_words != words_before + 1)
       fail($sformatf("%0d event words sent around rst_n, expected the one on the port", evt_words - words_before));
+    foreach (kept_address[i]) begin
+      reg_read(kept_address[i], value);
+      if (value !== kept_value[i])
+        fail($sformatf("register %h reads %h after rst_n alone, written %h", kept_address[i], value, kept_value[i]));
+    end
   endtask
 
   // full scale at settings past every saturation bound
@@ -226,10 +247,7 @@
     check_store(model, 0, HYPOTHESES, bad_words, dwell_ok);
   endtask
 
-  task automatic run_saturate();
-    acq_model model;
-    int victim;
-
+  task automatic saturate_victim(output int victim);
     load_code(0, barbel_code::lfsr(32'h3C5A, 14));
     victim = (7 * lanes + 3 < HYPOTHESES) ? 7 * lanes + 3 : HYPOTHESES - 2;
     // +-127 on I and -+127 on Q rotate to +-126 each, so the lane adds 504 a cycle and clips after 16,645 cycles
@@ -238,21 +256,41 @@
     victim_amp_q = '{-127};
     uniform_victim = 1'b1;
     noise_amp = 0;
+  endtask
 
-    // lane and store coherent sums, energy clamp
-    saturate_window(16660, 2, 1, 28, victim, 1, phase_t'(NOMINAL_RATE), model);
-    if (model.lane_clamps == 0 || model.coherent_clamps == 0 || model.energy_clamps == 0)
-      fail("the long window does not saturate the lane, the store coherent sum and the energy");
+  task automatic run_saturate();
+    acq_model model;
+    int victim;
+
+    saturate_victim(victim);
+
+    // Two segments of 8,400 sum to 16,800 cycles, 155 past the clip, while each dump stays at half scale.
+    // The store coherent clamp is then seen without a lane clamp in front of it.
+    saturate_window(8400, 2, 1, 28, victim, 1, phase_t'(NOMINAL_RATE), model);
+    if (model.coherent_clamps == 0 || model.energy_clamps == 0)
+      fail("the long window does not saturate the store coherent sum and the energy");
+    if (model.lane_clamps != 0)
+      fail($sformatf("the store window clips %0d lane cycles, so its coherent clamp is not seen alone", model.lane_clamps));
     if (model.store_i[victim] != SUM24_LIMIT || model.store_q[victim] != -SUM24_LIMIT || model.store_n[victim] != 16'hFFFF)
       fail("model victim word is not at full scale");
 
     // non-coherent sum of two clamped energies
     saturate_window(128, 1, 2, 16, victim, 2, phase_t'(NOMINAL_RATE), model);
     if (model.noncoherent_clamps == 0) fail("the short window does not saturate the non-coherent sum");
+  endtask
+
+  task automatic run_saturate_lane();
+    acq_model model;
+    int victim;
+
+    saturate_victim(victim);
 
     // At rate 0 the input and every dwell's replica are constant, so every lane of a dwell clips with the sign
     // of that dwell's chip. The code gives both signs over the dwells, which drives each lane's clamps both ways.
-    saturate_window(16660, 1, 1, 28, victim, 3, phase_t'(0), model);
+    // A segment of 16,800 clips 155 cycles before its end.
+    saturate_window(16800, 1, 1, 28, victim, 1, phase_t'(0), model);
+    if (model.lane_clamps == 0 || model.energy_clamps == 0)
+      fail("the long window does not saturate the lane and the energy");
     lane_clamps_both_ways(model);
   endtask
 
@@ -637,6 +675,7 @@
     int new_amplitude;
     int cycles;
     bit held;
+    int write_after;
   } agg_case_t;
 
   task automatic run_aggressor();
@@ -657,16 +696,24 @@
 
     load_code(2, barbel_code::lfsr(32'h0AB1, 7));
     load_code(3, barbel_code::lfsr(32'h1F00, 14));
-    cases.push_back('{1'b0, 32'h0, 8'h80, 48'h0, 16'h0000, 48'h1_0000_0000, -1, 300, 1'b0});
-    cases.push_back('{1'b1, 32'h0123_4567, 8'hFF, 48'h0000_3000_0000, 16'h8001, 48'h1_0000_1234, 8'h33, 400, 1'b0});
-    cases.push_back('{1'b0, 32'hF000_0001, 8'h01, 48'hFFFE_0000_0000, 16'hFFFF, 48'h1_0000_0000, 8'hC0, 300, 1'b0});
-    cases.push_back('{1'b1, 32'h8000_0000, 8'h7F, 48'h1_0000_0005, 16'h1234, 48'h1_7FFF_FFFF, 8'h00, 300, 1'b0});
-    cases.push_back('{1'b0, 32'h0400_0000, 8'h80, 48'hFFFF_FFFF_FC18, 16'h0002, 48'h1_0000_0000, 8'hA5, 2000, 1'b0});
+    cases.push_back('{1'b0, 32'h0, 8'h80, 48'h0, 16'h0000, 48'h1_0000_0000, -1, 300, 1'b0, -1});
+    cases.push_back('{1'b1, 32'h0123_4567, 8'hFF, 48'h0000_3000_0000, 16'h8001, 48'h1_0000_1234, 8'h33, 400, 1'b0, -1});
+    cases.push_back('{1'b0, 32'hF000_0001, 8'h01, 48'hFFFE_0000_0000, 16'hFFFF, 48'h1_0000_0000, 8'hC0, 300, 1'b0, -1});
+    cases.push_back('{1'b1, 32'h8000_0000, 8'h7F, 48'h1_0000_0005, 16'h1234, 48'h1_7FFF_FFFF, 8'h00, 300, 1'b0, -1});
+    cases.push_back('{1'b0, 32'h0400_0000, 8'h80, 48'hFFFF_FFFF_FC18, 16'h0002, 48'h1_0000_0000, 8'hA5, 2000, 1'b0, -1});
 
     // a standing phase in the middle of word 5, so the reader is left holding words 5 and 6,
     // then a start whose sample 0 is the last chip of word 5 and whose samples 1 to 3 lie in word 6
-    cases.push_back('{1'b1, 32'h0200_0000, 8'h60, 48'h0, 16'h02C0, 48'h0, -1, 100, 1'b0});
-    cases.push_back('{1'b1, 32'h0010_0000, 8'h70, 48'h0, 16'h02FF, 48'h1_0000_0000, -1, 200, 1'b1});
+    cases.push_back('{1'b1, 32'h0200_0000, 8'h60, 48'h0, 16'h02C0, 48'h0, -1, 100, 1'b0, -1});
+    cases.push_back('{1'b1, 32'h0010_0000, 8'h70, 48'h0, 16'h02FF, 48'h1_0000_0000, -1, 200, 1'b1, -1});
+
+    // Starts whose first word pair the reader does not hold, each with a write behind the command that puts back the
+    // value of the first word. The write cancels that fetch and repeats it, which the s+23 bound of a refill is taken to cover.
+    for (int j = 0; j < 9; j++) begin
+      logic [15:0] straddle[3];
+      straddle = '{16'd1023, 16'd639, 16'd767};
+      cases.push_back('{1'b0, 32'h0, 8'h80, 48'h0, straddle[j % 3], 48'h0_8000_0000, -1, 100, 1'b0, 2 * ((j + j / 3) % 3)});
+    end
     total_matched = 0;
     total_cycles = 0;
     worst_amp_latency = -100;
@@ -682,6 +729,19 @@
       command(CMD_AGG_START);
       start_request = last_request_edge;
       start_response = last_response_edge;
+      if (cases[i].write_after >= 0) begin
+        int memory;
+        int word;
+        int half;
+        logic [1:0] resp;
+        memory = 2 + cases[i].code;
+        word = int'(cases[i].code_phase) / 128;
+        half = 2 * word + i % 2;
+        wait_cycles(cases[i].write_after);
+        axi_write(CODE_BASE + 16'(memory * 16'h1000 + 4 * half), codes[memory].half_word(half), 4'hF, resp);
+        if (resp !== RESP_OKAY) fail($sformatf("case %0d: code write behind AGG_START answered %b", i, resp));
+        note($sformatf("case %0d: code write taken at s+%0d", i, last_request_edge - start_response + 1));
+      end
       changes.delete();
       wait_cycles(80);
       if (cases[i].new_amplitude >= 0) begin
@@ -818,4 +878,84 @@
       dut_like_paused += ({high, low} === paused.store_word(h) && paused.store_word(h) != model.store_word(h));
     end
     if (dut_like_paused != 0) fail($sformatf("%0d sampled store words match the pausing model", dut_like_paused));
+  endtask
+
+  // AXI reads of a victim memory that become urgent in the cycle the tracking reader asks for a word
+
+  localparam int URGENT_WORD = 400;
+
+  task automatic read_code_word(input int memory, input int word, input int high, input logic [31:0] expected,
+                                input string what, output longint latency);
+    logic [31:0] value;
+    logic [1:0] resp;
+    axi_read(CODE_BASE + 16'(memory * 16'h1000 + 8 * word + 4 * high), value, resp);
+    latency = last_response_edge - last_request_edge;
+    if (resp !== RESP_OKAY || value !== expected)
+      fail($sformatf("%s: code memory %0d word %0d half %0d reads %h answered %b, expected %h", what, memory, word, high,
+                     value, resp, expected));
+  endtask
+
+  task automatic run_urgent();
+    barbel_code marked;
+    logic [31:0] value;
+    longint latency;
+    longint idle_latency;
+    longint start;
+    string what;
+
+    // +1 chips everywhere but in the word that the bench reads
+    marked = new();
+    marked.words[URGENT_WORD] = '1;
+    load_code(0, marked);
+    load_code(1, marked);
+    idle_latency = 0;
+    for (int i = 0; i < 4; i++) begin
+      read_code_word(i / 2, URGENT_WORD, i % 2, 32'hFFFF_FFFF, "idle", latency);
+      if (latency > idle_latency) idle_latency = latency;
+    end
+
+    // nominal rate, and a loop with no shift and no gain, so that any early-late difference moves TRACK_RATE
+    reg_write(REG_CARRIER_FREQ, 32'h0);
+    reg_write(REG_ACQ_RATE_LO, 32'h0);
+    reg_write(REG_ACQ_RATE_HI, 32'h1);
+    reg_write(REG_ACQ_WINDOWS, 32'h0);
+    reg_write(REG_TINT, 32'(TRACK_TINT));
+    reg_write(REG_LOOP_SHAPE, 32'h0);
+    constant_word = {4{8'h00, 8'h40}};
+    adc_mode = ADC_CONSTANT;
+
+    // Acquisition and tracking both read victim memory v, so the collision is repeated on the arbiter of each.
+    for (int v = 0; v < 2; v++) begin
+      reg_write(REG_CTRL, ctrl_word(v[0], v[0], 1'b0, 1'b0, 1'b0));
+      reg_write(REG_ACQ_CODE_PHASE, 32'h0800);
+      command(CMD_ACQ_START);
+      wait_cycles(100);
+
+      // With the start pulse in cycle s, acquisition fetches its new words in s+5 and s+7 and tracking in s+6 and s+8.
+      // A read taken at the first clk_half edge after the write response asks in s+6 and is urgent in s+8.
+      // A tracking fetch granted beside it would fill the buffer with the read word and make D nonzero.
+      for (int i = 0; i < 6; i++) begin
+        what = $sformatf("memory %0d start %0d", v, i);
+        reg_write(REG_ACQ_CODE_PHASE, 32'h1000 * (i + 1));
+        reg_write(REG_TRACK_HYP, 32'(i));
+        command(CMD_ACQ_START | CMD_TRACK_START);
+        start = last_response_edge - 1;
+        wait_cycles(2 * (i % 3));
+        read_code_word(v, URGENT_WORD, i % 2, 32'hFFFF_FFFF, what, latency);
+        if (latency > idle_latency + 2)
+          fail($sformatf("%s: read took %0d cycles, %0d idle, taken at s+%0d", what, latency, idle_latency,
+                         last_request_edge - start));
+        wait_until(start + 16 * TRACK_TINT);
+        reg_read(REG_STATUS, value);
+        if (value[0] !== 1'b1 || value[3] !== 1'b1) fail($sformatf("%s: STATUS %h", what, value));
+        reg_read(REG_TRACK_RATE_LO, value);
+        if (value !== 32'h0) fail($sformatf("%s: TRACK_RATE_LO %h with equal early and late chips", what, value));
+        reg_read(REG_TRACK_RATE_HI, value);
+        if (value !== 32'h1) fail($sformatf("%s: TRACK_RATE_HI %h with equal early and late chips", what, value));
+      end
+      command(CMD_ACQ_STOP | CMD_TRACK_STOP);
+      read_code_word(v, URGENT_WORD, 0, 32'hFFFF_FFFF, "after the starts", latency);
+      read_code_word(v, URGENT_WORD - 1, 1, 32'h0, "after the starts", latency);
+    end
+    adc_mode = ADC_ZERO;
   endtask
