@@ -36,6 +36,7 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
 VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
 include $(ROOT)/flow/views.mk
+include $(ROOT)/flow/eco1.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures views clean FORCE
@@ -222,44 +223,69 @@ floorplan-report:
 
 # landing checks: the sources, benches, coverage and mutants, the unit benches, the placed layout against its
 # targets and the early sign-off of both modes on it, the flow to the gds with its router DRC and slack held to
-# signoff/pending, and the routed netlist proved equal to the RTL
-SIGNOFF_CONFIG := signoff/barbel_pae.toml
+# signoff/pending, the routed netlist proved equal to the RTL, and the functional ECO with its patched bench and
+# its layout comparison
+CI_CONFIG := signoff/barbel_pae.toml
 CI_OUT := $(BUILD)/ci
 ci:
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+	cd $(ROOT) && signoff run $(CI_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 	$(MAKE) -f $(ROOT)/Makefile unit
 	$(MAKE) -f $(ROOT)/Makefile check-floorplan
-	cd $(ROOT) && signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
+	cd $(ROOT) && signoff run $(CI_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(MAKE) -f $(ROOT)/Makefile route-check
 	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ROUTED_DEF)
+	$(MAKE) -f $(ROOT)/Makefile eco1
+	cd $(ROOT) && signoff run signoff/barbel_pae_eco1.toml --only design,bench,frozen --out $(CI_OUT)/eco1
 
 # router violations of the routed layout and slack of the final one after the ECO, against the pending list
-route-check: $(BUILD)/stamps/eco.done $(ROOT)/scripts/route_check.py
-	python3 $(ROOT)/scripts/route_check.py --reports $(ORFS_WORK)/reports/ihp-sg13g2/barbel_pae/base \
-	  --logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/base --final-logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/eco \
+# ROUTE_BASE names the flow folder of the routed layout when the last stage ran in another
+ROUTE_BASE ?= $(ORFS_WORK)
+ROUTE_DEPS ?= $(BUILD)/stamps/eco.done
+route-check: $(ROUTE_DEPS) $(ROOT)/scripts/route_check.py
+	python3 $(ROOT)/scripts/route_check.py --reports $(ROUTE_BASE)/reports/ihp-sg13g2/barbel_pae/base \
+	  --logs $(ROUTE_BASE)/logs/ihp-sg13g2/barbel_pae/base --final-logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/eco \
 	  --pending $(ROOT)/signoff/pending
 
 # the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the
 # project's own checks of what the command does not measure
 # The command runs in the background while the own checks run one after another beside it; the verdict
 # needs both. SIGNOFF_FLAGS takes --record after a change that moves the main figures.
-SIGNOFF_OUT := $(BUILD)/signoff
+# RELEASE=1.1 (the default) signs off the functional ECO on the 1.0 layout; RELEASE=1.0 signs off release 1.0.
+RELEASE ?= 1.1
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := floorplan-report clock-report unit netlist-checks views route-check
-signoff: eco
+ifeq ($(RELEASE),1.0)
+SIGNOFF_CONFIG := signoff/barbel_pae.toml
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_LAYOUT := eco
+OWN_BUILD := $(BUILD)
+OWN_ARGS := CLOCK_DEF=$(ECO_DEF) CHECK_DEF=$(ECO_DEF)
+else ifeq ($(RELEASE),1.1)
+SIGNOFF_CONFIG := signoff/barbel_pae_eco1.toml
+SIGNOFF_OUT := $(ECO1)/signoff
+SIGNOFF_LAYOUT := eco1
+OWN_BUILD := $(ECO1)
+# The own checks read the ECO's folder, which is laid out like the release folder; the floorplan is the
+# release's, and the router's reports before the ECO are the release's.
+OWN_ARGS := BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" CHECKS=$(ECO1)/checks CLOCK_DEF=$(ECO1_DEF) CHECK_DEF=$(ECO1_DEF) \
+  PLACED_DEF=$(PLACED_DEF) ROUTE_BASE=$(ORFS_WORK) ROUTE_DEPS= UNIT_BUILD=$(BUILD)/unit
+else
+$(error RELEASE is 1.0 or 1.1)
+endif
+signoff: $(SIGNOFF_LAYOUT)
 	rm -f $(SIGNOFF_OUT).exit $(SIGNOFF_OUT).log
 	cd $(ROOT) && { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).exit; } &
 	status=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) -f $(ROOT)/Makefile $$check CLOCK_DEF=$(ECO_DEF) CHECK_DEF=$(ECO_DEF) > $(BUILD)/own_$$check.log 2>&1 \
-	    && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; tail -5 $(BUILD)/own_$$check.log; status=1; }; \
+	  $(MAKE) -f $(ROOT)/Makefile $$check $(OWN_ARGS) > $(OWN_BUILD)/own_$$check.log 2>&1 \
+	    && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; tail -5 $(OWN_BUILD)/own_$$check.log; status=1; }; \
 	done; \
 	while [ ! -s $(SIGNOFF_OUT).exit ]; do sleep 30; done; \
 	grep -E "^(PASS|FAIL|ERROR|SIGNOFF)" $(SIGNOFF_OUT).log; \
 	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0 && tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" \
-	  && echo "make signoff: SIGNOFF PASS and every own check passes" \
-	  || { echo "make signoff: FAIL"; exit 1; }
+	  && echo "make signoff ($(RELEASE)): SIGNOFF PASS and every own check passes" \
+	  || { echo "make signoff ($(RELEASE)): FAIL"; exit 1; }
 
 unit: unit-benches
 

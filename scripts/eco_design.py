@@ -1,0 +1,25 @@
+#!/usr/bin/env python3
+"""Design file of a patched copy of the sources: the same design, with its RTL, bench and model read from the copy."""
+import argparse
+import json
+
+ap = argparse.ArgumentParser(description=__doc__)
+ap.add_argument('--design', required=True)
+ap.add_argument('--prefix', required=True, help='folder of the copy, from the repository root')
+ap.add_argument('--output', required=True)
+args = ap.parse_args()
+
+
+def moved(path):
+    return f"{args.prefix.rstrip('/')}/{path}"
+
+
+design = json.load(open(args.design))
+design['files'] = [moved(f) for f in design['files']]
+design['model'] = moved(design['model'])
+bench = design['bench']
+bench['files'] = [moved(f) for f in bench['files']]
+bench['inc'] = [moved(f) for f in bench['inc']]
+with open(args.output, 'w') as f:
+    json.dump(design, f, indent=2)
+    f.write('\n')
