@@ -3,7 +3,9 @@ UNIT_BUILD ?= $(ROOT)/build/unit
 UNIT_SEED ?= 1
 UNIT_THREADS ?= 1
 UNIT_PLUSARGS ?=
-UNIT_SIM = cd $(ROOT) && timeout 120 poppy sim --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) --seed $(UNIT_SEED)
+# the folder the .f files count from: a patched copy of the sources can stand in for the repository
+UNIT_ROOT ?= $(ROOT)
+UNIT_SIM = cd $(UNIT_ROOT) && timeout 120 poppy sim --threads $(UNIT_THREADS) --build-threads $(UNIT_THREADS) --seed $(UNIT_SEED)
 
 # run name, bench, options
 UNIT_RUNS := \
