@@ -33,7 +33,7 @@ specification now gives. A test that does not exist yet is marked as not yet wri
      - Every coherent add saturates at +-(2^23 - 1) and the non-coherent add at 0xFFFF. The specification (Sizes and margins)
        gives the largest ``SEG`` and ``SEG * COH`` that a full-scale input can use without saturating. With the 8-bit sample
        bus a full-scale input still reaches 2^23 in one code period, so saturation stays necessary.
-     - Top-level testbench run ``saturate``, with a full-scale victim at the longest legal settings (passes, commit d3fd024).
+     - Top-level testbench runs ``saturate`` and ``saturate_lane`` (one run ``saturate`` until commit e1230f4, passing since commit d3fd024), with a full-scale victim past every saturation bound (pass).
        Store unit bench ``store_saturation_tb``, which drives each add onto and past its clamp (passes, commit 3e47bdf).
    * - R3
      - high

@@ -214,6 +214,12 @@ and loads the tracking phase so that the prompt replica of sample position ``m0`
 From then ``T(m + 1) = T(m) + TR``, where the tracking rate ``TR`` starts at the captured ``ACQ_RATE`` and the loop integrator starts at 0.
 The early, prompt and late replicas are ``chip(T(m) + 2^32)``, ``chip(T(m))`` and ``chip(T(m) - 2^32)``.
 
+``R`` is the reference of the acquisition that holds when tracking starts. A command with both ``ACQ_START`` and ``TRACK_START``,
+or a ``TRACK_START`` up to four core cycles after an ``ACQ_START``, starts tracking on the new acquisition's reference, so that
+``T(4S) = ACQ_CODE_PHASE * 2^32 - h * 2^32`` for the combined command. With ``ACQ_STOP`` in the same command as ``ACQ_START``
+the stop wins, and tracking starts on the reference that runs on. Release 1.0 started the combined command on the reference
+from before the new acquisition; release 1.1 corrects it.
+
 Each integration sums ``TINT`` core cycles of rotated samples against each replica into 24-bit saturating I and Q sums.
 Integration boundaries are aligned to ``clk_quarter`` (see the specification).
 For each integration:

@@ -127,8 +127,8 @@ The bus word of ADC cycle ``a`` is on ``bus_data`` in cycle a+4.
      - c0+1
    * - start cycle ``S`` (``start_cycle``), front end takes ``CARRIER_FREQ`` with the ADC word of ``S``
      - c0+2
-   * - ``R(4a)`` on ``ref_phase``
-     - a+4
+   * - ``R(4a)`` on ``ref_phase`` (release 1.0: a+4)
+     - a
    * - acquisition NCO phase of ADC cycle ``a``, and its load at a dwell start ``a0`` with ``R(4 a0) - d LANES 2^32``
      - a+1
    * - ``chip_idx`` of ADC cycle ``a``
@@ -213,6 +213,20 @@ The tracking NCO runs three core cycles ahead of the sample bus. Its phase passe
 A ``TRACK_START`` pulse in core cycle s captures the settings at edge s+1 and loads the NCO at edge s+3.
 The loaded phase is T(4(s+2)) = R(4(s+2)) - h * 2^32, and ADC cycle s+2 is the first sample that counts.
 The ``phase`` output is the NCO phase delayed by three registers.
+
+R is the reference of the acquisition that holds in cycle s+2. The acquisition's reference register holds R(4c) in core cycle c
+from its start cycle S on, and the NCO loads that register's value less h * 2^32 at edge s+3 (release 1.1). This covers every
+alignment of the two commands:
+
+- ``ACQ_START`` and ``TRACK_START`` in one command (c0 = s): S = s+2, and the loaded phase is ``ACQ_CODE_PHASE`` * 2^32 - h * 2^32.
+- ``TRACK_START`` one to four cycles after ``ACQ_START`` (s = c0 + k): S = s+2-k, and the loaded phase is
+  ``ACQ_CODE_PHASE`` * 2^32 + 4k * ``ACQ_RATE`` - h * 2^32.
+- ``ACQ_STOP`` with ``ACQ_START`` in one command: a stop wins, S does not change, and tracking loads from the reference that runs on.
+- ``TRACK_START`` alone, or five or more cycles after ``ACQ_START``: as before.
+
+Release 1.0 loaded a copy of the reference taken five cycles earlier and advanced by 20 * ``ACQ_RATE`` (``ref_local`` and ``lead``),
+which gives the same value only when S lies five or more cycles before s+2. In the four alignments above it loaded the reference
+from before the restart (design review R16).
 
 The correlators register the despread sum of a bus word one edge after the bus and accumulate it on the next edge, so ADC cycle a is accumulated at edge a+6.
 An integration is accumulated on edges q+1 to q+TINT, where q is a quarter edge (q mod 4 = 2).
@@ -824,6 +838,53 @@ The smallest ``ESHIFT`` that keeps ``N`` clear of 0xFFFF is the smallest value f
 A whole code period of coherent integration (``SEG`` 2,048 and ``COH`` 8) reaches 2^23 at full scale and clips by one count.
 With the reset values (``SEG`` 128, ``COH`` 1, ``ESHIFT`` 16) a full-scale input saturates the energy.
 Because C is bounded by 2^23 - 1, ``ESHIFT`` = 39 keeps ``E`` and ``N`` clear of saturation for every legal setting, inside the range of 0 to 48.
+
+Release 1.1: functional ECO
+---------------------------
+
+Release 1.1 is release 1.0 with one functional change, the tracking load of the combined command (Tracking timing, design review
+R16), made as an ECO on the routed 1.0 database. The 1.0 sources stay as they are and rebuild the 1.0 database; ``eco/rtl.patch``
+and ``eco/tb.patch`` change a copy of them in ``build/eco1/src``.
+
+The change in the RTL:
+
+- ``acq_control`` gives ``ref_phase`` from its reference register (``ref_early``) instead of from the end of its four-stage delay
+  line; the line keeps the three stages that the acquisition event's phase reads.
+- ``code_tracking`` loads its NCO with ``{ref_phase[47:32] - h, ref_phase[31:0]}``, the form that the acquisition NCO already uses
+  for its dwell loads. ``ref_local``, ``lead`` and ``rate_twenty`` are no longer needed.
+
+It is the smallest change that follows the formula in every alignment. The register that holds R(4(s+2)) in cycle s+2 exists
+whatever the alignment, since S <= s+2 whenever ``ACQ_START`` comes with or before ``TRACK_START``; loading it adds no register,
+renames none, and touches neither the sample path nor the store. A fix that kept the delayed copy would have to detect a restart
+within the last four cycles and rebuild R from ``ACQ_CODE_PHASE`` and up to 16 * ``ACQ_RATE``: a counter, a 48-bit adder and a
+multiplexer, for the same result. The change removes 288 registers (``ref_delay[3]``, the low 32 bits of ``ref_delay[0..2]``,
+``ref_local``, ``lead`` and ``rate_twenty``) and changes the next state of the 48 bits of ``u_code_tracking.u_nco.phase``.
+
+ECO targets. Synthesis of the patched copy gives 395 gates in the 48 changed cones that the layout has no equal of (the phase
+adder, the subtraction of h and the load multiplexer); the repair of the changed paths adds buffers. The targets, which
+``signoff/barbel_pae_eco1.toml`` holds as goals, allow about a fifth over that and no change elsewhere:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off's ``frozen`` check)
+     - Target
+     - Reason
+   * - cells added
+     - at most 470
+     - 395 cone gates and their repair buffers
+   * - cells removed
+     - at most 1,320
+     - the 288 registers, and the gates, clock buffers and diodes that only they and the old cones used
+   * - cells resized, cells moved
+     - 0
+     - every start cell keeps its size and place; only the new cells are placed and repaired
+   * - nets rerouted
+     - at most 2,500
+     - the nets of the added and removed cells, and those that the router moves beside them
+   * - worst setup and hold slack
+     - at least +0.045 ns and +0.0905 ns
+     - release 1.0's (+0.045133 ns and +0.090594 ns): an ECO gives no margin away
 
 RTL freeze
 ----------

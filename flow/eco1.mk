@@ -15,6 +15,9 @@ ECO1_VARIANT_RESULTS := $(ECO1_ORFS)/results/ihp-sg13g2/barbel_pae/eco
 ECO1_DEF := $(ECO1)/results/eco_final.def
 ECO1_GDS := $(ECO1)/results/eco_final.gds
 ECO1_THREADS ?= 4
+# runs that the patches add: the main bench's check of the combined command, and the unit bench of the tracking load
+ECO1_PLUSARGS := +test=combined
+ECO1_UNIT_RUNS := track_load:track_load_tb:
 ECO1_INPUTS := $(BUILD)/stamps/eco.done $(ROOT)/flow/eco_function.tcl \
   $(ROOT)/scripts/eco_cones.py $(ROOT)/scripts/eco_frozen.py $(ROOT)/scripts/scale_spef.py $(FUNC_SDC) $(SHIFT_SDC)
 
@@ -23,7 +26,8 @@ ifneq ($(BUILD),$(ECO1))
 .PHONY: eco1-src eco1-synth eco1
 # patched copy of the sources, with a design file that names the copy
 $(ECO1)/stamps/src.hash: FORCE
-	$(call write_stamp,$(RTL_FILES) $(wildcard $(ROOT)/tb/*) $(ROOT)/model/barbel_model_pkg.sv $(ROOT)/design.json $(ECO1_PATCHES),src)
+	$(call write_stamp,$(RTL_FILES) $(wildcard $(ROOT)/tb/* $(ROOT)/tests/unit/*) $(ROOT)/model/barbel_model_pkg.sv $(ROOT)/design.json \
+	  $(ROOT)/scripts/eco_design.py $(ECO1_PATCHES),src $(ECO1_PLUSARGS))
 
 $(ECO1)/stamps/src.done: $(ECO1)/stamps/src.hash
 	rm -rf $(ECO1_SRC)
@@ -31,7 +35,7 @@ $(ECO1)/stamps/src.done: $(ECO1)/stamps/src.hash
 	cp -r $(ROOT)/rtl $(ROOT)/tb $(ROOT)/model $(ROOT)/tests $(ECO1_SRC)/
 	for patch in $(ECO1_PATCHES); do patch -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	python3 $(ROOT)/scripts/eco_design.py --design $(ROOT)/design.json --prefix $(call relative,$(ECO1_SRC)) \
-	  --output $(ECO1_SRC)/design.json
+	  $(foreach arg,$(ECO1_PLUSARGS),--plusarg $(arg)) --output $(ECO1_SRC)/design.json
 	touch $@
 
 eco1-src: $(ECO1)/stamps/src.done

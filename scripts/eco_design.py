@@ -6,6 +6,7 @@ import json
 ap = argparse.ArgumentParser(description=__doc__)
 ap.add_argument('--design', required=True)
 ap.add_argument('--prefix', required=True, help='folder of the copy, from the repository root')
+ap.add_argument('--plusarg', action='append', default=[], help='a main-bench run that the patches add')
 ap.add_argument('--output', required=True)
 args = ap.parse_args()
 
@@ -20,6 +21,7 @@ design['model'] = moved(design['model'])
 bench = design['bench']
 bench['files'] = [moved(f) for f in bench['files']]
 bench['inc'] = [moved(f) for f in bench['inc']]
+bench['plusargs'] = bench['plusargs'] + [p for p in args.plusarg if p not in bench['plusargs']]
 with open(args.output, 'w') as f:
     json.dump(design, f, indent=2)
     f.write('\n')
