@@ -78,6 +78,7 @@ $(BUILD)/stamps/floorplan.hash: $(NETLIST) FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),floorplan)
 
 $(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/floorplan.hash
+	@test "$(BUILD)" != "$(ECO1)" || { echo "the ECO's folder holds no flow stages: a check asked for the floorplan there"; exit 1; }
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -269,7 +270,7 @@ OWN_BUILD := $(ECO1)
 # The own checks read the ECO's folder, which is laid out like the release folder; the floorplan is the
 # release's, and the router's reports before the ECO are the release's.
 OWN_ARGS := BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" CHECKS=$(ECO1)/checks CLOCK_DEF=$(ECO1_DEF) CHECK_DEF=$(ECO1_DEF) \
-  PLACED_DEF=$(PLACED_DEF) ROUTE_BASE=$(ORFS_WORK) ROUTE_DEPS= \
+  PLACED_DEF=$(PLACED_DEF) ROUTE_BASE=$(ORFS_WORK) ROUTE_DEPS= VIEWS_DEPS= \
   UNIT_ROOT=$(ECO1_SRC) UNIT_BUILD=$(ECO1)/unit UNIT_RUNS="$(UNIT_RUNS) $(ECO1_UNIT_RUNS)"
 else
 $(error RELEASE is 1.0 or 1.1)

@@ -4,7 +4,7 @@ Barbel-PAE design review
 Each row below is a concrete case that failed against the plan, with its severity, the fix that the plan and the specification
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
 Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
-specification now gives. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+specification now gives. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,11 @@ specification now gives. A test that does not exist yet is marked as not yet wri
        loads the reference phase from before the new acquisition. With a rate of 0, an old phase of 0x1000 and a new
        ``ACQ_CODE_PHASE`` of 0x3000, ``TRACK_PHASE`` reads 0x1000, where ``TRACK_START`` alone reads 0x3000. The formula of the
        specification's Tracking timing section, with its start cycle two cycles after the command, gives the new phase.
-     - None yet. The RTL is frozen, and the case is open: either the specification states that a combined command takes the
-       phase from before the acquisition, or a later RTL change makes the combined command follow the formula.
-     - None yet. The ``urgent`` run issues the combined command but does not depend on the phase it loads.
+     - Fixed in release 1.1 by the functional ECO (``eco/rtl.patch``, specification, Release 1.1): tracking loads the
+       acquisition's reference register, which holds R(4(s+2)) in cycle s+2 in every alignment, less h * 2^32. Release 1.0 keeps
+       the fault.
+     - Main-bench run ``combined`` (``eco/tb.patch``): the R16 case, eight random phases, rates and hypotheses, a stop in the same
+       command and a second command eight cycles later, each against the model and the formula. It fails on the 1.0 RTL with 14
+       errors, one for each combined command, and passes on the patched RTL. Unit bench ``track_load_tb`` (``eco/unit.patch``) checks
+       the loaded phase 0 to 6 cycles after ``ACQ_START``: 30 of 48 loads wrong on 1.0, all 48 right patched. Both run in the ECO's
+       sign-off (run r13) and its own checks.

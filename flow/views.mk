@@ -45,7 +45,9 @@ define views_session
 endef
 
 # the flow's final database and gds, made by the eco stage
-$(ECO_VARIANT_RESULTS)/6_final.odb $(RESULTS)/eco_final.gds: $(BUILD)/stamps/eco.done
+# VIEWS_DEPS is empty where the layout comes from elsewhere (the functional ECO)
+VIEWS_DEPS ?= $(BUILD)/stamps/eco.done
+$(ECO_VARIANT_RESULTS)/6_final.odb $(RESULTS)/eco_final.gds: $(VIEWS_DEPS)
 
 $(VIEWS)/barbel_pae.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS)
