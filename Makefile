@@ -275,6 +275,15 @@ OWN_ARGS := BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" CHECKS=$(ECO1)/checks CLOCK_DE
 else
 $(error RELEASE is 1.0 or 1.1)
 endif
+# make views hands off the layout of the release: at 1.1 the ECO's views, in build/eco1/views, at 1.0 the
+# release folder's, in build/flow/views. The own checks call views with BUILD set, which builds that folder's.
+ifeq ($(RELEASE)-$(BUILD),1.1-$(ROOT)/build/flow)
+views: eco1
+	$(MAKE) -f $(ROOT)/Makefile views-here $(OWN_ARGS)
+else
+views: views-here
+endif
+
 signoff: $(SIGNOFF_LAYOUT)
 	rm -f $(SIGNOFF_OUT).exit $(SIGNOFF_OUT).log
 	cd $(ROOT) && { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \

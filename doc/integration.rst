@@ -14,8 +14,10 @@ another run. The block is signed off at release 1.0 (run r11).
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/flow/views``, with the log of each session in
-``build/flow/views_log``. It takes the database and the GDS of the ECO stage and runs that stage first when it is out of date.
+``make views`` writes the hand-off views of the released layout. At release 1.1 that is the layout of the functional ECO, and
+the views go into ``build/eco1/views``, with the log of each session in ``build/eco1/views_log``; make builds release 1.0 and
+applies the ECO first when either is out of date. ``make views RELEASE=1.0`` writes the views of the 1.0 layout into
+``build/flow/views`` (logs in ``build/flow/views_log``), from the database and the GDS of the flow's ECO stage.
 The sessions that write and check the views have a time-out of 600 s, and each must exit with status 0.
 The views are read back by the view check (see below), and the clock-latency report is written last.
 

@@ -30,8 +30,9 @@ VIEW_FILES := $(VIEWS)/barbel_pae.gds $(VIEWS)/barbel_pae.lef $(VIEWS)/barbel_pa
 VIEWS_CHECK_LIB ?= $(VIEWS)/barbel_pae_slow.lib
 VIEWS_CHECK_LEF ?= $(VIEWS)/barbel_pae.lef
 
-.PHONY: views views-check
-views: views-check $(VIEWS_CLOCK_REPORT)
+.PHONY: views-here views-check
+# the views of the layout in $(BUILD); the Makefile's views target chooses the folder by release
+views-here: views-check $(VIEWS_CLOCK_REPORT)
 	@ls -l $(VIEW_FILES) $(VIEWS_CLOCK_REPORT)
 
 # Only the view sessions take the views' thread count, since private keeps it from the flow stages they need.
