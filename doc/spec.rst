@@ -861,8 +861,12 @@ multiplexer, for the same result. The change removes 288 registers (``ref_delay[
 ``ref_local``, ``lead`` and ``rate_twenty``) and changes the next state of the 48 bits of ``u_code_tracking.u_nco.phase``.
 
 ECO targets. Synthesis of the patched copy gives 395 gates in the 48 changed cones that the layout has no equal of (the phase
-adder, the subtraction of h and the load multiplexer); the repair of the changed paths adds buffers. The targets, which
-``signoff/barbel_pae_eco1.toml`` holds as goals, allow about a fifth over that and no change elsewhere:
+adder, the subtraction of h and the load multiplexer); the repair of the changed paths adds buffers. The ECO's wires also change
+the coupling of untouched nets beside them, and its removed registers the load on clock branches, so hold ends that no edit
+touches can lose some picoseconds. The ends that sign-off of the 1.0 layout finds within 10 ps of its worst hold slack are
+therefore watched: each one that the routed ECO leaves with less hold slack than 1.0 gave it, in the same timing session, gets one
+buffer before its pin. The targets, which ``signoff/barbel_pae_eco1.toml`` holds as goals, allow about a fifth over that and no
+change elsewhere:
 
 .. list-table::
    :header-rows: 1
@@ -872,7 +876,7 @@ adder, the subtraction of h and the load multiplexer); the repair of the changed
      - Reason
    * - cells added
      - at most 470
-     - 395 cone gates and their repair buffers
+     - 395 cone gates, their repair buffers, and the buffers before watched hold ends
    * - cells removed
      - at most 1,320
      - the 288 registers, and the gates, clock buffers and diodes that only they and the old cones used

@@ -18,7 +18,7 @@ ECO1_THREADS ?= 4
 # runs that the patches add: the main bench's check of the combined command, and the unit bench of the tracking load
 ECO1_PLUSARGS := +test=combined
 ECO1_UNIT_RUNS := track_load:track_load_tb:
-ECO1_INPUTS := $(BUILD)/stamps/eco.done $(ROOT)/flow/eco_function.tcl \
+ECO1_INPUTS := $(BUILD)/stamps/eco.done $(ROOT)/flow/eco_function.tcl $(ROOT)/flow/eco_hold.tcl \
   $(ROOT)/scripts/eco_cones.py $(ROOT)/scripts/eco_frozen.py $(ROOT)/scripts/scale_spef.py $(FUNC_SDC) $(SHIFT_SDC)
 
 # the rules below belong to the release build; the own checks call make again with BUILD set to the ECO folder
@@ -50,18 +50,44 @@ eco1-synth: $(ECO1_NETLIST)
 ORFS_MAKE_ECO1 = $(subst WORK_HOME=$(ORFS_WORK),WORK_HOME=$(ECO1_ORFS),$(ORFS_MAKE_ECO))
 # a pinned thread count, so that the session repeats exactly
 ECO1_PNR = $(subst -threads $(NUM_CORES),-threads $(ECO1_THREADS),$(PNR_SCRIPT))
+ECO1_SESSION_ENV = ECO_PREFIX=eco1_ FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" \
+  FAST_LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" FILL_CELLS="$(FILL_CELLS)" SCALE_SPEF=$(ROOT)/scripts/scale_spef.py
 define run_eco_function
-	ODB_FILE=$(1) CONES=$(2) ECO_ODB=$(3) ECO_REPORT=$(4) ECO_PREFIX=eco1_ FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIB_FILES="$(SLOW_STDCELL_LIB) $(SLOW_SRAM_LIB)" \
-	  FAST_LIB_FILES="$(FAST_STDCELL_LIB) $(FAST_SRAM_LIB)" SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 FILL_CELLS="$(FILL_CELLS)" \
-	  SCALE_SPEF=$(ROOT)/scripts/scale_spef.py \
+	ODB_FILE=$(1) CONES=$(2) ECO_ODB=$(3) ECO_REPORT=$(4) HOLD_WATCH=$(ECO1_HOLD_WATCH) HOLD_START=$(ECO1_HOLD_START) \
+	  SETUP_MARGIN=0.1 HOLD_MARGIN=0.05 $(ECO1_SESSION_ENV) \
 	  $(ECO1_PNR) $(ROOT)/flow/eco_function.tcl > $(basename $(3)).log 2>&1 \
 	  || { tail -20 $(basename $(3)).log; exit 1; }
 endef
+# the watched hold ends on the routed result, in a session of its own: repair (input, output) or check (input)
+define run_eco_hold
+	ODB_FILE=$(2) ECO_ODB=$(3) ECO_REPORT=$(ECO1_EDITS) HOLD_START=$(ECO1_HOLD_START) HOLD_MODE=$(1) \
+	  HOLD_CELL=$(ECO1_HOLD_CELL) $(ECO1_SESSION_ENV) \
+	  $(ECO1_PNR) $(ROOT)/flow/eco_hold.tcl > $(basename $(3)).log 2>&1 \
+	  || { tail -20 $(basename $(3)).log; exit 1; }
+	grep "^eco hold: [0-9]" $(basename $(3)).log
+endef
+
+# Hold ends of the 1.0 layout within ECO1_HOLD_REACH of its worst hold slack at sign-off. The ECO keeps each one's
+# hold slack, since an ECO gives no margin away; sign-off's slack check of the 1.0 layout names them.
+ECO1_HOLD_REACH := 0.010
+ECO1_HOLD_CELL := sg13g2_buf_1
+ECO1_START_SLACK := $(ECO1)/start_slack
+ECO1_HOLD_WATCH := $(ECO1)/results/hold_watch.txt
+ECO1_HOLD_START := $(ECO1)/results/hold_start.txt
+$(ECO1)/stamps/hold_watch.hash: $(BUILD)/stamps/eco.done FORCE
+	$(call write_stamp,$(ECO_DEF) $(ROOT)/signoff/barbel_pae.toml $(ROOT)/scripts/hold_watch.py,hold_watch reach=$(ECO1_HOLD_REACH))
+
+$(ECO1_HOLD_WATCH): $(ECO1)/stamps/hold_watch.hash
+	mkdir -p $(dir $@)
+	cd $(ROOT) && signoff run signoff/barbel_pae.toml --only slack --out $(ECO1_START_SLACK) -j 4 \
+	  > $(ECO1)/start_slack.log 2>&1 && grep -q "^PASS  slack" $(ECO1)/start_slack.log \
+	  || { tail -5 $(ECO1)/start_slack.log; echo "slack of the 1.0 layout: FAIL"; exit 1; }
+	python3 $(ROOT)/scripts/hold_watch.py --tables $(ECO1_START_SLACK)/timing --reach $(ECO1_HOLD_REACH) --output $@
 
 # the edits, the session on the routed database, then the flow's report and gds stages on its result
-$(ECO1)/stamps/eco1.hash: $(ECO1_NETLIST) $(BUILD)/stamps/eco.done FORCE
-	$(call write_stamp,$(ECO1_INPUTS) $(ECO1_NETLIST) $(ECO_VARIANT_RESULTS)/6_final.v $(ECO_DEF),eco1 threads=$(ECO1_THREADS))
+$(ECO1)/stamps/eco1.hash: $(ECO1_NETLIST) $(BUILD)/stamps/eco.done $(ECO1_HOLD_WATCH) FORCE
+	$(call write_stamp,$(ECO1_INPUTS) $(ECO1_NETLIST) $(ECO_VARIANT_RESULTS)/6_final.v $(ECO_DEF) $(ECO1_HOLD_WATCH),eco1 threads=$(ECO1_THREADS) hold=$(ECO1_HOLD_CELL))
 
 $(ECO1)/stamps/eco1.done: $(ECO1)/stamps/eco1.hash
 	python3 $(ROOT)/scripts/eco_cones.py --old $(ECO_VARIANT_RESULTS)/6_final.v --new $(ECO1_NETLIST) \
@@ -69,7 +95,9 @@ $(ECO1)/stamps/eco1.done: $(ECO1)/stamps/eco1.hash
 	  --lef $(SC_LEF) --lef $(SRAM_LEF) --lib $(SLOW_STDCELL_LIB) --prefix eco1_ --output $(ECO1_CONES)
 	rm -rf $(ECO1_ORFS)
 	mkdir -p $(ECO1_VARIANT_RESULTS)
-	$(call run_eco_function,$(ECO_VARIANT_RESULTS)/6_final.odb,$(ECO1_CONES),$(ECO1_VARIANT_RESULTS)/6_1_fill.odb,$(ECO1_EDITS))
+	$(call run_eco_function,$(ECO_VARIANT_RESULTS)/6_final.odb,$(ECO1_CONES),$(ECO1_VARIANT_RESULTS)/6_0_function.odb,$(ECO1_EDITS))
+	$(call run_eco_hold,repair,$(ECO1_VARIANT_RESULTS)/6_0_function.odb,$(ECO1_VARIANT_RESULTS)/6_1_fill.odb)
+	$(call run_eco_hold,check,$(ECO1_VARIANT_RESULTS)/6_1_fill.odb,$(ECO1_VARIANT_RESULTS)/6_1_check.odb)
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_VARIANT_RESULTS)/6_1_fill.sdc
 	$(ORFS_MAKE_ECO1) do-6_report do-gds
 	ODB_FILE=$(ECO1_VARIANT_RESULTS)/6_final.odb DEF_FILE=$(ECO1_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl

@@ -1,7 +1,8 @@
 # Functional ECO on the routed release database
 # Inputs (environment): ODB_FILE, CONES (edits from scripts/eco_cones.py), ECO_ODB, FUNC_SDC, SHIFT_SDC,
 # SLOW_LIB_FILES, FAST_LIB_FILES, PLATFORM_DIR, SCALE_SPEF, FILL_CELLS, SETUP_MARGIN, HOLD_MARGIN, ECO_PREFIX,
-# ECO_REPORT (the list of cells added, removed and moved, and of nets rerouted)
+# ECO_REPORT (the list of cells added, removed and moved, and of nets rerouted), HOLD_WATCH (hold ends, one pin a
+# line), HOLD_START (where their hold slack on the start layout is written, for flow/eco_hold.tcl)
 set slow $::env(SLOW_LIB_FILES)
 set fast $::env(FAST_LIB_FILES)
 foreach lib [concat $slow $fast] {
@@ -34,6 +35,35 @@ define_scene func_slow -mode func -liberty $slow -spef rc_max
 define_scene func_fast -mode func -liberty $fast -spef rc_min
 define_scene shift_slow -mode shift -liberty $slow -spef rc_max
 define_scene shift_fast -mode shift -liberty $fast -spef rc_min
+
+# Hold ends that sign-off of the start layout found within reach of its worst hold slack (HOLD_WATCH): none of them
+# may leave the ECO with less hold slack than it had, since an ECO gives no margin away. The ECO's wires change
+# the coupling of untouched nets beside them, and its removed loads the clock arrival on their branches, so such
+# an end can lose slack though no path to it is touched. Their slack on the start layout is taken here, and
+# flow/eco_hold.tcl compares it with theirs on the routed result, in a session of its own.
+proc hold_slack {pin} {
+  set worst ""
+  foreach scene {func_fast shift_fast} {
+    foreach pe [find_timing_paths -path_delay min -scenes $scene -to [get_pins $pin]] {
+      set slack [get_property $pe slack]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+  }
+  if {$worst eq ""} { error "eco: no hold path ends at $pin" }
+  return $worst
+}
+set hold_watch [dict create]
+set f [open $::env(HOLD_WATCH)]
+while {[gets $f pin] >= 0} {
+  if {$pin eq "" || [string match "#*" $pin]} continue
+  dict set hold_watch $pin [hold_slack $pin]
+}
+close $f
+if {[dict size $hold_watch] == 0} { error "eco: no hold end to watch in $::env(HOLD_WATCH)" }
+set f [open $::env(HOLD_START) w]
+dict for {pin slack} $hold_watch { puts $f [format "%s %.5f" $pin $slack] }
+close $f
+puts "eco: [dict size $hold_watch] hold ends watched, their start slack in $::env(HOLD_START)"
 
 # the changed registers and the paths into and out of them, each scene
 proc report_touched {title pins} {

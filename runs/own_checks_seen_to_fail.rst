@@ -40,6 +40,16 @@ at a release run.
    * - SPEF scaler (``scripts/scale_spef.py``)
      - a SPEF whose ``*D_NET`` line has no capacitance; a factor of 3
      - "cannot read '``*D_NET a``'" and "factor 3.0 outside 0.5 to 2", each exit 1
+   * - watched hold ends of the functional ECO (``flow/eco_hold.tcl``, ``HOLD_MODE=check``)
+     - the ECO layout before the hold buffers (run r13)
+     - "eco hold: 2 of 5 watched ends have less hold slack than at the start" and "eco hold: FAIL:" with the two ends,
+       exit 1
+   * - hold watch list (``scripts/hold_watch.py``)
+     - a folder without timing tables; a table whose slack field reads ``abc``
+     - "no sta.tsv under", "slack 'abc' is no number", each exit 1
+   * - Liberty comparison of the views (``scripts/compare_liberty.py``)
+     - a model without pin groups
+     - "compare_liberty: FAIL: ... no pin group", exit 1
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules.

@@ -2,7 +2,7 @@
 [frozen]
 start = "build/flow/results/eco_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the ECO removes 288 registers that the patched RTL no longer has and 972 gates, clock buffers and diodes left without loads; it adds 449 cells and takes out 386 fill cells where new cells stand, which the comparison does not count"
+reason = "the ECO removes 288 registers that the patched RTL no longer has and 972 gates, clock buffers and diodes left without loads; it adds 451 cells and takes out 388 fill cells where new cells stand, which the comparison does not count"
 except = [
   "u_acq_control.ref_delay[0][0]$_DFF_PP0_",
   "u_acq_control.ref_delay[0][10]$_DFF_PP0_",
