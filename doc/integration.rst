@@ -7,9 +7,211 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-Release 1.0 is commit 6ad884a. The figures below come from run r10 (``make signoff`` from an empty build folder), whose layout
-the release run r11 rebuilt unchanged and which is also that of run r09 (the final DEFs are identical), unless a figure names
-another run. The block is signed off at release 1.0 (run r11).
+The block is released as release 1.1, the functional ECO of release 1.0; its release commit and sign-off are in the README.
+What release 1.1 changes for the top is in the next section, with its figures from the third record run of run r13; the views
+that ``make views`` writes are those of the 1.1 layout. The other figures below are release 1.0's (commit 6ad884a): they come
+from run r10 (``make signoff`` from an empty build folder), whose layout the release run r11 rebuilt unchanged and which is also
+that of run r09 (the final DEFs are identical), unless a figure names another run. Where release 1.1 changes such a figure, the
+next section or a 1.1 table beside it says so.
+
+Release 1.1: what changes for the top
+--------------------------------------
+
+Release 1.1 is release 1.0 with one functional ECO (design review R16), made on the routed 1.0 database
+(specification, Release 1.1). For the top:
+
+- Ports, pin positions and layers, pin order, outline, the place of every 1.0 cell that the ECO keeps, and the clock tree are
+  those of 1.0, which
+  sign-off's layout comparison holds. The LEF view is the same file as 1.0's, byte for byte (views of run r13's third record run
+  against those of the 1.0 layout rebuilt in the same run).
+- The SDC views differ from 1.0's only in the reference register of each port budget: each budget is written against the register
+  whose arrival is nearest the mean arrival of its clock, and the ECO moves the mean by about a picosecond. The budgets are the same.
+- The block has 288 registers fewer (14,899 scan flops), and the scan chains are shorter (Scan chains below).
+- The Liberty models differ from 1.0's by at most 1 ps in the figures of the table below, written by
+  ``scripts/compare_liberty.py`` from the two sets of views (each figure at zero transition and the least load of its table).
+  The ECO puts a hold buffer before ``u_sample_frontend.adc_q[38]``, which lengthens that input's path inside the block; the
+  largest ADC setup and hold figures stand at other pins and move by 1 ps.
+
+  .. list-table:: Liberty model at the slow corner, 1.0 and 1.1 (ns)
+     :header-rows: 1
+
+     * - Ports
+       - Figure (ns)
+       - 1.0, slow
+       - 1.1, slow
+       - Difference
+     * - ``adc``
+       - largest setup
+       - -0.997
+       - -0.996
+       - +0.001
+     * - ``adc``
+       - largest hold
+       - 1.788
+       - 1.787
+       - -0.001
+     * - ``dac``
+       - least clock-to-output
+       - 2.935
+       - 2.935
+       - +0.000
+     * - ``dac``
+       - largest clock-to-output
+       - 3.091
+       - 3.091
+       - +0.000
+     * - ``axi``
+       - largest setup
+       - 0.378
+       - 0.377
+       - -0.000
+     * - ``axi``
+       - largest hold
+       - 1.656
+       - 1.657
+       - +0.000
+     * - ``axi``
+       - least clock-to-output
+       - 3.859
+       - 3.859
+       - +0.000
+     * - ``axi``
+       - largest clock-to-output
+       - 4.796
+       - 4.796
+       - +0.000
+     * - ``event``
+       - least clock-to-output
+       - 4.010
+       - 4.010
+       - +0.000
+     * - ``event``
+       - largest clock-to-output
+       - 4.518
+       - 4.518
+       - +0.000
+     * - ``rst_n``
+       - largest setup
+       - -1.082
+       - -1.081
+       - +0.001
+     * - ``rst_n``
+       - largest hold
+       - 1.499
+       - 1.498
+       - -0.001
+     * - ``scan_in``
+       - largest setup
+       - -0.045
+       - -0.045
+       - +0.000
+     * - ``scan_in``
+       - largest hold
+       - 1.703
+       - 1.703
+       - -0.000
+     * - ``clk_core``
+       - clock tree, earliest
+       - 0.217
+       - 0.217
+       - +0.000
+     * - ``clk_core``
+       - clock tree, latest
+       - 2.346
+       - 2.345
+       - -0.001
+
+  .. list-table:: Liberty model at the fast corner, 1.0 and 1.1 (ns)
+     :header-rows: 1
+
+     * - Ports
+       - Figure (ns)
+       - 1.0, fast
+       - 1.1, fast
+       - Difference
+     * - ``adc``
+       - largest setup
+       - -0.455
+       - -0.454
+       - +0.000
+     * - ``adc``
+       - largest hold
+       - 0.775
+       - 0.775
+       - -0.000
+     * - ``dac``
+       - least clock-to-output
+       - 1.267
+       - 1.267
+       - -0.000
+     * - ``dac``
+       - largest clock-to-output
+       - 1.327
+       - 1.327
+       - +0.000
+     * - ``axi``
+       - largest setup
+       - 0.064
+       - 0.064
+       - -0.000
+     * - ``axi``
+       - largest hold
+       - 0.754
+       - 0.755
+       - +0.000
+     * - ``axi``
+       - least clock-to-output
+       - 1.688
+       - 1.688
+       - +0.000
+     * - ``axi``
+       - largest clock-to-output
+       - 2.056
+       - 2.056
+       - +0.000
+     * - ``event``
+       - least clock-to-output
+       - 1.758
+       - 1.758
+       - +0.000
+     * - ``event``
+       - largest clock-to-output
+       - 1.965
+       - 1.965
+       - +0.000
+     * - ``rst_n``
+       - largest setup
+       - -0.507
+       - -0.506
+       - +0.000
+     * - ``rst_n``
+       - largest hold
+       - 0.679
+       - 0.678
+       - -0.000
+     * - ``scan_in``
+       - largest setup
+       - -0.047
+       - -0.047
+       - +0.000
+     * - ``scan_in``
+       - largest hold
+       - 0.725
+       - 0.725
+       - -0.000
+     * - ``clk_core``
+       - clock tree, earliest
+       - 0.098
+       - 0.098
+       - +0.000
+     * - ``clk_core``
+       - clock tree, latest
+       - 1.041
+       - 1.041
+       - -0.000
+
+- Clock arrival (Clock latency below) moves by at most 4 ps of least or largest arrival at the slow corner and 1 ps at the fast
+  one; ``clk_core`` reaches 288 sinks fewer. The crossing skews move by up to 24 ps and stay within -0.191 to +0.186 ns.
 
 Views
 -----
@@ -332,6 +534,94 @@ with the late derate on both.
      - 0.565
      - --
 
+Release 1.1 (run r13, third record run, ``build/eco1/views/barbel_pae_clock_latency.rpt``) gives the same figures within 4 ps,
+with 288 ``clk_core`` and ``scan_clk`` sinks fewer:
+
+.. list-table:: Clock arrival in ns, release 1.1
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Least
+     - Mean
+     - Largest
+     - Early least
+     - Divider
+     - Crossing skew
+   * - ``clk_core``
+     - slow
+     - 13,707
+     - 2.271
+     - 2.627
+     - 2.722
+     - 2.049
+     - 0.339
+     - --
+   * - ``clk_half``
+     - slow
+     - 475
+     - 2.508
+     - 2.541
+     - 2.566
+     - 2.254
+     - 0.339
+     - -0.176 to +0.186
+   * - ``clk_quarter``
+     - slow
+     - 729
+     - 2.527
+     - 2.537
+     - 2.551
+     - 2.270
+     - 0.339
+     - -0.191 to +0.161
+   * - ``clk_core``
+     - fast
+     - 13,707
+     - 0.952
+     - 1.112
+     - 1.170
+     - 0.859
+     - 0.134
+     - --
+   * - ``clk_half``
+     - fast
+     - 475
+     - 1.116
+     - 1.130
+     - 1.142
+     - 1.003
+     - 0.134
+     - -0.050 to +0.032
+   * - ``clk_quarter``
+     - fast
+     - 729
+     - 1.132
+     - 1.142
+     - 1.154
+     - 1.018
+     - 0.134
+     - -0.031 to +0.024
+   * - ``scan_clk``
+     - slow
+     - 14,911
+     - 3.025
+     - 3.816
+     - 3.977
+     - 2.726
+     - 1.594
+     - --
+   * - ``scan_clk``
+     - fast
+     - 14,911
+     - 1.245
+     - 1.520
+     - 1.601
+     - 1.123
+     - 0.565
+     - --
+
 The least ``clk_core`` arrival is at an SRAM, since the SRAM clock pins are clocked ahead of their read registers.
 The 12 SRAMs take ``clk_core`` at 2.271 to 2.453 ns and the flops at 2.542 to 2.722 ns at the slow corner.
 The figures are timed with the extracted wires at the capacitance of sign-off's corners (1.12 times nominal at the slow corner,
@@ -481,6 +771,29 @@ The chains hold all 15,187 scan flops of the block.
      - 0
 
 A load of the longest chain takes 950 ``scan_clk`` cycles, 47.5 us at 20 MHz.
+
+In release 1.1 the ECO takes 288 registers off the chains, each chain closing over the gap, so the chains hold 14,899 scan flops.
+The lengths below were traced on the 1.1 layout by ``make netlist-checks`` in run r13's third record run, whose scan shift bench
+shifted all 16 chains with no wrong bit and whose capture bench passed at both corners. The longest chain is still 950 flops.
+
+.. list-table:: Scan chains, release 1.1
+   :header-rows: 1
+
+   * - Chains
+     - Flops each
+     - Lockup latches each
+   * - 0, 1
+     - 950
+     - 1
+   * - 2
+     - 950
+     - 0
+   * - 3, 4, 6, 13, 15
+     - 949
+     - 0
+   * - 5, 7, 8, 9, 10, 11, 12, 14
+     - 916, 881, 823, 937, 933, 941, 925, 948
+     - 0
 
 SRAM test pins
 ~~~~~~~~~~~~~~
