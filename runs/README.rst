@@ -147,7 +147,16 @@ the units were being written, at 128 lanes.
      - 0
      - 0 router, 0 deck
      - FAIL: ``gatesim``, the saturation run on the routed netlist out of time
+   * - r13 functional ECO 1 on the 1.0 layout, third record run ``make signoff SIGNOFF_FLAGS=--record``
+     - 273f17f
+     - ECO on the routed 1.0 database, whole sign-off of ``barbel_pae_eco1`` with ``--record``, own checks on the ECO layout
+     - +0.082 (sign-off timing table)
+     - 0
+     - +0.094 (sign-off timing table)
+     - 0
+     - 0 router; deck still running at the recording commit
+     - every own check and sign-off check to ``ir`` passed; ``drc``, ``goals``, ``record`` not yet given
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
-run r11 in ``r11_release.rst`` and run r12 in ``r12_gatesim_timeout.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
+run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, and run r13 in ``r13_eco1.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
