@@ -154,8 +154,8 @@ the units were being written, at 128 lanes.
      - 0
      - +0.094 (sign-off timing table)
      - 0
-     - 0 router; deck still running at the recording commit
-     - every own check and sign-off check to ``ir`` passed; ``drc``, ``goals``, ``record`` not yet given
+     - 0 router, 0 deck
+     - SIGNOFF PASS ``barbel_pae_eco1``, every own check; frozen: 451 added, 1,260 removed, 0 resized, 0 moved, 2,421 nets rerouted
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, and run r13 in ``r13_eco1.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in

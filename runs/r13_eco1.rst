@@ -151,7 +151,8 @@ passed every own check and every sign-off check up to ``ir``, but its hold figur
 figures are not recorded. The fix changed the layout by the two buffers and their nets only.
 
 The third record run (commit 273f17f, in the clone of the second run's CI, brought to that commit; make redid only the ECO stages)
-is the record run. Its make output so far (own checks, then the sign-off lines that had come):
+is the record run. It took 2 hours 53 minutes, of which the kit's DRC decks took most: the last of them (``extra0``) ran for
+about 2 hours 30 minutes. Its make output (own checks, then the sign-off command's check lines and its last lines):
 
 .. code-block:: text
 
@@ -168,9 +169,18 @@ is the record run. Its make output so far (own checks, then the sign-off lines t
    PASS  bench        13 of 13 items passed, 252 s
    PASS  crossings    2 of 2 items passed, 308 s
    PASS  equiv        6 of 6 items passed, 482 s
-   ...
+   PASS  placement    3 of 3 items passed, 588 s
+   PASS  grid         7 of 7 items passed, 630 s
+   PASS  antenna      1 of 1 items passed, 716 s
+   PASS  parasitics   3 of 3 items passed, 982 s
+   PASS  electrical   19 of 19 items passed, 984 s
+   PASS  slack        42 of 42 items passed, 992 s
+   PASS  corners      12 of 12 items passed, 995 s
    PASS  frozen       7 of 7 items passed, 1027 s
-   ...
+   PASS  macros       7 of 7 items passed, 1273 s
+   PASS  exceptions   3 of 3 items passed, 1457 s
+   PASS  constrained  19 of 19 items passed, 1458 s
+   PASS  clocks       16 of 16 items passed, 1458 s
    PASS  sdc          21 of 21 items passed, 1459 s
    PASS  coverage     3 of 3 items passed, 1656 s
    PASS  lvs          10 of 10 items passed, 2840 s
@@ -180,11 +190,47 @@ is the record run. Its make output so far (own checks, then the sign-off lines t
    PASS  rtl          7 of 7 items passed, 3464 s
    PASS  mutants      2 of 2 items passed, 3465 s
    PASS  ir           2 of 2 items passed, 3683 s
+   PASS  drc          3 of 3 items passed, 10376 s
+   PASS  goals        12 of 12 items passed, 0 s
+   SIGNOFF PASS barbel_pae_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   make signoff (1.1): SIGNOFF PASS and every own check passes
 
-At the commit that records this, the run had been going for about two hours and 40 minutes and one of the kit's DRC decks
-(``extra0``) was still running after two hours and 10 minutes; ``drc``, ``goals`` and ``record`` had no verdict, sign-off had not
-yet printed its figures (so the frozen counts of sign-off, the cell count and the power are not given here), and
-``runs/signoff.csv`` holds no row of ``barbel_pae_eco1``. The run is not a pass until it ends with SIGNOFF PASS.
+``record`` wrote 19 figures of ``barbel_pae_eco1`` to ``runs/signoff.csv``. The ``drc`` check notes that density was not
+checked. Sign-off's figures of this run (its ``report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO layout
+     - Goal (specification, Release 1.1)
+   * - ``cells_added``
+     - 451
+     - at most 470
+   * - ``cells_removed``
+     - 1,260
+     - at most 1,320
+   * - ``cells_resized``
+     - 0
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - 2,421 (the ECO sessions gave 1,049 nets new wires; the comparison also counts the nets whose wires the router moved beside them)
+     - at most 2,500
+   * - ``setup_slack_ns``
+     - 0.082302
+     - at least 0.045
+   * - ``hold_slack_ns``
+     - 0.094109
+     - at least 0.0905
+   * - ``power_mw``, ``synth_cells``
+     - 146.906 mW, 111,284
+     - -- (release 1.0: 148.85 mW, 112,894)
+   * - ``clock_skew_ns``, ``port_skew_ns``, ``clock_latency_ns``
+     - 2.266, 0.751, 3.631
+     - -- (release 1.0: 2.266, 0.752, 3.633)
 
 Worst paths of the ECO layout, from this run's timing tables (``sta.tsv`` of each mode and corner; setup includes the recovery and
 latch checks that sign-off times with it):
@@ -240,11 +286,10 @@ divider flops counted for insertion delay and left out of skew (specification, C
 - ``port_skew_ns`` is, over the registers on port paths of each clock, mode and corner, the largest distance of a register's
   clock arrival from their mean. On the 1.0 layout it is 0.752 ns: ``scan_clk`` in ``shift`` at the slow corner, over 2,084 port
   registers whose mean is 3.633 ns, worst at ``u_register_file.cfg_lock_threshold[16]`` (2.881 ns); none of them is over the bar
-  of 1.5 ns. On the ECO layout sign-off had not printed it at this commit. Its functional items are small: 0.058 ns on ``clk_core``, 0.025 ns on
+  of 1.5 ns. On the ECO layout it is 0.751 ns. Its functional items are small: 0.058 ns on ``clk_core``, 0.025 ns on
   ``clk_half`` and 0.010 ns on ``clk_quarter`` (1.0 layout, slow corner). It is a figure of the port budgets' reference, not the
   specification's skew, which counts every register of a domain.
-- ``clock_latency_ns`` is that mean itself, 3.633 ns on 1.0 (the ECO layout's port register in shift mode at the slow
-  corner nearest the mean is at 3.631 ns in this run's timing table), the largest over clocks, modes
+- ``clock_latency_ns`` is that mean itself, 3.633 ns on 1.0 and 3.631 ns on the ECO layout, the largest over clocks, modes
   and corners; it stays as the 'tool:' row of ``signoff/pending``, with the own clock script standing in for the insertion delay.
 
 The specification's insertion delay and skew are therefore the own script's figures (``make clock-check``, and the clock-latency
