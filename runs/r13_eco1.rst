@@ -15,6 +15,19 @@ The change
 (``make eco1-synth``) gives 111,296 cells and 14,899 registers (release 1.0: 112,906 and 15,187) and meets the clock by 0.17 ns on
 its own estimate.
 
+The R16 checks, on 1.0 and on the ECO
+-------------------------------------
+
+- Main-bench run ``combined`` (``eco/tb.patch``): on the 1.0 RTL with the patched bench it failed with 14 errors, one for each
+  combined command, the first ``R16 combined: TRACK_PHASE 00001000`` against the model's and the formula's 3000 (first host, during
+  the ECO's development); on the patched RTL it passed, and it is one of the 13 bench runs that passed in sign-off's ``bench`` and
+  ``gatesim`` checks of the third record run (``gatesim`` runs it on the ECO's routed netlist).
+- Unit bench ``track_load_tb`` (``eco/unit.patch``), loads 0 to 6 cycles after ``ACQ_START``: on a copy of the patched sources with
+  ``rtl/`` of release 1.0 (``make unit UNIT_ROOT=...``, second host) it printed ``FAIL track_load_tb seed=928145094: 30 errors in 48
+  loads``, the first ``round 2, track_start 3 after acq_start: NCO phase 933db5b26248 ... formula 722daa461388``; on the patched
+  sources, in the third record run's own unit check, ``PASS track_load_tb seed=928145094: 48 loads match the tracking timing
+  formula``.
+
 The ECO script
 --------------
 
