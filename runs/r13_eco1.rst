@@ -20,8 +20,9 @@ The R16 checks, on 1.0 and on the ECO
 
 - Main-bench run ``combined`` (``eco/tb.patch``): on the 1.0 RTL with the patched bench it failed with 14 errors, one for each
   combined command, the first ``R16 combined: TRACK_PHASE 00001000`` against the model's and the formula's 3000 (first host, during
-  the ECO's development); on the patched RTL it passed, and it is one of the 13 bench runs that passed in sign-off's ``bench`` and
-  ``gatesim`` checks of the third record run (``gatesim`` runs it on the ECO's routed netlist).
+  the ECO's development); on the patched RTL it passed, and it is one of the runs of the ECO's design file that passed in sign-off's
+  ``bench`` check of the third record run (13 of 13 items); its ``gatesim`` check ran it on the ECO's routed netlist too
+  (``run.test=combined.*.log`` in its ``gatesim/final`` folder).
 - Unit bench ``track_load_tb`` (``eco/unit.patch``), loads 0 to 6 cycles after ``ACQ_START``: on a copy of the patched sources with
   ``rtl/`` of release 1.0 (``make unit UNIT_ROOT=...``, second host) it printed ``FAIL track_load_tb seed=928145094: 30 errors in 48
   loads``, the first ``round 2, track_start 3 after acq_start: NCO phase 933db5b26248 ... formula 722daa461388``; on the patched
