@@ -310,3 +310,10 @@ The specification's insertion delay and skew are therefore the own script's figu
 report of the views): on the ECO layout ``clk_core`` reaches its 13,707 flops and SRAMs at 2.271 to 2.722 ns at the slow corner
 (skew 0.451 ns) and 0.952 to 1.170 ns at the fast corner (skew 0.218 ns), the divided clocks within 0.058 ns and 0.026 ns, and the
 crossings within -0.191 to +0.186 ns at the slow corner; 1.0 gave 2.271 to 2.722 ns and 0.952 to 1.171 ns.
+
+CI
+--
+
+``.ci/run`` passed (exit 0) from fresh clones twice on the second host: at commit 85c7066, before the hold watch, in 33 minutes,
+and at commit 7a59181, with it, in about 40 minutes. The second rebuilt the 1.0 final DEF with md5
+a9ebba8f603777a4fb10985ee174b0df and the ECO's with md5 62aaac5d4267e04863e906ec4fc065bd, the same as the record run's.
