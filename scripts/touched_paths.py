@@ -50,6 +50,9 @@ def main():
         print(f'touched_paths: FAIL: {error}')
         return 1
     keys = sorted(set(before) | set(after))
+    if not keys:
+        print(f'touched_paths: FAIL: no D or SCD row of a register that matches {args.registers!r}')
+        return 1
     scenes = sorted({(m, c) for m, c, _ in keys}, key=lambda s: (s[0], {'slow': 0, 'typ': 1, 'fast': 2}.get(s[1], 3)))
     missing = [k for k in ((m, c, t) for m, c in scenes for t in ('setup', 'hold')) if k not in before or k not in after]
     if missing:
