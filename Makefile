@@ -39,7 +39,7 @@ include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/eco1.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
-  clock-check clock-report ci route-check signoff unit doc-pictures views clean FORCE
+  clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -212,6 +212,11 @@ doc-pictures: $(BUILD)/stamps/eco.done $(ROOT)/flow/picture.tcl
 	DEF_FILE=$(ECO_DEF) PICTURE=$(BUILD)/routed_full.png $(DRAW)
 	convert $(BUILD)/placed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_placed.png
 	convert $(BUILD)/routed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_routed.png
+
+# where the functional ECO changed the 1.0 layout: its added and removed cells over the 1.0 cell density
+doc-eco-map: eco1 $(ROOT)/scripts/eco_map.py
+	python3 $(ROOT)/scripts/eco_map.py --before $(ECO_DEF) --after $(ECO1_DEF) --lef $(SC_LEF) $(SRAM_LEF) \
+	  --out $(ROOT)/doc/images/barbel_pae_eco1_map.png
 
 # floorplan and scan targets, held against the placed layout and the flow's settings
 check-floorplan: $(BUILD)/stamps/place.done
