@@ -156,7 +156,16 @@ the units were being written, at 128 lanes.
      - 0
      - 0 router, 0 deck
      - SIGNOFF PASS ``barbel_pae_eco1``, every own check; frozen: 451 added, 1,260 removed, 0 resized, 0 moved, 2,421 nets rerouted
+   * - r14 release run of release 1.1, ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone
+     - 90290c2
+     - 1.0 rebuilt, ECO on its routed database, whole sign-off of ``barbel_pae_eco1`` at the release bars with its faults, own checks
+     - +0.082 (sign-off timing table)
+     - 0
+     - +0.094 (sign-off timing table)
+     - 0
+     - 0 router, 0 deck
+     - SIGNOFF PASS ``barbel_pae_eco1``, every own check; the same 1.0 and ECO DEFs as r11 and r13
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
-run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, and run r13 in ``r13_eco1.rst``. The final DEFs of r09, r10 and r11 are identical. The own checks' runs on bad inputs are in
+run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, and run r14 in ``r14_release11.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
