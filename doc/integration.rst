@@ -7,9 +7,10 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-The block is released as release 1.1, the functional ECO of release 1.0; its release commit and sign-off are in the README.
-What release 1.1 changes for the top is in the next section, with its figures from the third record run of run r13; the views
-that ``make views`` writes are those of the 1.1 layout. The other figures below are release 1.0's (commit 6ad884a): they come
+The block is released as release 1.1 (commit 90290c2), the functional ECO of release 1.0; its sign-off, release run r14, is in
+the README. What release 1.1 changes for the top is in the next section, with its figures from the third record run of run r13,
+whose layout release run r14 rebuilt unchanged (the same final DEF); the views that ``make views`` writes are those of the 1.1
+layout. The other figures below are release 1.0's (commit 6ad884a): they come
 from run r10 (``make signoff`` from an empty build folder), whose layout the release run r11 rebuilt unchanged and which is also
 that of run r09 (the final DEFs are identical), unless a figure names another run. Where release 1.1 changes such a figure, the
 next section or a 1.1 table beside it says so.
