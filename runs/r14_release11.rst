@@ -280,3 +280,10 @@ Sign-off's own clock figures of this run: ``clock_skew_ns`` 2.266 ns, ``port_ske
 ``clock_latency_ns`` was tried again with this run's sign-off command (version 1.6d): the figure is still the mean clock arrival of
 the port registers of ``scan_clk`` in ``shift`` at the slow corner, not the specification's insertion delay, so the row stays and
 the own clock check stands in.
+
+CI
+--
+
+``.ci/run`` passed (exit 0) from a fresh clone of commit 6a69e96 (release commit 90290c2 with this run's documents and the
+scripts of the ECO map and the GDS comparison), with an empty build folder and a scratch home, in 44 minutes. It rebuilt the 1.0
+final DEF with md5 a9ebba8f603777a4fb10985ee174b0df and the ECO's with md5 62aaac5d4267e04863e906ec4fc065bd.
