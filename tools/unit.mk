@@ -15,7 +15,8 @@ UNIT_RUNS := \
   lane_offset_128:lane_offset_tb:-GLANES=128 \
   store_saturation_48:store_saturation_tb:-GLANES=48 \
   loop_count_64:loop_count_tb:+tint=64 \
-  loop_count_8:loop_count_tb:+tint=8
+  loop_count_8:loop_count_tb:+tint=8 \
+  track_load:track_load_tb:
 
 unit_name = $(word 1,$(subst :, ,$(1)))
 unit_bench = $(word 2,$(subst :, ,$(1)))
