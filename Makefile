@@ -36,10 +36,11 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
 VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
 include $(ROOT)/flow/views.mk
-include $(ROOT)/flow/eco1.mk
+include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
-  clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE
+  clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
+  release-1.0 release-1.1 release-1.1-signoff-inputs
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -78,7 +79,6 @@ $(BUILD)/stamps/floorplan.hash: $(NETLIST) FORCE
 	$(call write_stamp,$(FLOORPLAN_INPUTS),floorplan)
 
 $(BUILD)/stamps/floorplan.done: $(BUILD)/stamps/floorplan.hash
-	@test "$(BUILD)" != "$(ECO1)" || { echo "the ECO's folder holds no flow stages: a check asked for the floorplan there"; exit 1; }
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -213,10 +213,10 @@ doc-pictures: $(BUILD)/stamps/eco.done $(ROOT)/flow/picture.tcl
 	convert $(BUILD)/placed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_placed.png
 	convert $(BUILD)/routed_full.png -resize 640x -colors 64 $(ROOT)/doc/images/barbel_pae_routed.png
 
-# where the functional ECO changed the 1.0 layout: its added and removed cells over the 1.0 cell density
-doc-eco-map: eco1 $(ROOT)/scripts/eco_map.py
-	python3 $(ROOT)/scripts/eco_map.py --before $(ECO_DEF) --after $(ECO1_DEF) --lef $(SC_LEF) $(SRAM_LEF) \
-	  --out $(ROOT)/doc/images/barbel_pae_eco1_map.png
+# where the functional ECO of release 1.1 changed the 1.0 layout: its added and removed cells over the 1.0 cell density
+doc-eco-map: release-1.1 $(ROOT)/scripts/eco_map.py
+	python3 $(ROOT)/scripts/eco_map.py --before $(call release_def,1.0,1.1) --after $(call release_def,1.1,1.1) \
+	  --lef $(SC_LEF) $(SRAM_LEF) --out $(ROOT)/doc/images/barbel_pae_eco1_map.png
 
 # floorplan and scan targets, held against the placed layout and the flow's settings
 check-floorplan: $(BUILD)/stamps/place.done
@@ -229,8 +229,7 @@ floorplan-report:
 
 # landing checks: the sources, benches, coverage and mutants, the unit benches, the placed layout against its
 # targets and the early sign-off of both modes on it, the flow to the gds with its router DRC and slack held to
-# signoff/pending, the routed netlist proved equal to the RTL, and the functional ECO with its patched bench and
-# its layout comparison
+# tb/pending, and the routed netlist proved equal to the RTL
 CI_CONFIG := signoff/barbel_pae.toml
 CI_OUT := $(BUILD)/ci
 ci:
@@ -240,8 +239,6 @@ ci:
 	cd $(ROOT) && signoff run $(CI_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(MAKE) -f $(ROOT)/Makefile route-check
 	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) -f $(ROOT)/Makefile eco1
-	cd $(ROOT) && signoff run signoff/barbel_pae_eco1.toml --only design,bench,frozen --out $(CI_OUT)/eco1
 
 # router violations of the routed layout and slack of the final one after the ECO, against the pending list
 # ROUTE_BASE names the flow folder of the routed layout when the last stage ran in another
@@ -250,51 +247,49 @@ ROUTE_DEPS ?= $(BUILD)/stamps/eco.done
 route-check: $(ROUTE_DEPS) $(ROOT)/scripts/route_check.py
 	python3 $(ROOT)/scripts/route_check.py --reports $(ROUTE_BASE)/reports/ihp-sg13g2/barbel_pae/base \
 	  --logs $(ROUTE_BASE)/logs/ihp-sg13g2/barbel_pae/base --final-logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/eco \
-	  --pending $(ROOT)/signoff/pending
+	  --pending $(ROOT)/tb/pending
 
 # the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the
 # project's own checks of what the command does not measure
 # The command runs in the background while the own checks run one after another beside it; the verdict
 # needs both. SIGNOFF_FLAGS takes --record after a change that moves the main figures.
-# RELEASE=1.1 (the default) signs off the functional ECO on the 1.0 layout; RELEASE=1.0 signs off release 1.0.
-RELEASE ?= 1.1
+# RELEASE=1.1 and RELEASE=1.0 sign off the released layouts, each rebuilt in its own tree (flow/releases.mk).
+RELEASE ?= main
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := floorplan-report clock-report unit netlist-checks views route-check
-ifeq ($(RELEASE),1.0)
+ifeq ($(RELEASE),main)
 SIGNOFF_CONFIG := signoff/barbel_pae.toml
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_LAYOUT := eco
 OWN_BUILD := $(BUILD)
 OWN_ARGS := CLOCK_DEF=$(ECO_DEF) CHECK_DEF=$(ECO_DEF)
+OWN_RUN = $(MAKE) -f $(ROOT)/Makefile $$check $(OWN_ARGS)
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_CONFIG := signoff/barbel_pae_eco1.toml
-SIGNOFF_OUT := $(ECO1)/signoff
-SIGNOFF_LAYOUT := eco1
-OWN_BUILD := $(ECO1)
-# The own checks read the ECO's folder, which is laid out like the release folder; the floorplan is the
-# release's, and the router's reports before the ECO are the release's.
-OWN_ARGS := BUILD=$(ECO1) RTL_FILES="$(ECO1_RTL)" CHECKS=$(ECO1)/checks CLOCK_DEF=$(ECO1_DEF) CHECK_DEF=$(ECO1_DEF) \
-  PLACED_DEF=$(PLACED_DEF) ROUTE_BASE=$(ORFS_WORK) ROUTE_DEPS= VIEWS_DEPS= \
-  UNIT_ROOT=$(ECO1_SRC) UNIT_BUILD=$(ECO1)/unit UNIT_RUNS="$(UNIT_RUNS) $(ECO1_UNIT_RUNS)"
+SIGNOFF_OUT := $(call release_tree,1.1)/signoff_main
+SIGNOFF_LAYOUT := release-1.1-signoff-inputs
+OWN_BUILD := $(call release_tree,1.1)/build/eco1
+OWN_RUN = $(call release_make,1.1) -f Makefile -f $(ROOT)/flow/release_checks.mk release-own-check CHECK=$$check
+else ifeq ($(RELEASE),1.0)
 else
-$(error RELEASE is 1.0 or 1.1)
-endif
-# make views hands off the layout of the release: at 1.1 the ECO's views, in build/eco1/views, at 1.0 the
-# release folder's, in build/flow/views. The own checks call views with BUILD set, which builds that folder's.
-ifeq ($(RELEASE)-$(BUILD),1.1-$(ROOT)/build/flow)
-views: eco1
-	$(MAKE) -f $(ROOT)/Makefile views-here $(OWN_ARGS)
-else
-views: views-here
+$(error RELEASE is main, 1.1 or 1.0)
 endif
 
+views: views-here
+
+ifeq ($(RELEASE),1.0)
+# release 1.0 is signed off inside its own tree, by the make of that commit
+signoff: release-1.0
+	$(call release_make,1.0) signoff RELEASE=1.0 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)"
+else
 signoff: $(SIGNOFF_LAYOUT)
 	rm -f $(SIGNOFF_OUT).exit $(SIGNOFF_OUT).log
+	mkdir -p $(dir $(SIGNOFF_OUT))
 	cd $(ROOT) && { signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  > $(SIGNOFF_OUT).log 2>&1; echo $$? > $(SIGNOFF_OUT).exit; } &
 	status=0; for check in $(OWN_CHECKS); do \
-	  $(MAKE) -f $(ROOT)/Makefile $$check $(OWN_ARGS) > $(OWN_BUILD)/own_$$check.log 2>&1 \
+	  ( $(OWN_RUN) ) > $(OWN_BUILD)/own_$$check.log 2>&1 \
 	    && echo "own check $$check: PASS" || { echo "own check $$check: FAIL"; tail -5 $(OWN_BUILD)/own_$$check.log; status=1; }; \
 	done; \
 	while [ ! -s $(SIGNOFF_OUT).exit ]; do sleep 30; done; \
@@ -302,6 +297,7 @@ signoff: $(SIGNOFF_LAYOUT)
 	test $$(cat $(SIGNOFF_OUT).exit) -eq 0 && test $$status -eq 0 && tail -1 $(SIGNOFF_OUT).log | grep -q "^SIGNOFF PASS" \
 	  && echo "make signoff ($(RELEASE)): SIGNOFF PASS and every own check passes" \
 	  || { echo "make signoff ($(RELEASE)): FAIL"; exit 1; }
+endif
 
 unit: unit-benches
 

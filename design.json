@@ -74,7 +74,8 @@
       "+test=track",
       "+test=aggressor",
       "+test=dropped",
-      "+test=urgent"
+      "+test=urgent",
+      "+test=combined"
     ]
   },
   "spec": "doc/spec.rst",

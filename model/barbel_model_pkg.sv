@@ -615,6 +615,60 @@ package barbel_model_pkg;
     endfunction
   endclass
 
+  // reference phase and tracking start as the core takes its commands
+
+  class command_model;
+    longint start[$];
+    logic [15:0] start_phase[$];
+    phase_t start_rate[$];
+    longint track_pulse;
+    phase_t track_load;
+    phase_t track_rate;
+
+    function new();
+      track_pulse = -1;
+      track_load = 'x;
+      track_rate = 'x;
+    endfunction
+
+    // a CMD pulse in core cycle pulse, with the settings that it captures
+    function void take(longint pulse, logic [5:0] bits, logic [15:0] code_phase, phase_t rate, int hyp);
+      int used;
+      if (bits[0] && !bits[1]) begin
+        start.push_back(pulse + 2);
+        start_phase.push_back(code_phase);
+        start_rate.push_back(rate);
+      end
+      if (bits[2] && !bits[3]) begin
+        used = in_use(4 * (pulse + 2));
+        track_pulse = pulse;
+        track_load = reference(4 * (pulse + 2)) - (phase_t'(hyp) << 32);
+        track_rate = (used < 0) ? 'x : start_rate[used];
+      end
+    endfunction
+
+    // the last acquisition whose start cycle S is at or before sample position m
+    function int in_use(longint position);
+      for (int i = start.size() - 1; i >= 0; i--) begin
+        if (4 * start[i] <= position) return i;
+      end
+      return -1;
+    endfunction
+
+    // R(m) = ACQ_CODE_PHASE * 2^32 + (m - 4S) * ACQ_RATE, which a stop leaves running
+    function phase_t reference(longint position);
+      int used;
+      used = in_use(position);
+      if (used < 0) return 'x;
+      return phase_t'((longint'(start_phase[used]) <<< 32) + (position - 4 * start[used]) * longint'(start_rate[used]));
+    endfunction
+
+    // T(m) after the last TRACK_START, loaded as T(4(s+2)) = R(4(s+2)) - h * 2^32, while no loop update moves TR
+    function phase_t track(longint position);
+      return track_load + phase_t'((position - 4 * (track_pulse + 2)) * longint'(track_rate));
+    endfunction
+  endclass
+
   // aggressor output samples
 
   class agg_model;

@@ -79,7 +79,7 @@ module acq_control #(
   logic        seq_need;
 
   logic [47:0] ref_early;
-  logic [47:0] ref_delay [DELAY];
+  logic [47:0] ref_delay [DELAY-1];
 
   logic        nco_load;
   logic [47:0] nco_load_phase;
@@ -151,18 +151,19 @@ module acq_control #(
   // delayed to the sample bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < DELAY; i++) begin
+      for (int i = 0; i < DELAY - 1; i++) begin
         ref_delay[i] <= '0;
       end
     end else begin
       ref_delay[0] <= ref_early;
-      for (int i = 1; i < DELAY; i++) begin
+      for (int i = 1; i < DELAY - 1; i++) begin
         ref_delay[i] <= ref_delay[i-1];
       end
     end
   end
 
-  assign ref_phase = ref_delay[DELAY-1];
+  // tracking takes the reference of the current cycle, so that a restart in the same command counts
+  assign ref_phase = ref_early;
 
   // window, dwell and segment sequence, one ADC cycle a cycle
   assign seq_run = active & ~in_gap;

@@ -44,9 +44,6 @@ module code_tracking (
   logic [13:0]  quarters_last;
   logic [5:0]   dshift;
   logic [31:0]  lock_threshold;
-  logic [47:0]  rate_twenty;
-  logic [47:0]  ref_local;
-  logic [47:0]  lead;
   logic [2:0]   clear_count;
 
   logic         nco_live;
@@ -118,13 +115,6 @@ module code_tracking (
     end
   end
 
-  // start phase: the nco runs three cycles ahead of the bus, and ref_local is one cycle behind it
-  always_ff @(posedge clk) begin
-    rate_twenty <= (acq_rate << 4) + (acq_rate << 2);
-    ref_local <= ref_phase;
-    lead <= rate_twenty - {5'd0, hyp, 32'd0};
-  end
-
   // tracking nco
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -140,7 +130,7 @@ module code_tracking (
     .clk          (clk),
     .rst_n        (rst_n),
     .load         (start_load),
-    .load_phase   (ref_local + lead),
+    .load_phase   ({ref_phase[47:32] - {5'd0, hyp}, ref_phase[31:0]}),
     .rate_we      (start_load || rate_take),
     .rate_in      (start_load ? acq_rate : track_rate),
     .phase        (nco_phase),

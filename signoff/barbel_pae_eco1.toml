@@ -1,15 +1,16 @@
-# functional ECO 1 on the release 1.0 layout (make eco1): the patched sources in the ECO's build folder
-include = ["signoff/barbel_pae_eco1.limits.toml", "signoff/power_sources.toml", "signoff/barbel_pae_eco1_frozen.toml"]
-design = "build/eco1/src/design.json"
+# release 1.1, the functional ECO on the release 1.0 layout, rebuilt in its own tree by make release-1.1;
+# make release-1.1-signoff-inputs writes the design file and frozen table with paths from here
+include = ["signoff/barbel_pae_eco1.limits.toml", "build/releases/1.1/signoff/power_sources.toml", "build/releases/1.1/eco1_frozen_main.toml"]
+design = "build/releases/1.1/design_main.json"
 # A gate-level run had 20 minutes at patience 2. The slowest gate-level runs on the routed netlist, at 8 sign-off
 # jobs, took 457 s (saturate) and 423 s (saturate_lane), where the single saturation run before took 1,465 s
 # (runs/r12_gatesim_timeout.rst); patience 3 gives 30 minutes, so the slowest run uses a quarter of its time-out
 # here and two fifths on a host 1.6 times slower, as the one where the single run timed out was.
 patience = 3
 
-# the ECO's build folder
+# the ECO's build folder in the release tree
 [vars]
-build = "build/eco1"
+build = "build/releases/1.1/build/eco1"
 
 [files]
 synth = "$build/results/1_synth.v"
@@ -18,11 +19,11 @@ gds = "$build/results/eco_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/barbel_pae_func.sdc"]
+sdc = ["build/releases/1.1/constraints/barbel_pae_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/barbel_pae_shift.sdc"]
+sdc = ["build/releases/1.1/constraints/barbel_pae_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -35,7 +36,7 @@ reason = "scan flops and chains are stitched after placement, and the RTL ties t
 
 [[extra_bench]]
 top = "barbel_pae_control_tb"
-files = ["build/eco1/src/model/barbel_model_pkg.sv", "build/eco1/src/tb/barbel_pae_control_tb.sv"]
+files = ["build/releases/1.1/build/eco1/src/model/barbel_model_pkg.sv", "build/releases/1.1/build/eco1/src/tb/barbel_pae_control_tb.sv"]
 plusargs = ["+test=axi", "+test=collide", "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=events", "+test=urgent", "+test=refill"]
 
 [power]
@@ -90,18 +91,18 @@ reason = "every access is one 32-bit word chosen by address bits 15 to 2 and the
 # the project's own checks, each seen to fail on a bad input (release runs only)
 [[fault]]
 name = "floorplan_routing_layer"
-build = "sed -i 's/^export MAX_ROUTING_LAYER = Metal5$/export MAX_ROUTING_LAYER = TopMetal1/' flow/config.mk"
-command = "make floorplan-report"
+build = "sed -i 's/^export MAX_ROUTING_LAYER = Metal5$/export MAX_ROUTING_LAYER = TopMetal1/' build/releases/1.1/flow/config.mk"
+command = "make -C build/releases/1.1 floorplan-report"
 says = "FAIL  layers"
-needs = ["build/flow/results/3_place.def"]
+needs = ["build/releases/1.1/build/flow/results/3_place.def"]
 release = true
 
 [[fault]]
 name = "clock_skew_limit"
-build = "sed -i 's/MAX_SKEW) : 0.6}/MAX_SKEW) : 0.3}/' scripts/clock_report.tcl"
-command = "make clock-report CLOCK_DEF=build/eco1/results/eco_final.def"
+build = "sed -i 's/MAX_SKEW) : 0.6}/MAX_SKEW) : 0.3}/' build/releases/1.1/scripts/clock_report.tcl"
+command = "make -C build/releases/1.1 clock-report CLOCK_DEF=build/eco1/results/eco_final.def"
 says = "FAIL clk_core skew"
-needs = ["build/eco1/results/eco_final.def"]
+needs = ["build/releases/1.1/build/eco1/results/eco_final.def"]
 release = true
 
 # own targets of the ECO (specification, Release 1.1): the patch's size, and no margin given away

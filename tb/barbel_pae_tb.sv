@@ -794,6 +794,7 @@ module barbel_pae_tb;
     params_known = 1'b1;
     check_reset_values();
     case (test_name)
+      "combined": run_combined();
       "workload": run_workload();
       "acquire": run_acquire();
       "saturate": run_saturate();
@@ -808,5 +809,6 @@ module barbel_pae_tb;
   end
 
   `include "barbel_pae_tb_runs.svh"
+  `include "barbel_pae_tb_combined.svh"
 
 endmodule
