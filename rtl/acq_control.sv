@@ -2,6 +2,7 @@ module acq_control #(
   parameter int LANES = 128
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               acq_start,
   input  logic               acq_stop,

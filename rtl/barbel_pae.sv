@@ -344,6 +344,7 @@ module barbel_pae #(
 
   sample_frontend u_sample_frontend (
     .clk          (clk_root),
+    .scan_en      (scan_en),
     .rst_n        (rst_core_n),
     .adc_valid    (adc_valid),
     .adc_data     (adc_data),
@@ -357,6 +358,7 @@ module barbel_pae #(
     .LANES (LANES)
   ) u_acq_control (
     .clk             (clk_root),
+    .scan_en         (scan_en),
     .rst_n           (rst_core_n),
     .acq_start       (acq_start),
     .acq_stop        (acq_stop),
@@ -415,6 +417,7 @@ module barbel_pae #(
     .LANES (LANES)
   ) u_partial_sum_store (
     .clk            (clk_root),
+    .scan_en        (scan_en),
     .rst_n          (rst_core_n),
     .cfg_eshift     (cfg_eshift),
     .cfg_threshold  (cfg_threshold),
@@ -464,6 +467,7 @@ module barbel_pae #(
 
   code_memory u_code_memory (
     .clk           (clk_root),
+    .scan_en       (scan_en),
     .rst_n         (rst_core_n),
     .acq_sel       (acq_code_q),
     .trk_sel       (track_code_q),
@@ -490,6 +494,7 @@ module barbel_pae #(
 
   code_tracking u_code_tracking (
     .clk                (clk_root),
+    .scan_en            (scan_en),
     .rst_n              (rst_core_n),
     .quarter_rise_next  (quarter_rise_next),
     .track_start        (track_start),

@@ -1,5 +1,6 @@
 module code_memory (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         acq_sel,
   input  logic         trk_sel,

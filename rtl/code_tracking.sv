@@ -1,5 +1,6 @@
 module code_tracking (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic         quarter_rise_next,
   input  logic         track_start,

@@ -2,6 +2,7 @@ module partial_sum_store #(
   parameter int LANES = 128
 ) (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst_n,
   input  logic [5:0]   cfg_eshift,
   input  logic [15:0]  cfg_threshold,

@@ -1,5 +1,6 @@
 module sample_frontend (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        adc_valid,
   input  logic [63:0] adc_data,

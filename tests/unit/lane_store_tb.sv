@@ -95,6 +95,7 @@ module lane_store_tb #(
     .LANES (LANES)
   ) u_acq (
     .clk             (clk),
+    .scan_en         (1'b0),
     .rst_n           (rst_n),
     .acq_start       (acq_start),
     .acq_stop        (1'b0),
@@ -153,6 +154,7 @@ module lane_store_tb #(
     .LANES (LANES)
   ) u_store (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .cfg_eshift     (6'(ESHIFT)),
     .cfg_threshold  (16'(THRESHOLD)),

@@ -76,6 +76,7 @@ module loop_count_tb;
 
   code_tracking u_tracking (
     .clk                (clk_root),
+    .scan_en            (1'b0),
     .rst_n              (rst_core_n),
     .quarter_rise_next  (quarter_rise_next),
     .track_start        (track_start),

@@ -53,6 +53,7 @@ module store_saturation_tb #(
     .LANES (LANES)
   ) dut (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .cfg_eshift     (cfg_eshift),
     .cfg_threshold  (cfg_threshold),

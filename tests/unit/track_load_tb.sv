@@ -62,6 +62,7 @@ module track_load_tb;
     .LANES (LANES)
   ) u_acq (
     .clk            (clk),
+    .scan_en        (1'b0),
     .rst_n          (rst_n),
     .acq_start      (acq_start),
     .acq_stop       (acq_stop),
@@ -102,6 +103,7 @@ module track_load_tb;
 
   code_tracking u_tracking (
     .clk                (clk),
+    .scan_en            (1'b0),
     .rst_n              (rst_n),
     .quarter_rise_next  (cycle % 4 == 1),
     .track_start        (track_start),
