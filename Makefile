@@ -34,6 +34,7 @@ ECO_DEF := $(RESULTS)/eco_final.def
 include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
+include $(ROOT)/tools/gates.mk
 VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
 include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/releases.mk

@@ -839,6 +839,153 @@ A whole code period of coherent integration (``SEG`` 2,048 and ``COH`` 8) reache
 With the reset values (``SEG`` 128, ``COH`` 1, ``ESHIFT`` 16) a full-scale input saturates the energy.
 Because C is bounded by 2^23 - 1, ``ESHIFT`` = 39 keeps ``E`` and ``N`` clear of saturation for every legal setting, inside the range of 0 to 48.
 
+Power and clock gating
+----------------------
+
+Release 2.0 keeps the function, ports, pins and outline of release 1.1 and lowers the power of the workload run by clock gating.
+Its own target is at most 117.5 mW on the workload run at the typical corner, 20% below release 1.1's 146.9 mW. This is a
+target of the project, not a limit of the requirements, and every target of the requirements still holds.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 the flops and their lockup latches take 80.2 mW, the clock tree about 28 mW, other logic about 30 mW and the
+SRAMs 8.5 mW (release run r14, power by instance, ``runs/r15_power_baseline.rst``). Most of the flop power is the clock
+pin: 6,929 flops on the free core clock change their output in fewer than 20% of the core cycles, and take 33.4 mW.
+The SRAM power follows the accesses, since an idle macro edge costs 0.35 pJ, so the SRAM clock pins are not gated.
+
+Gating rules
+~~~~~~~~~~~~
+
+#. Every gate is a ``clock_gate`` instance (``sg13g2_slgcp_1``) on ``clk_core``, with ``scan_en`` on its test input.
+   Every gate is therefore open throughout scan shift, and in ``func`` mode it follows its enable alone.
+#. A gate's enable is 1 in every cycle whose rising edge must load one of the registers behind it. It may be 1 in other
+   cycles. Where the RTL already holds a register with the same condition (``if (load)``), the hold goes and the gate holds it.
+#. An enable is the output of a ``clk_core`` register, or a small combination of such outputs. No enable comes from a port,
+   from another clock or from a register behind the same gate.
+#. There is at most one gate between the clock pin and any flop. No gate drives another gate, and the lane gates keep
+   their place. Each gate is a sink of the core tree, and the tree builder builds a subtree of buffers below it.
+#. These stay on the free clock: registers with an asynchronous reset whose value can change in an idle cycle (valid bits,
+   counters, state), the divider and reset flops, the synchronizers, and every register of ``clk_half`` and
+   ``clk_quarter``. The divided trees are delayed at their roots to the core latency at the crossing flops (Clock insertion
+   delay and skew), and a gate inside them would move that balance. A ``clk_core`` flop at the receiving end of a crossing
+   may be gated only where its load condition is a ``clk_core`` register: the code NCOs' rate words, which load on the loop
+   filter's ``clk_quarter`` valid bit in the cycle that it rises, therefore stay free, and so does every word that loads in
+   that same cycle.
+#. A gated register keeps the asynchronous reset that it had. A register that is read in every cycle and has no valid bit
+   (a configuration copy, a rate or frequency word, or a word computed from one) takes the asynchronous reset of the
+   register that it is computed from, so that a reset leaves it equal to what release 1.1 computed from the reset value.
+#. An enable is tied to an exact cycle: the enable of a stage is 1 in the cycle before the edge that loads the stage, and
+   that cycle is stated for each group below. A stage that loads from a gated stage opens one cycle after it.
+
+Gated groups
+~~~~~~~~~~~~
+
+The enable duty is the share of core cycles in which the enable is 1 in release 1.1's workload run (its activity file). The
+power column is that of release 1.1 by instance. Savings are given once the groups are built (``runs/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 30 10 10
+
+   * - Unit
+     - Registers behind gates
+     - Enable
+     - Duty
+     - Flops (1.1 power)
+   * - ``store_bank``, each of four banks
+     - one gate for each pipeline stage: ``dump_stage[k]`` and ``address_stage[k]``, ``coherent_stage[k]`` and
+       ``count_stage[k]``, the three stages of ``energy_unit``, ``write_data`` and ``write_address``
+     - the valid bit of the word that the stage loads: ``word_valid`` for stage 0, ``valid_stage[k-1]`` for stage k
+     - 8.6%
+     - 2,524 (11.8 mW)
+   * - ``partial_sum_store``
+     - ``stored_word[b][p]``, the register after each SRAM
+     - a read of that SRAM in the cycle before, registered from its enable and write inputs
+     - 5.4% a macro (8.6% while its half is updated, at most 2.2% while it is searched)
+     - 512 (2.5 mW)
+   * - ``partial_sum_store``
+     - search and read port: ``best_energy``, ``best_address``, ``pair_energy``, ``pair_hyp``, ``over_total``,
+       ``read_address_delay``, ``compare_address``, ``ps_rdata``, the configuration copies
+     - the search and read strobes that the RTL holds them with (``swap_now``, ``compare_stage``, ``ps_stage[1]``,
+       ``acq_abort``, ``window_done``, ``tag_valid``)
+     - 2.2% or less
+     - about 300 (1.5 mW)
+   * - ``code_reader``, each of three readers
+     - ``slot_data[p]``, ``flight_tag[f]``
+     - ``fill[p]``; the grant for ``flight_tag[0]`` and ``flight_valid[f-1]`` for the later stages
+     - 3%
+     - about 500 (2.5 mW)
+   * - ``code_memory``
+     - ``sram_addr_q[m]``, ``rdata_q[m]``, ``cm_rdata``
+     - a grant to memory ``m``; a read of memory ``m`` in the cycle before; ``axi_flight[2]``
+     - 6% or less
+     - about 330 (1.6 mW)
+   * - ``discriminator``
+     - the partial squares (``high_high``, ``low_low``, ``high_low``) and the sums (``difference``, ``prompt_power``)
+     - the squares load at the edge after the cycle in which the early, prompt and late sums of a counted integration are
+       complete, so their enable is the last-sample condition registered once; the sums' enable is that bit one cycle later
+     - 0.4%
+     - about 540 (4 mW)
+   * - ``aggressor_gen``, ``acq_control``, ``code_tracking``, ``partial_sum_store``
+     - the aggressor's start capture and the words computed from it, and the configuration copies that a command loads
+     - the ``clk_core`` command or start strobe that the RTL holds them with, and that strobe one cycle later for words
+       computed from a captured word; rate words loaded by the loop filter stay free (rule 5)
+     - below 1%
+     - about 600 (3 mW), recounted once built
+
+These groups hold about 5,300 flops and 27 mW in release 1.1, behind about 70 gates. With each gate closed for the idle
+share of its enable, the flops' clock pins save an estimated 21 mW and the subtrees below the gates at most 7.5 mW
+(5,000 idle-weighted sinks at 1.5 uW of leaf tree power each). The gates cost about 10 uW each, 0.7 mW in all, and the
+free tree loses about 5,300 sinks and the buffers that served them. The estimate, 27 to 28 mW, is short of the 29.4 mW that
+the target needs, so the groups are recounted once built, and further groups are taken from the baseline's list
+(``runs/r15_power_baseline.rst``) where their load condition allows. These figures are estimates: the clock part of a flop's
+power is fitted there, and the leaf tree figure is the tree's power divided by its sinks.
+
+What stays ungated, and why:
+
+- the lane accumulators, whose group gates are open in 92% of the workload's cycles, and the lane dump registers, which
+  have their own gates already;
+- the sample-bus stages and code delay line of the lane array, the carrier and code NCO phases and the aggressor's output
+  pipeline, which take new values every cycle;
+- the registers listed in rule 5.
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+Each new gate sits where the lane gates sit, on a branch of the core tree below its trunk, so every functional flop still
+has at most one gate on its path and the insertion budget of Clock insertion delay and skew holds unchanged (root mux 0.40 ns,
+gate 0.35 ns, trunk and buffer levels 2.11 ns, 2.86 ns before derate). The tree builder balances every gate's subtree to the
+core latency, so the gate and its subtree replace buffer levels of the free tree rather than adding to them. The gates also
+take about 5,600 sinks off the free tree, which then needs fewer buffers.
+The insertion delay and skew of each gated branch are read at both corners after each tree build and on the routed layout
+(``make clock-check``).
+
+A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow corner. Its enable is launched by a
+``clk_core`` register on the free tree or behind another gate, so the gating setup check has the period less that
+difference, the register's clock-to-output and the enable's logic, and the gating hold check gains the difference.
+Sign-off times both (check ``slack``, gating items) in both modes at every corner.
+
+Scan and reset with gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is 1, every gate is open, and the chains shift through gated and free flops alike. The chains are
+stitched by placement as before, with a lockup latch where a chain passes from one clock branch to another. In capture,
+``scan_en`` is 0 and each gate follows its enable, which comes from scan flops, so capture is the functional next state.
+After ``rst_n`` every enable of the table is 0, so the gates are closed. Pipeline registers behind them keep their power-up
+values until the first valid word, and the valid bits keep those values from every output. Registers without a valid bit
+(configuration copies and the words computed from them) take their source's asynchronous reset (rule 6), so they hold
+after a reset what release 1.1 held.
+
+Verification of the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The locked top-level testbench judges the function unchanged. A gate that never closes changes no function, so a bench beside
+it checks each gate (``make gate-check``): in seven runs of the locked bench, with idle stretches and traffic, every gate
+must be closed in some cycles and open in some, with no glitch and no unknown edge. The same runs are repeated with every
+gate forced open, which is the design without gating, and every output of the block must be equal in every cycle, so that
+an enable that is 1 one cycle late or early shows as a difference even where the locked bench's own checks would not see it.
+
 Release 1.1: functional ECO
 ---------------------------
 

@@ -42,6 +42,12 @@ workload = "test=workload"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
+# own target of release 2.0 (specification, Power and clock gating): 20% below release 1.1's 146.9 mW on the workload
+# run at the typical corner; it is the project's target for the next tape-out, not a limit of the requirements
+[[goal]]
+figure = "power_mw"
+max = 117.5
+
 # port budgets the specification gives beyond the locked ones
 [[timing.port]]
 name = "rst_n"
