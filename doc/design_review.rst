@@ -4,7 +4,8 @@ Barbel-PAE design review
 Each row below is a concrete case that failed against the plan, with its severity, the fix that the plan and the specification
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
 Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
-specification now gives. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+specification now gives. Rows R17 to R23 were found in the power plan of release 2.0 (specification, Power and clock gating)
+before its RTL was written, by a review of that plan on the requirements and the specification alone. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +140,74 @@ specification now gives. R16 is fixed in release 1.1 only. A test that does not 
        loads the reference phase from before the new acquisition. With a rate of 0, an old phase of 0x1000 and a new
        ``ACQ_CODE_PHASE`` of 0x3000, ``TRACK_PHASE`` reads 0x1000, where ``TRACK_START`` alone reads 0x3000. The formula of the
        specification's Tracking timing section, with its start cycle two cycles after the command, gives the new phase.
-     - Fixed in release 1.1 by the functional ECO (``eco/rtl.patch``, specification, Release 1.1): tracking loads the
+     - Fixed in release 1.1 by the functional ECO (then ``eco/rtl.patch``, now in the sources; specification, Release 1.1): tracking loads the
        acquisition's reference register, which holds R(4(s+2)) in cycle s+2 in every alignment, less h * 2^32. Release 1.0 keeps
        the fault.
-     - Main-bench run ``combined`` (``eco/tb.patch``): the R16 case, eight random phases, rates and hypotheses, a stop in the same
+     - Main-bench run ``combined`` (then ``eco/tb.patch``, now in the locked testbench): the R16 case, eight random phases, rates and hypotheses, a stop in the same
        command and a second command eight cycles later, each against the model and the formula. It fails on the 1.0 RTL with 14
-       errors, one for each combined command, and passes on the patched RTL. Unit bench ``track_load_tb`` (``eco/unit.patch``) checks
+       errors, one for each combined command, and passes on the patched RTL. Unit bench ``track_load_tb`` (then ``eco/unit.patch``, now in ``tests/unit``) checks
        the loaded phase 0 to 6 cycles after ``ACQ_START``: 30 of 48 loads wrong on 1.0, all 48 right patched. Both run in the ECO's
        sign-off (run r13) and its own checks.
+   * - R17
+     - high
+     - The plan gated the code NCOs' rate words with ``rate_we``. They load on the first core edge that sees the loop
+       filter's ``clk_quarter`` valid bit rise, so the only enable that is 1 in the cycle before is that ``clk_quarter`` bit,
+       which rule 3 forbids. A registered copy opens the gate one edge late: the aggressor takes the new rate from the DAC word
+       of edge 15 instead of 14, tracking from sample 4(a + 15), and one of the two spare loop cycles is lost. The same rows
+       gated configuration copies that capture ``clk_half`` registers, against rule 5.
+     - Rule 5 rewritten: a ``clk_core`` flop at the receiving end of a crossing is gated only where its load condition is a
+       ``clk_core`` register, so the rate words and every word loading in their cycle stay free. The table's last row was
+       recounted without them.
+     - Locked testbench runs ``track`` and ``combined``, and the forced-open comparison of ``make gate-check``, which compares
+       every output in every cycle with every gate forced open (not yet run on the gated RTL).
+   * - R18
+     - medium
+     - The discriminator's enables were named only as "the integration end". The early, prompt and late sums are complete in
+       one cycle only. An enable formed from the quarter-edge look-ahead without a register loads squares of sums that lack
+       the last sample, and one a cycle late loads sums that hold the next integration's first sample.
+     - Rule 7 ties each enable to the cycle before its loading edge. The squares load from the last-sample condition
+       registered once, the sums one cycle later (table, ``discriminator``).
+     - Forced-open comparison of ``make gate-check`` on the ``track``, ``workload`` and ``combined`` runs (not yet run on the
+       gated RTL).
+   * - R19
+     - medium
+     - Words computed from a configuration copy, with no valid bit and read every cycle, kept their old value through a
+       ``rst_n`` pulse behind a closed gate, where release 1.1 recomputed them one cycle after the reset. With
+       ``CARRIER_FREQ`` not 0, the front end then rotated the stream by a wrong phase until the next ``ACQ_START``.
+     - Rule 6: a gated register keeps its reset, and a register without a valid bit takes its source's asynchronous reset,
+       or stays ungated. The reset paragraph names the registers without a valid bit.
+     - Control testbench runs ``reset_core`` and ``reset_both`` (``rst_n`` in mid-traffic); the forced-open comparison of the
+       main bench's runs, which contain no mid-traffic reset (not yet run on the gated RTL).
+   * - R20
+     - medium
+     - The planned gate check, that no register loads with its enable at 0, holds by construction behind a clock gate, so it
+       could not see an enable that is 0 in a cycle where release 1.1 loads the register (both faults above pass it).
+     - Every run of the gate bench is repeated with every gate forced open, which is the design without gating, and every
+       output of the block must agree in every cycle (specification, Verification of the gates).
+     - ``make gate-check``: the comparison, seen to fail on a gate held closed (record in ``runs/``).
+   * - R21
+     - medium
+     - The power estimate of the plan, 28 to 30 mW less the gates, does not reach the 29.4 mW that the target needs. The leaf
+       tree share is at its ceiling (5,280 idle-weighted sinks at 1.5 uW), the gates cost at least 0.4 mW, and R17 returns
+       up to 4 mW of the last row.
+     - The estimate now counts the gates and is stated as short of the target. The groups are recounted once built, further
+       groups are taken from the baseline's list where their load condition allows, and the target stays open after three
+       recorded attempts if it is missed (release 2.0's own target, not a limit of the requirements).
+     - Sign-off's ``power_mw`` on each layout of release 2.0, and the goal in ``signoff/barbel_pae.toml``.
+   * - R22
+     - medium
+     - The plan kept the lane gates in place but not the aggressor's gate, which the requirements ask for, and listed the
+       aggressor's output pipeline as ungated. A designer either removes the gate, or puts new gates behind it, which makes
+       two gates in one path and a branch of 3.37 ns with the derate.
+     - Rule 4 names the aggressor's gate of release 1.1 with the lane gates. New gates in ``aggressor_gen`` take the free
+       clock.
+     - The gated-branch table of ``make clock-check`` (each gate's clock arrival and sinks), and the synthesis netlist's gate
+       count.
+   * - R23
+     - low
+     - Figures of the plan: the ``stored_word`` duty of 11% is that of both halves (5.4% a macro); a gate's clock leads its
+       flops by its own delay and its subtree, 0.65 to 0.95 ns, not 0.3 to 0.6 ns; the gating setup budget left out the
+       setup uncertainty; and a gated branch at 0.40 + 0.35 + 2.11 ns comes to 3.003 ns with the derate.
+     - Figures corrected; the trunk is budgeted at 2.10 ns (2.99 ns with the derate); gate clock pins count in no domain's
+       skew and are timed by the gating check.
+     - ``make clock-check`` on each layout, and sign-off's gating items in ``slack``.

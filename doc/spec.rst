@@ -863,8 +863,11 @@ Gating rules
    cycles. Where the RTL already holds a register with the same condition (``if (load)``), the hold goes and the gate holds it.
 #. An enable is the output of a ``clk_core`` register, or a small combination of such outputs. No enable comes from a port,
    from another clock or from a register behind the same gate.
-#. There is at most one gate between the clock pin and any flop. No gate drives another gate, and the lane gates keep
-   their place. Each gate is a sink of the core tree, and the tree builder builds a subtree of buffers below it.
+#. There is at most one gate between the clock pin and any flop. No gate drives another gate. The gates of release 1.1 keep
+   their place and their enables: the two gates of each lane group and the aggressor's gate (``u_clock_gate``, open from
+   a start until the edge after a stop, with the aggressor's datapath and output pipeline behind it). A new gate in
+   ``aggressor_gen`` therefore takes the free clock, never the aggressor gate's output. Each gate is a sink of the core
+   tree, and the tree builder builds a subtree of buffers below it.
 #. These stay on the free clock: registers with an asynchronous reset whose value can change in an idle cycle (valid bits,
    counters, state), the divider and reset flops, the synchronizers, and every register of ``clk_half`` and
    ``clk_quarter``. The divided trees are delayed at their roots to the core latency at the crossing flops (Clock insertion
@@ -946,24 +949,27 @@ What stays ungated, and why:
 
 - the lane accumulators, whose group gates are open in 92% of the workload's cycles, and the lane dump registers, which
   have their own gates already;
-- the sample-bus stages and code delay line of the lane array, the carrier and code NCO phases and the aggressor's output
-  pipeline, which take new values every cycle;
+- the sample-bus stages and code delay line of the lane array and the carrier and code NCO phases, which take new values
+  every cycle, and the aggressor's datapath, which stays behind the aggressor's gate of release 1.1;
 - the registers listed in rule 5.
 
 Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each new gate sits where the lane gates sit, on a branch of the core tree below its trunk, so every functional flop still
-has at most one gate on its path and the insertion budget of Clock insertion delay and skew holds unchanged (root mux 0.40 ns,
-gate 0.35 ns, trunk and buffer levels 2.11 ns, 2.86 ns before derate). The tree builder balances every gate's subtree to the
+has at most one gate on its path and the insertion budget of Clock insertion delay and skew holds (root mux 0.40 ns,
+gate 0.35 ns, trunk and buffer levels 2.10 ns, 2.85 ns before derate and 2.99 ns after it). The tree builder balances every gate's subtree to the
 core latency, so the gate and its subtree replace buffer levels of the free tree rather than adding to them. The gates also
 take about 5,600 sinks off the free tree, which then needs fewer buffers.
 The insertion delay and skew of each gated branch are read at both corners after each tree build and on the routed layout
 (``make clock-check``).
 
-A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow corner. Its enable is launched by a
+A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow
+corner. The gates' clock pins are not registers, so they count neither in a domain's skew nor at the crossings; their
+timing is the gating check. Its enable is launched by a
 ``clk_core`` register on the free tree or behind another gate, so the gating setup check has the period less that
-difference, the register's clock-to-output and the enable's logic, and the gating hold check gains the difference.
+difference, the setup uncertainty of 0.25 ns, the gate's setup time, the register's clock-to-output and the enable's
+logic, about 6 ns for the logic, and the gating hold check gains the difference.
 Sign-off times both (check ``slack``, gating items) in both modes at every corner.
 
 Scan and reset with gates

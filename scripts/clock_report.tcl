@@ -121,6 +121,55 @@ foreach clock $clocks {
   }
 }
 
+# gated branches of the core tree
+# Each clock gate's sinks are found by walking its output net down through the tree's buffers. The table gives
+# the gate's own clock arrival and the spread of its sinks, so that a branch that a gate makes late shows by name.
+proc gated_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+        set output [$inst findITerm [expr {[string match sg13g2_inv* $master] ? "Y" : "X"}]]
+        lappend nets [$output getNet]
+      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK GATE_N}} {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+if {$mode eq "func"} {
+  set gate_rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    if {[llength $sinks] == 0} {
+      lappend failures "clock gate [$inst getName] drives no register"
+      continue
+    }
+    set gate_latency [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    lassign [summary [lmap sink $sinks {get_property [get_pins $sink] arrival_max_rise}]] least most average
+    lappend gate_rows [list [$inst getName] [llength $sinks] $gate_latency $least $most]
+  }
+  line $report ""
+  line $report "gated branches of clk_core: [llength $gate_rows] gates, gate clock pin and sink arrival (ns), latest first"
+  line $report [format "%-64s %6s %7s %7s %7s %7s" gate sinks gate min max spread]
+  foreach row [lsort -real -decreasing -index 4 $gate_rows] {
+    lassign $row name count gate_latency least most
+    line $report [format "%-64s %6d %7.3f %7.3f %7.3f %7.3f" $name $count $gate_latency $least $most [expr {$most - $least}]]
+  }
+}
+
 # skew at the flops of every crossing between clk_core and a divided clock
 # A path starts at a register's output, so each register is looked up by name for its clock pin.
 # Paths from and to ports are left out.
