@@ -65,17 +65,38 @@ module partial_sum_store #(
   logic [1:0]  ps_bank;
   logic        ps_upper;
   logic [63:0] stored_word [4][2];
+  logic        config_clk;
+  logic        burst_clk;
+  logic        swap_clk;
+  logic        address_clk;
+  logic        compare_clk;
+  logic        search_clk;
+  logic        pair_clk;
+  logic        read_clk;
 
   // configuration taken when acquisition starts or stops
-  always_ff @(posedge clk) begin
-    if (acq_abort) begin
-      run_eshift <= cfg_eshift;
-      run_threshold <= cfg_threshold;
-    end
+  // The copies take clk_half registers, so only acq_abort, a core register, may open their gate.
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (acq_abort),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    run_eshift <= cfg_eshift;
+    run_threshold <= cfg_threshold;
   end
 
   // segment tag and burst addresses
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (tag_valid | chain_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_half <= 1'b0;
       burst_coh_first <= 1'b0;
@@ -88,12 +109,12 @@ module partial_sum_store #(
       burst_coh_last <= tag_coh_last;
       burst_ncoh_first <= tag_ncoh_first;
       word_address <= 11'(tag_dwell * GROUPS);
-    end else if (chain_valid[0]) begin
+    end else begin
       word_address <= word_address + 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge burst_clk) begin
     if (tag_valid) begin
       burst_eshift <= run_eshift;
     end
@@ -105,20 +126,33 @@ module partial_sum_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_pending <= 1'b0;
-      swap_count <= '0;
       finished_half <= 1'b0;
     end else if (window_done) begin
       swap_pending <= 1'b1;
-      swap_count <= 8'(SWAP_WAIT);
     end else if (swap_now) begin
       swap_pending <= 1'b0;
       finished_half <= burst_half;
-    end else if (swap_pending) begin
+    end
+  end
+
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (window_done | swap_pending),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_count <= '0;
+    end else if (window_done) begin
+      swap_count <= 8'(SWAP_WAIT);
+    end else if (!swap_now) begin
       swap_count <= swap_count - 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge swap_clk) begin
     if (window_done) begin
       window_threshold <= run_threshold;
     end
@@ -128,7 +162,6 @@ module partial_sum_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_read <= 1'b0;
-      search_address <= '0;
       compare_stage <= '0;
       combine_stage <= '0;
     end else begin
@@ -136,16 +169,42 @@ module partial_sum_store #(
       combine_stage <= {combine_stage[0], compare_stage[1] & ~compare_stage[0]};
       if (swap_now) begin
         search_read <= 1'b1;
-        search_address <= '0;
       end else if (search_read) begin
         search_read <= search_address != 9'd511;
-        search_address <= search_address + 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (swap_now | search_read),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_address <= '0;
+    end else if (swap_now) begin
+      search_address <= '0;
+    end else begin
+      search_address <= search_address + 1'b1;
+    end
+  end
+
+  // address of each search read, kept for its compare two cycles later
+  always_ff @(posedge address_clk) begin
     read_address_delay <= search_address;
+  end
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_stage[0]),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     compare_address <= read_address_delay;
   end
 
@@ -157,21 +216,28 @@ module partial_sum_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (swap_now | compare_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge search_clk) begin
     if (swap_now) begin
       over_total <= '0;
-    end else if (compare_stage[1]) begin
+    end else begin
       over_total <= over_total + {9'd0, over_hits};
     end
   end
 
   // largest energy in each bank, the first address wins a tie
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (swap_now) begin
         best_energy[b] <= '0;
         best_address[b] <= '0;
-      end else if (compare_stage[1] && stored_word[b][finished_half][63:48] > best_energy[b]) begin
+      end else if (stored_word[b][finished_half][63:48] > best_energy[b]) begin
         best_energy[b] <= stored_word[b][finished_half][63:48];
         best_address[b] <= compare_address;
       end
@@ -179,7 +245,14 @@ module partial_sum_store #(
   end
 
   // combine banks, the lower hypothesis wins a tie
-  always_ff @(posedge clk) begin
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (combine_stage[0]),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     for (int i = 0; i < 2; i++) begin
       if (best_energy[2*i+1] > best_energy[2*i]) begin
         pair_energy[i] <= best_energy[2*i+1];
@@ -240,7 +313,14 @@ module partial_sum_store #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ps_issue | ps_stage[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (ps_issue) begin
       ps_half <= finished_half;
       ps_bank <= ps_hyp[1:0];
@@ -260,6 +340,7 @@ module partial_sum_store #(
 
     store_bank u_store_bank (
       .clk           (clk),
+      .scan_en       (scan_en),
       .rst_n         (rst_n),
       .word_valid    (chain_valid[b]),
       .word_data     (chain_data[48*b +: 48]),
@@ -284,6 +365,8 @@ module partial_sum_store #(
       logic        enable;
       logic [8:0]  address;
       logic [63:0] rdata;
+      logic        read_done;
+      logic        word_clk;
 
       assign update_read = read_enable && burst_half == p;
       assign update_write = write_enable && burst_half == p;
@@ -313,8 +396,21 @@ module partial_sum_store #(
         .rdata  (rdata)
       );
 
-      // nothing but a register after the macro output
+      // The macro output changes only on a read, so its register loads on the edge after each read.
+      // read_done has no reset, so that a read on the edge before a core reset still reaches the register.
       always_ff @(posedge clk) begin
+        read_done <= enable & ~update_write;
+      end
+
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (read_done),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      // nothing but a register after the macro output
+      always_ff @(posedge word_clk) begin
         stored_word[b][p] <= rdata;
       end
     end

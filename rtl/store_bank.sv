@@ -1,5 +1,6 @@
 module store_bank (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst_n,
   input  logic        word_valid,
   input  logic [47:0] word_data,
@@ -20,6 +21,8 @@ module store_bank (
 
   logic [47:0] dump_stage [3];
   logic [7:0]  valid_stage;
+  logic [7:0]  stage_enable;
+  logic [7:0]  stage_clk;
   logic [8:0]  address_stage [7];
   logic signed [24:0] wide_i;
   logic signed [24:0] wide_q;
@@ -40,13 +43,31 @@ module store_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage gates, each opened by the valid bit of the word it takes
+  assign stage_enable = {valid_stage[6:0], word_valid};
+
+  for (genvar k = 0; k < 8; k++) begin : stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[k])
+    );
+  end
+
+  // word and address pipeline
+  always_ff @(posedge stage_clk[0]) begin
     address_stage[0] <= word_address[8:0];
-    for (int i = 1; i < 7; i++) begin
-      address_stage[i] <= address_stage[i-1];
-    end
     dump_stage[0] <= word_data;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    address_stage[1] <= address_stage[0];
     dump_stage[1] <= dump_stage[0];
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    address_stage[2] <= address_stage[1];
     dump_stage[2] <= dump_stage[1];
   end
 
@@ -61,20 +82,27 @@ module store_bank (
   assign sum_i = (wide_i > LIMIT) ? 24'(LIMIT) : (wide_i < -LIMIT) ? 24'(-LIMIT) : wide_i[23:0];
   assign sum_q = (wide_q > LIMIT) ? 24'(LIMIT) : (wide_q < -LIMIT) ? 24'(-LIMIT) : wide_q[23:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
+    address_stage[3] <= address_stage[2];
     coherent_stage[0] <= coh_first ? dump_stage[2] : {sum_q, sum_i};
     count_stage[0] <= read_data[63:48];
-    for (int i = 1; i < 4; i++) begin
-      coherent_stage[i] <= coherent_stage[i-1];
-      count_stage[i] <= count_stage[i-1];
+  end
+
+  for (genvar k = 1; k < 4; k++) begin : delay
+    always_ff @(posedge stage_clk[k+3]) begin
+      address_stage[k+3] <= address_stage[k+2];
+      coherent_stage[k] <= coherent_stage[k-1];
+      count_stage[k] <= count_stage[k-1];
     end
   end
 
   energy_unit u_energy_unit (
-    .clk      (clk),
-    .coherent (coherent_stage[0]),
-    .eshift   (eshift),
-    .energy   (energy)
+    .square_clk (stage_clk[4]),
+    .power_clk  (stage_clk[5]),
+    .energy_clk (stage_clk[6]),
+    .coherent   (coherent_stage[0]),
+    .eshift     (eshift),
+    .energy     (energy)
   );
 
   // non-coherent sum
@@ -94,7 +122,7 @@ module store_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     write_data <= {count_next, coherent_stage[3]};
     write_address <= address_stage[6];
   end
