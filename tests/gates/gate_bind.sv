@@ -7,3 +7,5 @@ bind clock_gate gate_monitor u_gate_monitor (
   .rst_n       (barbel_pae.rst_core_n),
   .scan_en     (barbel_pae.scan_en)
 );
+
+bind barbel_pae output_monitor u_output_monitor (.*);

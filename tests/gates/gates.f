@@ -9,4 +9,5 @@ $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_
 model/barbel_model_pkg.sv
 tb/barbel_pae_tb.sv
 tests/gates/gate_monitor.sv
+tests/gates/output_monitor.sv
 tests/gates/gate_bind.sv
