@@ -1,16 +1,25 @@
-# the clock-gate bench: a monitor bound to every clock_gate instance, run by the simulator poppy with the locked
-# top-level bench for several of its runs, and the merge that wants every gate seen closed and open
+# the clock-gate bench: a monitor bound to every clock_gate instance and one on the block's outputs, run by the
+# simulator poppy with the locked top-level bench for several of its runs, on the sources and on the sources before
+# gating (the 1.1 function, commit 4a91873, taken from the history), and the merge that wants every gate seen closed
+# and open and the outputs of both equal in every checkpoint
 GATE_BUILD ?= $(ROOT)/build/gates
 GATE_RUNS ?= workload acquire track aggressor combined dropped urgent
-GATE_SIM = cd $(ROOT) && timeout 600 poppy sim --threads 1 --build-threads 1 --seed 1 -f tests/gates/gates.f --top barbel_pae_tb
+GATE_REFERENCE_COMMIT := 4a91873f9fdf5f460b9fdaad5b2c93e432f1d848
+GATE_REFERENCE := $(GATE_BUILD)/reference_tree
+GATE_SIM = timeout 900 poppy sim --threads 1 --build-threads 1 --seed 1 -f tests/gates/gates.f --top barbel_pae_tb
 
 .PHONY: gate-check
 gate-check:
-	@mkdir -p $(GATE_BUILD)
-	@rm -f $(GATE_BUILD)/*.log
+	@rm -rf $(GATE_BUILD)
+	@mkdir -p $(GATE_BUILD)/reference $(GATE_REFERENCE)
+	@git -C $(ROOT) archive --format=tar $(GATE_REFERENCE_COMMIT) rtl tb model | tar -x -C $(GATE_REFERENCE)
+	@cp -r $(ROOT)/tests $(GATE_REFERENCE)/
 	@status=0; for run in $(GATE_RUNS); do \
-	  $(GATE_SIM) +test=$$run > $(GATE_BUILD)/$$run.log 2>&1 || { echo "gates $$run: simulator exit $$?"; status=1; }; \
+	  (cd $(ROOT) && $(GATE_SIM) +test=$$run) > $(GATE_BUILD)/$$run.log 2>&1 || { echo "gates $$run: simulator exit $$?"; status=1; }; \
+	  (cd $(GATE_REFERENCE) && $(GATE_SIM) +test=$$run) > $(GATE_BUILD)/reference/$$run.log 2>&1 \
+	    || { echo "gates $$run on the reference: simulator exit $$?"; status=1; }; \
 	done; \
-	python3 $(ROOT)/tests/gates/merge_gates.py $(foreach run,$(GATE_RUNS),$(GATE_BUILD)/$(run).log) > $(GATE_BUILD)/merge.txt || status=1; \
+	python3 $(ROOT)/tests/gates/merge_gates.py $(foreach run,$(GATE_RUNS),$(GATE_BUILD)/$(run).log) \
+	  --reference $(foreach run,$(GATE_RUNS),$(GATE_BUILD)/reference/$(run).log) > $(GATE_BUILD)/merge.txt || status=1; \
 	grep -v "^gate " $(GATE_BUILD)/merge.txt; \
 	test $$status -eq 0
