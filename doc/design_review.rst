@@ -158,8 +158,8 @@ before its RTL was written, by a review of that plan on the requirements and the
      - Rule 5 rewritten: a ``clk_core`` flop at the receiving end of a crossing is gated only where its load condition is a
        ``clk_core`` register, so the rate words and every word loading in their cycle stay free. The table's last row was
        recounted without them.
-     - Locked testbench runs ``track`` and ``combined``, and the forced-open comparison of ``make gate-check``, which compares
-       every output in every cycle with every gate forced open (not yet run on the gated RTL).
+     - Locked testbench runs ``track`` and ``combined``, and the reference comparison of ``make gate-check``, which compares
+       every output in every cycle with the sources before gating.
    * - R18
      - medium
      - The discriminator's enables were named only as "the integration end". The early, prompt and late sums are complete in
@@ -167,8 +167,7 @@ before its RTL was written, by a review of that plan on the requirements and the
        the last sample, and one a cycle late loads sums that hold the next integration's first sample.
      - Rule 7 ties each enable to the cycle before its loading edge. The squares load from the last-sample condition
        registered once, the sums one cycle later (table, ``discriminator``).
-     - Forced-open comparison of ``make gate-check`` on the ``track``, ``workload`` and ``combined`` runs (not yet run on the
-       gated RTL).
+     - Reference comparison of ``make gate-check`` on the ``track``, ``workload`` and ``combined`` runs.
    * - R19
      - medium
      - Words computed from a configuration copy, with no valid bit and read every cycle, kept their old value through a
@@ -176,15 +175,17 @@ before its RTL was written, by a review of that plan on the requirements and the
        ``CARRIER_FREQ`` not 0, the front end then rotated the stream by a wrong phase until the next ``ACQ_START``.
      - Rule 6: a gated register keeps its reset, and a register without a valid bit takes its source's asynchronous reset,
        or stays ungated. The reset paragraph names the registers without a valid bit.
-     - Control testbench runs ``reset_core`` and ``reset_both`` (``rst_n`` in mid-traffic); the forced-open comparison of the
-       main bench's runs, which contain no mid-traffic reset (not yet run on the gated RTL).
+     - Control testbench runs ``reset_core`` and ``reset_both`` (``rst_n`` in mid-traffic); the reference comparison of the
+       main bench's runs, which contain no mid-traffic reset.
    * - R20
      - medium
      - The planned gate check, that no register loads with its enable at 0, holds by construction behind a clock gate, so it
        could not see an enable that is 0 in a cycle where release 1.1 loads the register (both faults above pass it).
-     - Every run of the gate bench is repeated with every gate forced open, which is the design without gating, and every
-       output of the block must agree in every cycle (specification, Verification of the gates).
-     - ``make gate-check``: the comparison, seen to fail on a gate held closed (record in ``runs/``).
+     - Every run of the gate bench is repeated on the sources before gating (the 1.1 function), and every output of the block
+       must agree in every cycle (specification, Verification of the gates). Gates forced open are no reference, since a
+       register whose hold a gate took over then loads in every cycle.
+     - ``make gate-check``: equal outputs in all seven runs with the store's gates; seen to fail on the store's pair registers
+       with their enable one cycle late (outputs differ at checkpoint 13 of ``workload``).
    * - R21
      - medium
      - The power estimate of the plan, 28 to 30 mW less the gates, does not reach the 29.4 mW that the target needs. The leaf
