@@ -47,8 +47,13 @@ module code_memory (
   logic [3:0]  grant_axi;
   logic [3:0]  grant_first;
   logic [3:0]  grant_second;
+  logic [3:0]  sram_grant;
   logic [3:0]  sram_en_q;
   logic [3:0]  sram_we_q;
+  logic [3:0]  sram_read_q;
+  logic [3:0]  address_clk;
+  logic [3:0]  read_clk;
+  logic        answer_clk;
   logic [8:0]  sram_addr_q [4];
   logic [63:0] sram_rdata [4];
   logic [63:0] rdata_q [4];
@@ -64,6 +69,7 @@ module code_memory (
     .LOWEST (0)
   ) u_acq_reader (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .sel         (acq_sel),
     .chip_idx    (acq_chip_idx),
@@ -86,6 +92,7 @@ module code_memory (
     .LOWEST (8)
   ) u_trk_reader (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .sel         (trk_sel),
     .chip_idx    (trk_chip_idx),
@@ -107,6 +114,7 @@ module code_memory (
     .LOWEST (0)
   ) u_agg_reader (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst_n       (rst_n),
     .sel         (agg_sel),
     .chip_idx    (agg_chip_idx),
@@ -170,26 +178,21 @@ module code_memory (
   assign aggressor_kill = cm_we && (grant_axi[2] || grant_axi[3]);
 
   // sram requests
+  assign sram_grant = grant_axi | grant_first | grant_second;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_en_q <= '0;
       sram_we_q <= '0;
     end else begin
-      sram_en_q <= grant_axi | grant_first | grant_second;
+      sram_en_q <= sram_grant;
       sram_we_q <= grant_axi & {4{cm_we}};
     end
   end
 
+  // Left without a reset, so that a read on the edge before a core reset still loads its data register.
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      if (grant_axi[m]) begin
-        sram_addr_q[m] <= cm_addr;
-      end else if (m < 2) begin
-        sram_addr_q[m] <= grant_first[m] ? acq_fetch_word : trk_fetch_word;
-      end else begin
-        sram_addr_q[m] <= agg_fetch_word;
-      end
-    end
+    sram_read_q <= sram_en_q & ~sram_we_q;
   end
 
   // write data and mask stay with the bridge until the access is done
@@ -200,6 +203,24 @@ module code_memory (
   // code srams
   generate
     for (genvar m = 0; m < 4; m++) begin : memory
+      // the sram reads its address only in the cycle after a grant
+      clock_gate u_address_gate (
+        .clk         (clk),
+        .enable      (sram_grant[m]),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk[m])
+      );
+
+      always_ff @(posedge address_clk[m]) begin
+        if (grant_axi[m]) begin
+          sram_addr_q[m] <= cm_addr;
+        end else if (m < 2) begin
+          sram_addr_q[m] <= grant_first[m] ? acq_fetch_word : trk_fetch_word;
+        end else begin
+          sram_addr_q[m] <= agg_fetch_word;
+        end
+      end
+
       sram_512x64 u_sram (
         .clk   (clk),
         .enable(sram_en_q[m]),
@@ -209,15 +230,21 @@ module code_memory (
         .wmask (sram_wmask),
         .rdata (sram_rdata[m])
       );
+
+      // Read data goes straight into a register. The register loads only in the cycle after a read,
+      // which is enough because the macro output changes on a read alone (A_REN is low for a write).
+      clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (sram_read_q[m]),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk[m])
+      );
+
+      always_ff @(posedge read_clk[m]) begin
+        rdata_q[m] <= sram_rdata[m];
+      end
     end
   endgenerate
-
-  // read data goes straight into a register
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      rdata_q[m] <= sram_rdata[m];
-    end
-  end
 
   // axi response
   always_ff @(posedge clk or negedge rst_n) begin
@@ -230,10 +257,15 @@ module code_memory (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (axi_flight[2]) begin
-      cm_rdata <= cm_hi ? rdata_q[cm_sel][63:32] : rdata_q[cm_sel][31:0];
-    end
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (axi_flight[2]),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    cm_rdata <= cm_hi ? rdata_q[cm_sel][63:32] : rdata_q[cm_sel][31:0];
   end
 
 endmodule

@@ -3,6 +3,7 @@ module code_reader #(
   parameter int LOWEST = 0
 ) (
   input  logic               clk,
+  input  logic               scan_en,
   input  logic               rst_n,
   input  logic               sel,
   input  logic [15*COUNT-1:0] chip_idx,
@@ -41,9 +42,15 @@ module code_reader #(
   logic [1:0]  busy;
   logic [1:0]  match;
   logic [1:0]  need;
+  logic        fetch_needed;
   logic        spans;
   logic [1:0]  fill;
   logic [COUNT-1:0] bits_next;
+
+  logic        need_clk;
+  logic        grant_clk;
+  logic        flight_clk;
+  logic [1:0]  slot_clk;
 
   // wanted words
   assign base_word = chip_idx[15*LOWEST+14:15*LOWEST+6];
@@ -67,17 +74,27 @@ module code_reader #(
   end
 
   // requests, one cycle behind the indices
+  assign fetch_needed = need[0] || need[1];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       need_q <= 1'b0;
       granted_q <= 1'b0;
     end else begin
-      need_q <= need[0] || need[1];
+      need_q <= fetch_needed;
       granted_q <= fetch_grant;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the word and memory of a request are read only while need_q is set
+  clock_gate u_need_gate (
+    .clk         (clk),
+    .enable      (fetch_needed),
+    .test_enable (scan_en),
+    .gated_clk   (need_clk)
+  );
+
+  always_ff @(posedge need_clk) begin
     need_sel_q <= sel;
     need_word_q <= need[base_slot] ? base_word : next_word;
   end
@@ -101,25 +118,48 @@ module code_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // a stage's tag is read only while the stage is valid
+  clock_gate u_grant_gate (
+    .clk         (clk),
+    .enable      (fetch_grant),
+    .test_enable (scan_en),
+    .gated_clk   (grant_clk)
+  );
+
+  clock_gate u_flight_gate (
+    .clk         (clk),
+    .enable      (flight_valid[0] || flight_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (flight_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     flight_tag[0] <= {need_sel_q, need_word_q};
+  end
+
+  always_ff @(posedge flight_clk) begin
     flight_tag[1] <= flight_tag[0];
     flight_tag[2] <= flight_tag[1];
   end
 
   // slots
-  assign fill[0] = flight_valid[2] && flight_live[2] && slot_tag[0] == flight_tag[2];
-  assign fill[1] = flight_valid[2] && flight_live[2] && slot_tag[1] == flight_tag[2];
+  // Written as conditions, like busy, so that the unknown indices of a reader that has never run
+  // leave its slot gates closed in four-state simulation.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      fill[p] = 1'b0;
+      if (flight_valid[2] && flight_live[2] && slot_tag[p] == flight_tag[2]) begin
+        fill[p] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= '0;
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         if (fetch_grant && need_word_q[0] == p[0]) begin
-          slot_tag[p] <= {need_sel_q, need_word_q};
           slot_valid[p] <= 1'b0;
         end else if (kill && slot_tag[p] == {kill_sel, kill_word}) begin
           slot_valid[p] <= 1'b0;
@@ -130,13 +170,34 @@ module code_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (fill[p]) begin
-        slot_data[p] <= flight_tag[2][9] ? fill_data1 : fill_data0;
+  // a grant takes over the slot of its word
+  always_ff @(posedge grant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_tag[0] <= '0;
+      slot_tag[1] <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (need_word_q[0] == p[0]) begin
+          slot_tag[p] <= {need_sel_q, need_word_q};
+        end
       end
     end
   end
+
+  generate
+    for (genvar p = 0; p < 2; p++) begin : slot
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (fill[p]),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk[p])
+      );
+
+      always_ff @(posedge slot_clk[p]) begin
+        slot_data[p] <= flight_tag[2][9] ? fill_data1 : fill_data0;
+      end
+    end
+  endgenerate
 
   // chip selection
   always_comb begin
