@@ -57,6 +57,8 @@ module acq_control #(
   logic [15:0] windows_last;
   logic        continuous;
   logic        start_taken;
+  logic        config_clk;
+  logic        event_clk;
   logic        restart_pending;
 
   logic        active;
@@ -104,15 +106,20 @@ module acq_control #(
   assign start_taken = acq_start & ~acq_stop;
 
   // configuration, taken with the command
-  always_ff @(posedge clk) begin
-    if (start_taken) begin
-      code_phase_q <= cfg_code_phase;
-      seg_last <= cfg_seg - 1'b1;
-      coh_last <= cfg_coh - 1'b1;
-      ncoh_last <= cfg_ncoh - 1'b1;
-      windows_last <= cfg_windows - 1'b1;
-      continuous <= cfg_windows == '0;
-    end
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (start_taken),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    code_phase_q <= cfg_code_phase;
+    seg_last <= cfg_seg - 1'b1;
+    coh_last <= cfg_coh - 1'b1;
+    ncoh_last <= cfg_ncoh - 1'b1;
+    windows_last <= cfg_windows - 1'b1;
+    continuous <= cfg_windows == '0;
   end
 
   // commands
@@ -236,6 +243,7 @@ module acq_control #(
 
   code_nco u_code_nco (
     .clk          (clk),
+    .triple_clk   (config_clk),
     .rst_n        (rst_n),
     .load         (nco_load),
     .load_phase   (nco_load_phase),
@@ -325,10 +333,15 @@ module acq_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_pulse) begin
-      acq_event_phase <= ref_delay[DELAY-2][47:32] - {5'd0, peak_hyp};
-    end
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (result_pulse),
+    .test_enable (scan_en),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    acq_event_phase <= ref_delay[DELAY-2][47:32] - {5'd0, peak_hyp};
   end
 
   // the reader refills within the gap, and a search ends within a window

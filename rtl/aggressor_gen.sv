@@ -27,6 +27,8 @@ module aggressor_gen (
   logic               start;
   logic               stop;
   logic               gated_clk;
+  logic               capture_clk;
+  logic               setting_clk;
 
   logic               following;
   logic [15:0]        code_phase;
@@ -96,21 +98,40 @@ module aggressor_gen (
   );
 
   // start capture
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      following <= cfg_follow && track_running;
-      code_phase <= cfg_code_phase;
-      freq <= cfg_freq;
-      acq_rate <= cfg_acq_rate;
-      rate_offset <= cfg_rate_offset;
-    end
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    following <= cfg_follow && track_running;
+    code_phase <= cfg_code_phase;
+    freq <= cfg_freq;
+    acq_rate <= cfg_acq_rate;
+    rate_offset <= cfg_rate_offset;
   end
 
+  // words formed from the captured settings one edge after the capture
+  // The gate opens on agg_start too, so that the words are formed again from the held settings when a reset
+  // fell in the cycle after a capture.
   assign rate_sum = $signed({2'd0, acq_rate}) + 50'(signed'(rate_offset));
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (agg_start || warm == 3'd1),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
+  always_ff @(posedge setting_clk) begin
     start_rate <= rate_sum < 0 ? 48'd0 : rate_sum > RATE_LIMIT ? 48'(RATE_LIMIT) : rate_sum[47:0];
     freq_triple <= freq + (freq << 1);
+  end
+
+  // amplitude, followed while running
+  always_ff @(posedge gated_clk) begin
     amplitude <= cfg_amplitude;
   end
 
@@ -172,6 +193,7 @@ module aggressor_gen (
 
   code_nco u_nco (
     .clk          (gated_clk),
+    .triple_clk   (gated_clk),
     .rst_n        (rst_n),
     .load         (waiting && !release_now),
     .load_phase   (phase_base + phase_lead),

@@ -1,5 +1,6 @@
 module code_nco (
   input  logic         clk,
+  input  logic         triple_clk,
   input  logic         rst_n,
   input  logic         load,
   input  logic [47:0]  load_phase,
@@ -12,13 +13,20 @@ module code_nco (
 
   logic [47:0] rate_triple;
 
-  // rate and its triple
+  // rate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate <= '0;
-      rate_triple <= '0;
     end else if (rate_we) begin
       rate <= rate_in;
+    end
+  end
+
+  // triple of the rate, on a clock of its own that the acquisition takes from its command gate
+  always_ff @(posedge triple_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate_triple <= '0;
+    end else if (rate_we) begin
       rate_triple <= rate_in + (rate_in << 1);
     end
   end

@@ -39,6 +39,7 @@ module code_tracking (
 
   logic         start;
   logic         stop;
+  logic         start_clk;
   logic         start_capture;
   logic         start_load;
   logic [10:0]  hyp;
@@ -86,12 +87,23 @@ module code_tracking (
   assign start = track_start && !track_stop;
 
   // start capture
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    hyp <= cfg_track_use_peak ? peak_hyp : cfg_track_hyp;
+    quarters_last <= 14'((cfg_tint - 16'd4) >> 2);
+    dshift <= cfg_dshift;
+    lock_threshold <= cfg_lock_threshold;
+  end
+
+  // the loop filter reads these on clk_quarter, so they stay on the free clock
   always_ff @(posedge clk) begin
     if (start) begin
-      hyp <= cfg_track_use_peak ? peak_hyp : cfg_track_hyp;
-      quarters_last <= 14'((cfg_tint - 16'd4) >> 2);
-      dshift <= cfg_dshift;
-      lock_threshold <= cfg_lock_threshold;
       loop_k1 <= cfg_k1;
       loop_k2 <= cfg_k2;
       loop_offset <= cfg_agg_rate_offset;
@@ -129,6 +141,7 @@ module code_tracking (
 
   code_nco u_nco (
     .clk          (clk),
+    .triple_clk   (clk),
     .rst_n        (rst_n),
     .load         (start_load),
     .load_phase   ({ref_phase[47:32] - {5'd0, hyp}, ref_phase[31:0]}),
@@ -254,17 +267,20 @@ module code_tracking (
   end
 
   discriminator u_discriminator (
-    .clk      (clk),
-    .shift    (dshift),
-    .load     (stage2_valid),
-    .early_i  (early_i),
-    .early_q  (early_q),
-    .prompt_i (prompt_i),
-    .prompt_q (prompt_q),
-    .late_i   (late_i),
-    .late_q   (late_q),
-    .disc     (disc_value),
-    .power    (prompt_power)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .square_enable (dump && dump_clean),
+    .sum_enable    (stage1_valid),
+    .shift         (dshift),
+    .load          (stage2_valid),
+    .early_i       (early_i),
+    .early_q       (early_q),
+    .prompt_i      (prompt_i),
+    .prompt_q      (prompt_q),
+    .late_i        (late_i),
+    .late_q        (late_q),
+    .disc          (disc_value),
+    .power         (prompt_power)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin

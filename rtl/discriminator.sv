@@ -1,5 +1,8 @@
 module discriminator (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               square_enable,
+  input  logic               sum_enable,
   input  logic [5:0]         shift,
   input  logic               load,
   input  logic signed [23:0] early_i,
@@ -24,6 +27,8 @@ module discriminator (
   logic signed [49:0] prompt_power;
   logic signed [49:0] difference_shifted;
   logic signed [49:0] power_shifted;
+  logic               square_clk;
+  logic               sum_clk;
 
   assign operand[0] = early_i;
   assign operand[1] = early_q;
@@ -32,8 +37,22 @@ module discriminator (
   assign operand[4] = late_i;
   assign operand[5] = late_q;
 
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_enable),
+    .test_enable (scan_en),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   // squares split at bit 12, first half
-  always_ff @(posedge clk) begin
+  always_ff @(posedge square_clk) begin
     for (int n = 0; n < 6; n++) begin
       high_high[n] <= 24'($signed(operand[n][23:12]) * $signed(operand[n][23:12]));
       low_low[n] <= operand[n][11:0] * operand[n][11:0];
@@ -48,7 +67,7 @@ module discriminator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     difference <= square[0] + square[1] - square[4] - square[5];
     prompt_power <= square[2] + square[3];
   end

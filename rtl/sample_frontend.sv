@@ -13,6 +13,7 @@ module sample_frontend (
   logic [63:0] adc_q;
   logic        adc_valid_q;
   logic        restart_q;
+  logic        freq_clk;
   logic [31:0] freq;
   logic [31:0] freq_triple;
   logic [31:0] theta;
@@ -39,15 +40,27 @@ module sample_frontend (
     if (!rst_n) begin
       adc_valid_q <= 1'b0;
       restart_q <= 1'b0;
-      freq <= '0;
-      freq_triple <= '0;
     end else begin
       adc_valid_q <= adc_valid;
       restart_q <= restart;
-      if (restart) begin
-        freq <= carrier_freq;
-        freq_triple <= carrier_freq + (carrier_freq << 1);
-      end
+    end
+  end
+
+  // carrier frequency, taken with restart
+  clock_gate u_freq_gate (
+    .clk         (clk),
+    .enable      (restart),
+    .test_enable (scan_en),
+    .gated_clk   (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= '0;
+      freq_triple <= '0;
+    end else begin
+      freq <= carrier_freq;
+      freq_triple <= carrier_freq + (carrier_freq << 1);
     end
   end
 
