@@ -30,12 +30,14 @@ module discriminator (
   logic               square_clk;
   logic               sum_clk;
 
-  assign operand[0] = early_i;
-  assign operand[1] = early_q;
-  assign operand[2] = prompt_i;
-  assign operand[3] = prompt_q;
-  assign operand[4] = late_i;
-  assign operand[5] = late_q;
+  // The sums change every cycle while the squares load once an integration, so the multipliers see
+  // them only in that cycle and hold still otherwise.
+  assign operand[0] = early_i & {24{square_enable}};
+  assign operand[1] = early_q & {24{square_enable}};
+  assign operand[2] = prompt_i & {24{square_enable}};
+  assign operand[3] = prompt_q & {24{square_enable}};
+  assign operand[4] = late_i & {24{square_enable}};
+  assign operand[5] = late_q & {24{square_enable}};
 
   clock_gate u_square_gate (
     .clk         (clk),
