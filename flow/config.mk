@@ -54,7 +54,10 @@ export REMOVE_ABC_BUFFERS = 1
 # clock tree and repair
 # CTS_ARGS replaces the flow's own tree options, so the fanout limit of 8 is repeated here.
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -root_buf sg13g2_buf_16 -max_skew 0.25
+# Repeaters every 800 um on the trunk put two extra levels into every branch once the gates of release 2.0
+# stood in the tree: from the same placement the tree came out at 3.08 to 3.37 ns with 800 um and 2.64 to
+# 2.89 ns with 1600 um (run r20, the tree builder's own estimate).
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 1600 -root_buf sg13g2_buf_16 -max_skew 0.25
 export SRAM_CLOCK_LEAD = 0.25
 export SRAM_CLOCK_LEAD_MAX = 0.32
 export CLOCK_TRIM_BAND = 0.08

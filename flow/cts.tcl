@@ -212,6 +212,62 @@ for {set pass 0} {$pass < 2} {incr pass} {
     $delayed leaves delayed, $advanced advanced"
 }
 
+# late gated branches taken one level up the tree
+# The leaf trim above cannot move a branch that a clock gate starts, since every leaf behind the gate is late
+# together. In run r18 the latest registers of the core clock were those of gated branches, up to 2.999 ns at
+# sign-off's slow corner. The clock pin of each gate whose registers arrive more than the band after the flop
+# mean takes its input one level up, where that level keeps within the fanout limit.
+proc gate_sink_latencies {gate} {
+  set values {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match sg13g2_buf* $master]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] in {CLK A_CLK GATE_N}} {
+        lappend values [latency $iterm]
+      }
+    }
+  }
+  return $values
+}
+
+for {set pass 0} {$pass < 2} {incr pass} {
+  set advanced 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set values [gate_sink_latencies $gate]
+    if {[llength $values] == 0 || [mean $values] <= $flop_mean + $band} {
+      continue
+    }
+    set input [$gate findITerm CLK]
+    set driver [driver_of [$input getNet]]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[input_loads $upper] >= 8 || [input_loads [$input getNet]] <= 1} {
+      continue
+    }
+    $input disconnect
+    $input connect $upper
+    incr advanced
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  puts "gated branch pass $pass: $advanced gates taken one level up"
+  if {$advanced == 0} {
+    break
+  }
+}
+
 # srams clocked ahead of their read registers
 # The read data goes straight into registers, and the macro's clock-to-output is most of the cycle,
 # so each sram clock pin is moved up the tree, a buffer at a time, until it leads its registers by

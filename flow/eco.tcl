@@ -50,8 +50,13 @@ report_scenes "before the eco" $scenes
 # changed nets are routed.
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+
+# capacitance and slew again, since the setup repair's new buffers are sized for delay
+# (run r17: fourteen rebuffer cells drove up to 374 fF against the 300 fF limit at the slow corner)
+repair_design
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(ECO_ODB)].drc.rpt

@@ -115,10 +115,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set in_net [odb::dbNet_create $block scan_in_$chain]
     $in_port connect $in_net
   }
+  # The buffer is kept from the placement's buffer removal, which in run r18 left scan_in[1] driving a
+  # flop 1.7 mm away with nothing between, where sign-off wants a buffer at each port.
   set in_buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
   [$in_buffer findITerm A] connect $in_net
   set previous [odb::dbNet_create $block scan_in_buffered_$chain]
   [$in_buffer findITerm X] connect $previous
+  $in_buffer setDoNotTouch 1
   lassign [[lindex $links 0 1] getLocation] x y
   place_near $in_buffer $x $y
 
