@@ -945,6 +945,31 @@ the target needs, so the groups are recounted once built, and further groups are
 (``runs/r15_power_baseline.rst``) where their load condition allows. These figures are estimates: the clock part of a flop's
 power is fitted there, and the leaf tree figure is the tree's power divided by its sinks.
 
+As built, release 2.0 has 129 gates, 80 more than release 1.1, and 5,174 flops moved off the free core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - New gates
+     - Flops behind them
+   * - ``store_bank`` (four), ``energy_unit``, ``partial_sum_store``
+     - 48: eight pipeline stages a bank, one read register a macro, eight for the burst tag, swap, search and read port
+     - 3,500
+   * - ``code_memory``, ``code_reader`` (three)
+     - 24: address and read registers a macro, the AXI answer, and in each reader its request, grant, flight and slots
+     - 888
+   * - ``discriminator``, ``code_tracking``, ``acq_control``, ``sample_frontend``, ``aggressor_gen``
+     - 8: squares, sums, tracking start copies, acquisition configuration, acquisition event, front-end frequency,
+       aggressor start capture and settings
+     - 1,009, of which 223 were behind the aggressor's gate before
+
+The squares' multipliers in the discriminator also take their operands through an AND with the squares' enable, so that
+they see the sums, which change every cycle, only in the cycle in which the squares load. Registers at the sending end of
+a crossing (the search results that the register file reads, ``disc`` and ``power``, the loop coefficients) stay free.
+The measured power is in the runs (``runs/r17_gated_layouts.rst``): 116.33 mW in run r18, against 146.91 mW for
+release 1.1.
+
 What stays ungated, and why:
 
 - the lane accumulators, whose group gates are open in 92% of the workload's cycles, and the lane dump registers, which

@@ -1,0 +1,142 @@
+Runs r17 to r21: layouts with the clock gates of release 2.0
+============================================================
+
+Both runs are ``make eco`` of the sources on main at 8 threads, followed by ``make clock-report`` on the final DEF and
+``signoff run signoff/barbel_pae.toml --only slack,power,electrical``. They judge the gating plan (specification, Power
+and clock gating) on a routed layout before the whole sign-off.
+
+Run r17 (commit c18c73b) had the store's 48 new gates only, 97 in all. Run r18 had the RTL of commit 9bc534a, all 129
+gates, with ``repair_design`` added to the ECO before and after its timing repair, and ``-clone_clock_gates`` in
+``CTS_ARGS``, which copied no gate (the gate count of the final DEF is the netlist's, 129) and was taken out again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r14)
+     - r17, store gates
+     - r18, all gates
+   * - power, workload run at typical (mW)
+     - 146.91
+     - 129.57
+     - 116.33
+   * - clock power, sign-off's split (mW)
+     - 28.40
+     - 23.93
+     - 20.53
+   * - worst setup slack, slow (ns)
+     - +0.082
+     - +0.101
+     - +0.084
+   * - worst hold slack, fast (ns)
+     - +0.094
+     - +0.077
+     - +0.100
+   * - ``clk_core`` latest arrival, slow (ns)
+     - 2.722
+     - 3.062 (over 3.0)
+     - 2.999
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 0.451 / 0.218
+     - 0.585 / 0.209
+     - 0.545 / 0.228
+   * - electrical
+     - pass
+     - 14 pins over the capacitance limit
+     - ``scan_in[1]`` without a port buffer
+
+Power. The store's gates alone took 17.3 mW off, more than the 12 mW that the baseline estimated for their flops' clock
+pins, since the store's adders and the energy unit's multipliers now see new operands only with a valid word. All gates
+together give 116.33 mW, 20.8% below release 1.1 and under the 117.5 mW target. The sign-off split of r18 gives 20.5 mW
+of clock power, 58.0 mW sequential, 29.4 mW combinational and 8.4 mW in the SRAMs.
+
+Insertion delay. r17 missed the 3.0 ns limit at ``u_code_memory.rdata_q[3][28]``, a free flop: the tree builder
+balances the free tree to the gated branches, and the whole core tree came out 0.17 ns deeper than 1.1's (its own
+estimate 2.962 to 3.230 ns against 2.765 to 2.976 ns, wire 397 mm against 308 mm). In r18 the latest branch is that of
+the aggressor's setting gate, whose clock pin is reached at 1.510 ns while its 78 registers arrive at 2.870 to 2.999 ns.
+The gate stood away from its registers, and its subtree is 1.4 ns long. The next run moves each gate to the middle of
+its registers before the tree is built (``flow/clock_tree.tcl``).
+
+Capacitance in r17. Fourteen ``rebuffer`` cells from the ECO's setup repair drove up to 374.1 fF against 300 fF at the
+slow corner. ``repair_design`` before and after the ECO's timing repair cleared them in r18.
+
+Port buffer in r18. The buffer that the scan stitching puts behind ``scan_in[1]`` was taken out by the placement's buffer
+removal, and the port then drove the chain's first flop 1.7 mm away. In release 1.1 the same removal took ten of the
+sixteen scan input buffers, and later repairs put buffers back by chance. The stitching now marks these buffers
+do-not-touch (``flow/scan_stitch.tcl``).
+
+Runs r19 to r21: the tree's depth
+----------------------------------
+
+Run r19 (the RTL of r18 with the discriminator's operand AND of commit 14752d2, and the scan input buffers kept) also
+moved every gate to the mean place of its registers before the tree. The tree came out later, not earlier:
+
+.. code-block:: text
+
+   clk_core       13719   2.674   3.181   2.999   0.507       2.414     (r19, slow corner)
+   u_code_memory.memory\[1\].u_address_gate.u_cell    9   2.776   3.121   3.131   0.009
+
+Run r20 repeated r19 without the move (3.246 ns at the slow corner on the routed layout) and then tried the tree step
+alone on r20's placement, at 4 threads, judged by the tree builder's own latency figure (CTS-0901):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Tree builder's latency (ns)
+   * - as r20 (repeaters every 800 um, ``-max_skew 0.25``)
+     - 3.181 to 3.411
+   * - gates of 200 registers or more moved to their registers' middle
+     - 3.060 to 3.342
+   * - gates over 128 registers split by place into copies, those of 64 or more moved
+     - 3.236 to 3.488
+   * - gates over 96 registers split
+     - 3.357 to 3.617
+   * - ``-max_skew 0.45``
+     - 2.739 to 3.169
+   * - ``-no_insertion_delay``
+     - 2.325 to 3.970
+   * - repeaters every 1,600 um
+     - 2.640 to 2.891
+
+The tree is balanced throughout, free and gated registers alike (3.115 and 3.114 ns mean in r20), so no single branch is
+late: every path is one or two levels too deep. Its trunk had repeaters in chains of single loads every 800 um
+(``clkbuf_2_0_0`` and ``clkbuf_5_0_0`` on the way to ``u_core_bridge.agg_start``, each 0.19 to 0.21 ns), which the gated
+branches, tapped 0.7 to 0.8 ns earlier than their registers, then carry into every branch. Splitting gates made it
+worse, as more gates need more early taps. With repeaters every 1,600 um the same placement gave 2.64 to 2.89 ns.
+
+Run r21 (commit 4618492) is the full flow with that setting:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r14)
+     - r21
+   * - ``clk_core`` latest, slow / fast (ns)
+     - 2.722 / 1.170
+     - 2.730 / 1.168
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 0.451 / 0.218
+     - 0.510 / 0.217
+   * - ``clk_core`` flops only, spread at slow (ns)
+     - 0.180
+     - 0.250
+   * - ``clk_half``, ``clk_quarter`` skew, slow (ns)
+     - 0.058, 0.024
+     - 0.055, 0.087
+   * - crossings, largest magnitude, slow / fast (ns)
+     - 0.191 / 0.050
+     - 0.203 / 0.077
+   * - router's final slack, setup / hold (ns)
+     - --
+     - +0.167 / +0.090
+   * - router DRC and antenna violations
+     - 0 and 0
+     - 0 and 0
+   * - utilization (floorplan check)
+     - 61.8%
+     - 60.8%
+
+The latest gated branch of r21 is the aggressor's gate (848 registers, gate at 1.082 ns, registers 2.543 to 2.711 ns).
+The SRAM read path keeps 0.198 ns of setup slack at the slow corner in the clock report's timing.
