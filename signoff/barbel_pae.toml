@@ -37,6 +37,13 @@ top = "barbel_pae_control_tb"
 files = ["model/barbel_model_pkg.sv", "tb/barbel_pae_control_tb.sv"]
 plusargs = ["+test=axi", "+test=collide", "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=events", "+test=urgent", "+test=refill"]
 
+# mutants that the two benches above leave: 15 (code memory 1's address gate), and runs that stop and restart the
+# aggressor in each phase of its start sequence
+[[extra_bench]]
+top = "barbel_pae_power_tb"
+files = ["model/barbel_model_pkg.sv", "tb/barbel_pae_power_tb.sv"]
+plusargs = ["+test=victim_one", "+test=agg_restart"]
+
 [power]
 workload = "test=workload"
 from_ns = "workload_from_ns"
