@@ -140,3 +140,36 @@ Run r21 (commit 4618492) is the full flow with that setting:
 
 The latest gated branch of r21 is the aggressor's gate (848 registers, gate at 1.082 ns, registers 2.543 to 2.711 ns).
 The SRAM read path keeps 0.198 ns of setup slack at the slow corner in the clock report's timing.
+
+Gating checks of r21, read with ``scripts/gating_paths.tcl`` on sign-off's extraction (both modes, slow and fast):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst gating setup (ns)
+     - Worst gating hold (ns)
+   * - ``func``, slow
+     - +1.383 (``u_lane_array.band[1].end_stage[1]`` to a lane dump gate)
+     - +0.630 (``u_partial_sum_store.compare_stage[0]`` to ``u_compare_gate``)
+   * - ``func``, fast
+     - +5.220
+     - +0.221 (the same path)
+   * - ``shift``, slow
+     - +43.573
+     - +0.630
+   * - ``shift``, fast
+     - +47.410
+     - +0.221
+
+Sign-off's own tables on r21 (``signoff run --only slack,power,electrical,clocks,sdc,constrained``): worst setup +0.0087 ns
+(``func``, slow: ``u_loop_filter.rate_valid`` to ``u_code_tracking.u_nco.rate_triple[1]``, the loop's rate word across the
+``clk_quarter`` crossing, with no new gate on it), then +0.0288 ns (``u_partial_sum_store.stored_word[2][1][49]`` to
+``over_total[7]``); worst hold +0.0797 ns (``func`` and ``shift``, fast: ``u_code_memory.sram_en_q[1]`` to code memory 1's
+``A_MEN``). Power 114.56 mW.
+
+The LEF view of r21 (``make views``) has the outline of release 1.1 and 258 of its 339 pins at the same places, but the 81
+``dac_*`` pins moved along the east edge by up to 223 um: the pin script gave that edge as a region, and the placer chose new
+places for a new placement. The next run holds every signal pin at its 1.0 place (``flow/pin_places.tcl``, written by
+``scripts/pin_places.py`` from release 1.0's final DEF).
+
