@@ -56,7 +56,7 @@ endef
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl \
   $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl
-PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/scan_stitch.tcl \
+PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/pin_places.tcl $(ROOT)/flow/scan_stitch.tcl \
   $(ROOT)/flow/place_repair.tcl
 CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_fanout.tcl
 GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl

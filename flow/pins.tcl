@@ -43,3 +43,8 @@ set_io_pin_constraint -pin_names [concat rst_n scan_clk scan_mode scan_en [port_
   -region bottom:20-[format %.2f $west_end]
 set_io_pin_constraint -pin_names [port_names {scan_out*}] \
   -region bottom:[format %.2f $east_start]-[format %.2f [expr {$die_w - 20}]]
+
+# every pin at its place in release 1.0, so that the top takes each release as a drop-in
+# The regions above leave the placer free along an edge, and in run r21 the dac pins came out up to 223 um from
+# their 1.0 places. The fixed places keep the regions' sides and order.
+source [file join [file dirname [info script]] pin_places.tcl]
