@@ -165,7 +165,80 @@ the units were being written, at 128 lanes.
      - 0
      - 0 router, 0 deck
      - SIGNOFF PASS ``barbel_pae_eco1``, every own check; the same 1.0 and ECO DEFs as r11 and r13
+   * - r15 power baseline of release 1.1, ``scripts/power_split.py`` on release run r14's power output
+     - c737e3c
+     - analysis, nothing built
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 146.91 mW: flop clock part 48.8, data 31.4, clock tree 28.2, other logic 29.8, SRAMs 8.5
+   * - r16 releases rebuilt from their commits, ``make release-1.1``, ``make release-1.0``, ``make signoff RELEASE=1.1``
+     - 4a91873
+     - both release trees to their final DEFs, whole sign-off of ``barbel_pae_eco1`` from main, the tree's own checks
+     - +0.082 (sign-off timing table)
+     - 0
+     - +0.094 (sign-off timing table)
+     - 0
+     - 0 router, 0 deck
+     - SIGNOFF PASS ``barbel_pae_eco1``, every own check; both final DEFs as released
+   * - r17 store's clock gates, ``make eco`` and sign-off by group
+     - c18c73b
+     - GDS after ECO
+     - +0.101 (sign-off)
+     - 0
+     - +0.077 (sign-off)
+     - 0
+     - 0 router, deck not run
+     - 129.57 mW; FAIL: insertion delay 3.062 ns, 14 pins over the capacitance limit
+   * - r18 all clock gates
+     - 9bc534a
+     - GDS after ECO
+     - +0.084 (sign-off)
+     - 0
+     - +0.100 (sign-off)
+     - 0
+     - 0 router, deck not run
+     - 116.33 mW; insertion 2.999 ns; FAIL: ``scan_in[1]`` without a port buffer
+   * - r19 gates moved to their registers' middle
+     - 14752d2 and a trial script
+     - GDS after ECO
+     - not read
+     - --
+     - not read
+     - 0
+     - not read
+     - FAIL: insertion delay 3.181 ns
+   * - r20 as r19 without the move, then trials of the tree step alone
+     - 14752d2
+     - GDS after ECO; seven tree trials
+     - not read
+     - --
+     - not read
+     - 0
+     - not read
+     - FAIL: insertion delay 3.246 ns; repeaters every 1,600 um gave 2.64 to 2.89 ns in the tree builder's estimate
+   * - r21 trunk repeaters every 1,600 um
+     - 4618492
+     - GDS after ECO, sign-off by group, own checks
+     - +0.009 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 0
+     - 0 router, deck not run
+     - 114.56 mW; insertion 2.730 ns, skew 0.510 ns; FAIL: 81 DAC pins away from their 1.0 places
+   * - r22 pins at their 1.0 places
+     - 85f4167
+     - GDS after ECO, sign-off by group, own checks, views
+     - +0.131 (sign-off)
+     - 0
+     - +0.064 (sign-off)
+     - 0
+     - 0 router, deck not run
+     - 113.78 mW; insertion 2.758 ns, skew 0.534 ns; every check run passes; no whole sign-off
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
-run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, and run r14 in ``r14_release11.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
+run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
+``r16_releases_from_main.rst``, and runs r17 to r22 in ``r17_gated_layouts.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.

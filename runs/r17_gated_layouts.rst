@@ -1,4 +1,4 @@
-Runs r17 to r21: layouts with the clock gates of release 2.0
+Runs r17 to r22: layouts with the clock gates of release 2.0
 ============================================================
 
 Both runs are ``make eco`` of the sources on main at 8 threads, followed by ``make clock-report`` on the final DEF and
@@ -172,4 +172,61 @@ The LEF view of r21 (``make views``) has the outline of release 1.1 and 258 of i
 ``dac_*`` pins moved along the east edge by up to 223 um: the pin script gave that edge as a region, and the placer chose new
 places for a new placement. The next run holds every signal pin at its 1.0 place (``flow/pin_places.tcl``, written by
 ``scripts/pin_places.py`` from release 1.0's final DEF).
+
+Run r22: the pins at their 1.0 places
+-------------------------------------
+
+Run r22 (commit 85f4167) is r21 with every signal pin placed fixed at its place in release 1.0's final DEF, built in a
+folder of its own (``make eco BUILD=build/flow_f`` at 8 threads) so that the checks still running on r21 kept their files.
+``scripts/compare_lef_pins.py`` finds all 339 pins of its LEF view equal to release 1.1's in shape, layer, direction, use
+and order (and fails on r21's LEF, naming 81 ``dac_*`` pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r14)
+     - r22
+   * - power, workload run at typical (mW)
+     - 146.91
+     - 113.78
+   * - flop clock part, flop data part, clock tree, other logic, SRAMs (mW, ``scripts/power_split.py``)
+     - 48.8, 31.4, 28.2, 29.8, 8.5
+     - 28.7, 29.4, 19.8, 26.9, 8.4
+   * - worst setup, slow (ns)
+     - +0.082
+     - +0.131 (``func``: ``u_register_file.cfg_carrier_freq[5]`` to ``u_sample_frontend.freq_triple[31]``)
+   * - worst hold, fast (ns)
+     - +0.094
+     - +0.064 (``shift``: ``u_register_file.cfg_carrier_freq[3]`` to ``u_sample_frontend.freq[3]``)
+   * - ``clk_core`` latest, slow / fast (ns)
+     - 2.722 / 1.170
+     - 2.758 / 1.187
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 0.451 / 0.218
+     - 0.534 / 0.231
+   * - crossings, largest magnitude, slow / fast (ns)
+     - 0.191 / 0.050
+     - 0.153 / 0.106
+   * - router's final slack, setup / hold (ns); router DRC and antennas
+     - --
+     - +0.177 / +0.101; 0 and 0
+   * - utilization (floorplan check)
+     - 61.8%
+     - 60.8%
+   * - synthesized cells; cell area
+     - 111,280; 2.107 mm2
+     - 109,650; 2.132 mm2 (r21's sign-off ``size``)
+
+Sign-off by group on r22 (``signoff run signoff/barbel_pae.toml -D build=build/flow_f --only ...``): electrical,
+slack (42 items, both modes, three corners), power, constrained, clocks and sdc pass. The own checks on r22 pass: the clock
+check at both corners, the floorplan and scan targets, the route check, the netlist checks (scan shift through 16 chains,
+scan capture at both corners, four-state reset, both equivalence proofs) and the views with their check.
+
+Gating checks of r22 (``scripts/gating_paths.tcl`` on sign-off's extraction): worst setup +1.743 ns (``func``, slow, at
+``u_code_tracking.u_start_gate``), worst hold +0.218 ns (``func`` and ``shift``, fast, at ``u_partial_sum_store.u_compare_gate``);
+in ``shift`` the setup checks have 43.9 ns or more.
+
+The clock gates cost 80 cells of ``sg13g2_slgcp_1`` and the new enable registers (12 flops), and the cell area is 1.2%
+above 1.1's; the synthesis has 1,630 cells fewer, since the holds that the gates took over lost their multiplexers.
 
