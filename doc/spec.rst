@@ -987,7 +987,10 @@ gate 0.35 ns, trunk and buffer levels 2.10 ns, 2.85 ns before derate and 2.99 ns
 core latency, so the gate and its subtree replace buffer levels of the free tree rather than adding to them. The gates also
 take about 5,600 sinks off the free tree, which then needs fewer buffers.
 The insertion delay and skew of each gated branch are read at both corners after each tree build and on the routed layout
-(``make clock-check``).
+(``make clock-check``). The gates need the trunk's repeaters 1,600 um apart: at 800 um every branch carried one or two
+levels more and the core clock reached 3.25 ns (runs r17 to r21). On run r22 the latest flop takes ``clk_core`` at 2.758 ns
+and the skew is 0.534 ns at the slow corner (1.187 ns and 0.231 ns at the fast one), and the latest gated branch is the
+aggressor's gate of release 1.1.
 
 A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow
 corner. The gates' clock pins are not registers, so they count neither in a domain's skew nor at the crossings; their
