@@ -41,7 +41,7 @@ include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
-  release-1.0 release-1.1 release-1.1-signoff-inputs
+  release-1.0 release-1.1 release-1.1-signoff-inputs pin-check
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -258,7 +258,7 @@ route-check: $(ROUTE_DEPS) $(ROOT)/scripts/route_check.py
 RELEASE ?= main
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := floorplan-report clock-report unit netlist-checks views route-check
+OWN_CHECKS := floorplan-report clock-report unit netlist-checks views route-check gate-check pin-check
 ifeq ($(RELEASE),main)
 SIGNOFF_CONFIG := signoff/barbel_pae.toml
 SIGNOFF_OUT := $(BUILD)/signoff
@@ -299,6 +299,16 @@ signoff: $(SIGNOFF_LAYOUT)
 	  && echo "make signoff ($(RELEASE)): SIGNOFF PASS and every own check passes" \
 	  || { echo "make signoff ($(RELEASE)): FAIL"; exit 1; }
 endif
+
+# every signal pin of the final layout at its place in release 1.0, as flow/pin_places.tcl holds them
+PIN_DEF ?= $(ECO_DEF)
+pin-check:
+	python3 $(ROOT)/scripts/pin_places.py --def $(PIN_DEF) --source "the layout under check" --output $(BUILD)/pin_check.tcl
+	tail -n +2 $(ROOT)/flow/pin_places.tcl > $(BUILD)/pin_check.want
+	tail -n +2 $(BUILD)/pin_check.tcl > $(BUILD)/pin_check.have
+	diff $(BUILD)/pin_check.want $(BUILD)/pin_check.have > $(BUILD)/pin_check.diff \
+	  && echo "pin check: every signal pin at its release 1.0 place" \
+	  || { head -8 $(BUILD)/pin_check.diff; echo "pin check: FAIL, $$(grep -c '^>' $(BUILD)/pin_check.diff) pins moved"; exit 1; }
 
 unit: unit-benches
 

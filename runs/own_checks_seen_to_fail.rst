@@ -50,6 +50,23 @@ at a release run.
    * - Liberty comparison of the views (``scripts/compare_liberty.py``)
      - a model without pin groups
      - "compare_liberty: FAIL: ... no pin group", exit 1
+   * - clock-gate bench (``make gate-check``)
+     - a lane group's accumulator gate tied open (``acc_enable | (b == 0 && g == 3)``); the store's pair registers enabled
+       one cycle late (``combine_stage[1]`` for ``combine_stage[0]``), each in a copy of the sources
+     - "FAIL gate ... group[3].u_acc_gate: never closed", exit 1 (all seven bench runs passed); "FAIL run workload: outputs
+       differ at checkpoint 13", "runs: 0 passed, 2 failed", exit 1 (release 2.0 sources with the store's gates)
+   * - pin check (``make pin-check``)
+     - the final DEF of run r21, whose DAC pins the placer had moved
+     - "pin check: FAIL, 81 pins moved", exit 2
+   * - LEF pin comparison (``scripts/compare_lef_pins.py``)
+     - the LEF view of run r21 against release 1.1's
+     - "FAIL pin dac_data[27] differs" and "compare_lef_pins: FAIL: 81 of 339 pins differ", exit 1
+   * - pin places (``scripts/pin_places.py``)
+     - release 1.0's final DEF cut to its first 2 MB
+     - "pin_places: FAIL: no PINS section", exit 1
+   * - power split (``scripts/power_split.py``)
+     - an instance table cut in the middle of a line (line 170,912)
+     - "power_split: FAIL: ... expected 6 fields, got 5", exit 1, no output written
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules.

@@ -17,7 +17,7 @@ if not section:
     sys.exit('pin_places: FAIL: no PINS section in ' + args.def_file)
 entries = section.group(2).split(' ;\n')
 pin = re.compile(r'- (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) '
-                 r'\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N$')
+                 r'\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$')
 lines = []
 for entry in entries:
     entry = entry.strip()
