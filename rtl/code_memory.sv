@@ -54,9 +54,10 @@ module code_memory (
   logic [3:0]  address_clk;
   logic [3:0]  read_clk;
   logic        answer_clk;
-  logic [8:0]  sram_addr_q [4];
+  // packed, since each memory's registers load on a clock of their own
+  logic [3:0][8:0] sram_addr_q;
   logic [63:0] sram_rdata [4];
-  logic [63:0] rdata_q [4];
+  logic [3:0][63:0] rdata_q;
   logic [63:0] sram_wdata;
   logic [63:0] sram_wmask;
   logic [31:0] strobe_mask;

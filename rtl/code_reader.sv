@@ -21,14 +21,15 @@ module code_reader #(
 );
 
   // the buffer keeps word w in slot w[0], so the two words never share a slot
-  logic [63:0] slot_data [2];
+  // packed, since each slot and stage loads on a clock of its own
+  logic [1:0][63:0] slot_data;
   logic [9:0]  slot_tag [2];
   logic [1:0]  slot_valid;
 
   // fetches in flight: grant, sram request, sram access, read register
   logic [2:0]  flight_valid;
   logic [2:0]  flight_live;
-  logic [9:0]  flight_tag [3];
+  logic [2:0][9:0] flight_tag;
 
   logic        need_q;
   logic        need_sel_q;

@@ -64,7 +64,8 @@ module partial_sum_store #(
   logic        ps_half;
   logic [1:0]  ps_bank;
   logic        ps_upper;
-  logic [63:0] stored_word [4][2];
+  // packed, since each word loads on a clock of its own
+  logic [3:0][1:0][63:0] stored_word;
   logic        config_clk;
   logic        burst_clk;
   logic        swap_clk;

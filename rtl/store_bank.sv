@@ -19,17 +19,18 @@ module store_bank (
 
   localparam logic signed [24:0] LIMIT = 25'sd8388607;
 
-  logic [47:0] dump_stage [3];
+  // stage registers packed, since each stage loads on a clock of its own
+  logic [2:0][47:0] dump_stage;
   logic [7:0]  valid_stage;
   logic [7:0]  stage_enable;
   logic [7:0]  stage_clk;
-  logic [8:0]  address_stage [7];
+  logic [6:0][8:0] address_stage;
   logic signed [24:0] wide_i;
   logic signed [24:0] wide_q;
   logic signed [23:0] sum_i;
   logic signed [23:0] sum_q;
-  logic [47:0] coherent_stage [4];
-  logic [15:0] count_stage [4];
+  logic [3:0][47:0] coherent_stage;
+  logic [3:0][15:0] count_stage;
   logic [15:0] energy;
   logic [16:0] count_sum;
   logic [15:0] count_next;
