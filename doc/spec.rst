@@ -967,8 +967,9 @@ As built, release 2.0 has 129 gates, 80 more than release 1.1, and 5,174 flops m
 The squares' multipliers in the discriminator also take their operands through an AND with the squares' enable, so that
 they see the sums, which change every cycle, only in the cycle in which the squares load. Registers at the sending end of
 a crossing (the search results that the register file reads, ``disc`` and ``power``, the loop coefficients) stay free.
-The measured power is in the runs (``runs/r17_gated_layouts.rst``): 116.33 mW in run r18, against 146.91 mW for
-release 1.1.
+The measured power is in the runs (``runs/r17_gated_layouts.rst``): 116.33 mW in run r18 and 110.17 mW in run r23, against
+146.91 mW for release 1.1. Registers whose words load on clocks of their own are declared as packed arrays, since sign-off's
+RTL reader takes an unpacked one for a memory with a write port on each clock, which it cannot map.
 
 What stays ungated, and why:
 
@@ -988,9 +989,8 @@ core latency, so the gate and its subtree replace buffer levels of the free tree
 take about 5,600 sinks off the free tree, which then needs fewer buffers.
 The insertion delay and skew of each gated branch are read at both corners after each tree build and on the routed layout
 (``make clock-check``). The gates need the trunk's repeaters 1,600 um apart: at 800 um every branch carried one or two
-levels more and the core clock reached 3.25 ns (runs r17 to r21). On run r22 the latest flop takes ``clk_core`` at 2.758 ns
-and the skew is 0.534 ns at the slow corner (1.187 ns and 0.231 ns at the fast one), and the latest gated branch is the
-aggressor's gate of release 1.1.
+levels more and the core clock reached 3.25 ns (runs r17 to r21). On run r23 the latest flop takes ``clk_core`` at 2.362 ns
+and the skew is 0.464 ns at the slow corner (1.072 ns and 0.234 ns at the fast one).
 
 A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow
 corner. The gates' clock pins are not registers, so they count neither in a domain's skew nor at the crossings; their

@@ -1,4 +1,4 @@
-Runs r17 to r22: layouts with the clock gates of release 2.0
+Runs r17 to r23: layouts with the clock gates of release 2.0
 ============================================================
 
 Both runs are ``make eco`` of the sources on main at 8 threads, followed by ``make clock-report`` on the final DEF and
@@ -229,4 +229,66 @@ in ``shift`` the setup checks have 43.9 ns or more.
 
 The clock gates cost 80 cells of ``sg13g2_slgcp_1`` and the new enable registers (12 flops), and the cell area is 1.2%
 above 1.1's; the synthesis has 1,630 cells fewer, since the holds that the gates took over lost their multiplexers.
+
+Run r23: packed stage registers
+-------------------------------
+
+Sign-off's ``rtl`` check failed on run r21 (``signoff run --only ... rtl`` on r21, the same on r22): its RTL reader took
+each register array whose words load on clocks of their own (the store's pipeline stages and read registers, the code
+memory's address and read registers and the readers' slots and flight tags) for a memory with one write port on each
+clock, which its memory mapping leaves as ``$mem_v2``, a cell in no Liberty file. Commit 0c6ab95 declares those arrays
+packed. The locked bench, the unit benches and the gate bench (outputs equal to the sources before gating) pass on it, and
+the synthesis netlist differs from r22's, so run r23 is a new layout (``make eco BUILD=build/flow_g`` at 8 threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (r14)
+     - r22
+     - r23
+   * - power, workload run at typical (mW)
+     - 146.91
+     - 113.78
+     - 110.17
+   * - worst setup, slow (ns)
+     - +0.082
+     - +0.131
+     - +0.042 (``func``: ``u_clock_reset.u_reset_sync.data_out`` to ``u_lane_array.band[1].start_stage[1]``)
+   * - worst hold, fast (ns)
+     - +0.094
+     - +0.064
+     - +0.043 (``shift``: ``adc_data[19]`` to ``u_sample_frontend.adc_q[19]``)
+   * - ``clk_core`` latest, slow / fast (ns)
+     - 2.722 / 1.170
+     - 2.758 / 1.187
+     - 2.362 / 1.072
+   * - ``clk_core`` skew, slow / fast (ns)
+     - 0.451 / 0.218
+     - 0.534 / 0.231
+     - 0.464 / 0.234
+   * - crossings, largest magnitude, slow / fast (ns)
+     - 0.191 / 0.050
+     - 0.153 / 0.106
+     - 0.184 / 0.093
+   * - router's final slack, setup / hold (ns); router DRC and antennas
+     - --
+     - +0.177 / +0.101; 0 and 0
+     - +0.168 / +0.102; 0 and 0
+   * - global route overflow before detailed routing (tracks)
+     - --
+     - 485
+     - 2,788
+   * - utilization (floorplan check)
+     - 61.8%
+     - 60.8%
+     - 60.5%
+
+The tree builder's own estimate came out at 2.239 to 2.532 ns, 0.4 ns below r22's: the new netlist placed differently,
+and its tree has less wire (387 mm against 418 mm). Detailed routing cleared the larger overflow.
+
+On r23 the own checks pass: the clock check at both corners, the floorplan and scan targets, the pin check, the route
+check, the netlist checks (scan shift through 16 chains, scan capture at both corners, four-state reset, both equivalence
+proofs), and the views with their check; ``scripts/compare_lef_pins.py`` finds its 339 LEF pins equal to release 1.1's.
+Sign-off by group on r23 (every check but ``drc``, ``record`` and ``faults``, in one run): SO23.
 
