@@ -195,7 +195,7 @@ before its RTL was written, by a review of that plan on the requirements and the
        groups are taken from the baseline's list where their load condition allows, and the target stays open after three
        recorded attempts if it is missed (release 2.0's own target, not a limit of the requirements).
      - Sign-off's ``power_mw`` on each layout of release 2.0 and the goal in ``signoff/barbel_pae.toml``: 116.33 mW in run r18
-       and 114.56 mW in run r21, so the target is met without the further groups.
+       and 110.17 mW in run r23, so the target is met without the further groups.
    * - R22
      - medium
      - The plan kept the lane gates in place but not the aggressor's gate, which the requirements ask for, and listed the

@@ -31,7 +31,8 @@ signed off yet, and the block to integrate is still release 1.1. The figures bel
   one, against 2.271 to 2.722 (2.627) and 0.952 to 1.170 (1.112) in 1.1; ``clk_half`` and ``clk_quarter`` arrive at
   2.225 to 2.356 ns at the slow corner (1.1: 2.508 to 2.566). ``scan_clk`` in shift mode arrives at 2.603 to 3.446 ns
   (1.1: 3.025 to 3.977). A top balanced to release 1.1's latency must be balanced again, by about 0.38 ns at the slow corner.
-- The power of the workload run at the typical corner is 110.17 mW, against 146.91 mW. IR23
+- The power of the workload run at the typical corner is 110.17 mW, against 146.91 mW. The static IR drop on the same layout (sign-off ``ir``) is
+  0.14% (1.65 mV) on VDD and 0.09% (1.03 mV) on VSS, against 0.15% and 0.13% in 1.1, at the same assumed strap crossings.
 - The Liberty models differ from 1.1's by up to 0.54 ns, mostly as the earlier clock moves every clock-to-output figure
   earlier; every port keeps its budget in both modes at every corner (sign-off ``slack`` and ``sdc`` on run r23).
 

@@ -290,5 +290,11 @@ and its tree has less wire (387 mm against 418 mm). Detailed routing cleared the
 On r23 the own checks pass: the clock check at both corners, the floorplan and scan targets, the pin check, the route
 check, the netlist checks (scan shift through 16 chains, scan capture at both corners, four-state reset, both equivalence
 proofs), and the views with their check; ``scripts/compare_lef_pins.py`` finds its 339 LEF pins equal to release 1.1's.
-Sign-off by group on r23 (every check but ``drc``, ``record`` and ``faults``, in one run): SO23.
+Sign-off by group on r23 (every check but ``drc``, ``record`` and ``faults``, in one run): ``SIGNOFF PARTIAL barbel_pae (not signed off): 28 passed; not run: frozen, drc, rebuilt, levels, faults, record``.
+Every group that ran passed, ``rtl`` (7 of 7), ``gatesim`` (18 of 18) and ``goals`` (6 of 6, power included) among them.
+Mutants: 30 of 30 and 20 of 20 caught (one proved equivalent and one set aside in each draw), 96.7% and 100% by the
+design's own bench alone; coverage 99.35% of lines and 97.56% of branches. Static IR drop 0.14% (1.65 mV) on VDD and 0.09%
+(1.03 mV) on VSS. 109,453 synthesized cells and 2.089 mm2 of cells, against 111,280 and 2.107 mm2 in 1.1. Gating checks
+(``scripts/gating_paths.tcl``): worst setup +2.121 ns (``func``, slow, at ``u_code_memory.u_trk_reader.u_need_gate``) and
+worst hold +0.290 ns (both modes, fast, at ``u_partial_sum_store.u_compare_gate``)..
 
