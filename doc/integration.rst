@@ -125,6 +125,99 @@ signed off yet, and the block to integrate is still release 1.1. The figures bel
        - 2.077
        - -0.268
 
+  Each corner's model is written in a session of its own, with only that corner's Liberty loaded (``flow/views.mk``), so that
+  the fast model carries the fast corner's delays: its clock-to-output figures are 42% to 46% of the slow model's (``dac``
+  1.132 to 1.264 ns against 2.490 to 2.793 ns), and a hold check at the top sees the block's early outputs.
+
+  .. list-table:: Liberty model at the fast corner, release 1.1 and release 2.0 (ns, written by scripts/compare_liberty.py)
+     :header-rows: 1
+
+     * - Ports
+       - Figure (ns)
+       - 1.1, fast
+       - 2.0, fast
+       - Difference
+     * - ``adc``
+       - largest setup
+       - -0.454
+       - -0.403
+       - +0.051
+     * - ``adc``
+       - largest hold
+       - 0.775
+       - 0.696
+       - -0.079
+     * - ``dac``
+       - least clock-to-output
+       - 1.267
+       - 1.132
+       - -0.135
+     * - ``dac``
+       - largest clock-to-output
+       - 1.327
+       - 1.264
+       - -0.064
+     * - ``axi``
+       - largest setup
+       - 0.064
+       - 0.281
+       - +0.217
+     * - ``axi``
+       - largest hold
+       - 0.755
+       - 0.619
+       - -0.136
+     * - ``axi``
+       - least clock-to-output
+       - 1.688
+       - 1.501
+       - -0.187
+     * - ``axi``
+       - largest clock-to-output
+       - 2.056
+       - 1.833
+       - -0.223
+     * - ``event``
+       - least clock-to-output
+       - 1.758
+       - 1.512
+       - -0.246
+     * - ``event``
+       - largest clock-to-output
+       - 1.965
+       - 1.810
+       - -0.155
+     * - ``rst_n``
+       - largest setup
+       - -0.506
+       - -0.440
+       - +0.066
+     * - ``rst_n``
+       - largest hold
+       - 0.678
+       - 0.596
+       - -0.082
+     * - ``scan_in``
+       - largest setup
+       - -0.047
+       - -0.017
+       - +0.030
+     * - ``scan_in``
+       - largest hold
+       - 0.725
+       - 0.717
+       - -0.008
+     * - ``clk_core``
+       - clock tree, earliest
+       - 0.098
+       - 0.091
+       - -0.007
+     * - ``clk_core``
+       - clock tree, latest
+       - 1.041
+       - 0.914
+       - -0.127
+
 Release 1.1: what changes for the top
 --------------------------------------
 

@@ -246,8 +246,17 @@ the units were being written, at 128 lanes.
      - 2,788 tracks at global route, cleared
      - 0 router, deck not run
      - 110.17 mW; insertion 2.362 ns, skew 0.464 ns; every sign-off check but drc (not run) passes; no whole sign-off
+   * - r24 record run of release 2.0
+     - 3972bf9 (r23's inputs)
+     - GDS after ECO, whole sign-off with --record, own checks, views
+     - +0.042 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - as r23 (the same DEF)
+     - 0 router; 862 deck rules, no marker
+     - 110.17 mW; final DEF equal to r23's; SIGNOFF PASS, 29 checks, every own check passes; figures written to signoff.csv
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
-``r16_releases_from_main.rst``, and runs r17 to r23 in ``r17_gated_layouts.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
+``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, and run r24 in ``r24_record20.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
