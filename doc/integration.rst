@@ -7,20 +7,22 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-The block is released as release 1.1 (commit 90290c2), the functional ECO of release 1.0; its sign-off, release run r14, is in
-the README. What release 1.1 changes for the top is in the next section, with its figures from the third record run of run r13,
-whose layout release run r14 rebuilt unchanged (the same final DEF); the views that ``make views`` writes are those of the 1.1
-layout. The other figures below are release 1.0's (commit 6ad884a): they come
+The block is released as release 2.0 (commit 1e68956), release 1.1's function re-implemented with clock gating; its
+sign-off, release run r25, is in the README. What release 2.0 changes for the top is in the next section, with its figures
+from the views of record run r24, whose final DEF release run r25 rebuilt unchanged (both equal run r23's); the views that
+``make views`` writes on main are those of the 2.0 layout. Release 1.1 (commit 90290c2), the functional ECO of release 1.0,
+is the section after it, with its figures from the third record run of run r13, whose layout release run r14 rebuilt
+unchanged. The other figures below are release 1.0's (commit 6ad884a): they come
 from run r10 (``make signoff`` from an empty build folder), whose layout the release run r11 rebuilt unchanged and which is also
-that of run r09 (the final DEFs are identical), unless a figure names another run. Where release 1.1 changes such a figure, the
-next section or a 1.1 table beside it says so.
+that of run r09 (the final DEFs are identical), unless a figure names another run. Where release 1.1 or 2.0 changes such a
+figure, the sections on those releases or a table beside it say so.
 
-Release 2.0 in work: what changes for the top
----------------------------------------------
+Release 2.0: what changes for the top
+-------------------------------------
 
-Release 2.0 re-implements release 1.1's function with clock gating (specification, Power and clock gating). It is not
-signed off yet, and the block to integrate is still release 1.1. The figures below are those of run r23 (commit 0c6ab95,
-``make views`` in its build folder), the layout that main builds, against the views of release 1.1 rebuilt in its tree.
+Release 2.0 re-implements release 1.1's function with clock gating (specification, Power and clock gating). The figures
+below are those of the 2.0 layout (runs r23 and r24, one final DEF, which release run r25 rebuilt; ``make views`` in their
+build folders), against the views of release 1.1 rebuilt in its tree.
 
 - Ports, pin shapes, layers and order, and the outline are those of 1.0 and 1.1: ``scripts/compare_lef_pins.py`` finds all
   339 pins of the LEF view equal apart from their antenna figures, which follow the new wiring. The pin script holds every
@@ -34,15 +36,15 @@ signed off yet, and the block to integrate is still release 1.1. The figures bel
 - The power of the workload run at the typical corner is 110.17 mW, against 146.91 mW. The static IR drop on the same layout (sign-off ``ir``) is
   0.14% (1.65 mV) on VDD and 0.09% (1.03 mV) on VSS, against 0.15% and 0.13% in 1.1, at the same assumed strap crossings.
 - The Liberty models differ from 1.1's by up to 0.54 ns, mostly as the earlier clock moves every clock-to-output figure
-  earlier; every port keeps its budget in both modes at every corner (sign-off ``slack`` and ``sdc`` on run r23).
+  earlier; every port keeps its budget in both modes at every corner (sign-off ``slack`` and ``sdc`` on runs r23 to r25).
 
-  .. list-table:: Liberty model at the slow corner, release 1.1 and release 2.0 in work (ns, written by scripts/compare_liberty.py)
+  .. list-table:: Liberty model at the slow corner, release 1.1 and release 2.0 (ns, written by scripts/compare_liberty.py)
      :header-rows: 1
 
      * - Ports
        - Figure (ns)
        - 1.1, slow
-       - 2.0 (r23), slow
+       - 2.0, slow
        - Difference
      * - ``adc``
        - largest setup

@@ -1079,6 +1079,7 @@ The RTL of release 1.0 was frozen at commit f3a2ae6, the state on which the firs
 run were made, and release 1.1 kept it, with its change made as a patch and an ECO on the 1.0 layout.
 The freeze ended for release 2.0, a re-implementation that reduces power by clock gating: ``rtl/``, ``tb/``, ``model/``
 and ``tests/unit/`` took release 1.1's patches, so the sources carry the 1.1 function, and the layout is built anew.
-The RTL freezes again at release 2.0's own freeze. Until then any change to ``rtl/`` needs a reason from a report, a review
-row or a failing test, and is recorded in ``runs/``.
+Release 2.0's RTL froze at commit 0c6ab95, the last change to ``rtl/``, on which runs r23 to r25 were made (record run r24
+and release run r25 rebuilt r23's final DEF). A change to ``rtl/`` after it is a new release, with a reason from a report, a
+review row or a failing test, recorded in ``runs/``.
 Releases 1.0 and 1.1 are rebuilt from their commits (``make release-1.0``, ``make release-1.1``).

@@ -255,8 +255,17 @@ the units were being written, at 128 lanes.
      - as r23 (the same DEF)
      - 0 router; 862 deck rules, no marker
      - 110.17 mW; final DEF equal to r23's; SIGNOFF PASS, 29 checks, every own check passes; figures written to signoff.csv
+   * - r25 release run of release 2.0
+     - 1e68956
+     - fresh clone, empty build folder: GDS after ECO, sign-off with --release, own checks, views
+     - +0.042 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - as r23 (the same DEF)
+     - 0 router; 590 deck rules (release), no marker
+     - 110.17 mW; SIGNOFF PASS barbel_pae, 31 checks with faults and record, every own check passes; release 2.0
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
-``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, and run r24 in ``r24_record20.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14. The own checks' runs on bad inputs are in
+``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.

@@ -67,6 +67,9 @@ at a release run.
    * - power split (``scripts/power_split.py``)
      - an instance table cut in the middle of a line (line 170,912)
      - "power_split: FAIL: ... expected 6 fields, got 5", exit 1, no output written
+   * - worst paths (``scripts/worst_paths.py``)
+     - a setup table of run r25 cut after its first 30 lines; a timing folder that does not exist
+     - "a path without start, end or slack", exit 1; "No such file or directory", exit 1
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules.
