@@ -191,5 +191,8 @@ Every functional clock reaches every flop and SRAM within 3.0 ns of the ``clk_co
 Checks
 ------
 
-A script in CI (``scripts/check_floorplan``) is to hold every placed layout to this floorplan: utilization, keep-outs, pin sides,
-macro orientation, scan chains and routing layers. It is not yet written.
+``scripts/check_floorplan.tcl`` (``make check-floorplan``, run by ``make ci`` and as an own check by ``make signoff``) holds
+the placed layout to this floorplan: routing and pin layers, the grid's layers and straps, the outline, the place and
+orientation of each SRAM, the halos, the utilization, the pin sides, scan replacement and the scan chains (traced from
+``scan_in`` to ``scan_out``, their lengths, lockup latches at clock branch changes, and no chain ending on a synchronizer's
+first stage). In release run r25 every rule passed on the placed layout.
