@@ -24,6 +24,11 @@ set clock_cells [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1 || 
 puts "clock cells kept: [llength $clock_cells]"
 set_dont_touch $clock_cells
 
+# tie cells of the release number stay in pairs, each bit's net on one of them, for metal-only changes
+set revision_cells [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo"]
+puts "revision cells kept: [llength $revision_cells]"
+set_dont_touch $revision_cells
+
 synthesize -stages $out/stages
 
 write_netlist $out/barbel_pae.v
