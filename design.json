@@ -23,6 +23,7 @@
     "rtl/loop_filter.sv",
     "rtl/partial_sum_store.sv",
     "rtl/register_file.sv",
+    "rtl/revision_code.sv",
     "rtl/sample_frontend.sv",
     "rtl/sine_table.sv",
     "rtl/sram_512x64.sv",

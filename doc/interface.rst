@@ -433,6 +433,16 @@ Configuration registers are reset by ``s_axi_aresetn`` only, and keep their valu
      - RO
      - 1 in reset
      - [31:0] core cycle count
+   * - 0x084
+     - ``REVISION``
+     - RO
+     - 0x0002_0100
+     - [7:0] metal revision, [15:8] minor release, [23:16] major release
+
+``REVISION`` gives the release of the layout. Release 2.1 reads 0x0002_0100, and a change of the metal and via layers
+alone counts the metal revision up. Releases 1.0, 1.1 and 2.0 read 0 here, since the address was unlisted in them, so 0 means
+release 2.0 or earlier, which ``ID`` alone does not tell apart. The value is a constant: it reads the same in every cycle,
+during a transfer of any other kind and in the first access after any reset, and a write to it is ignored with OKAY.
 
 Memory windows:
 

@@ -43,11 +43,15 @@ module barbel_pae #(
 
   localparam int GROUPS = LANES / 4;
 
+  // reset regions: 0 front end, 1 acquisition control, 2 and 3 lane bands, 4 store, 5 code memory,
+  // 6 tracking, 7 loop filter and event port, 8 aggressor, 9 bridge and code selects
+  localparam int RESET_REGIONS = 10;
+
   // clocks and resets
   logic        clk_root;
   logic        clk_half;
   logic        clk_quarter;
-  logic        rst_core_n;
+  logic [RESET_REGIONS-1:0] rst_region_n;
   logic        core_ready;
   logic        half_rise_next;
   logic        quarter_rise_next;
@@ -196,7 +200,9 @@ module barbel_pae #(
   logic [15:0] evt_overflow;
   logic [31:0] timestamp;
 
-  clock_reset u_clock_reset (
+  clock_reset #(
+    .REGIONS (RESET_REGIONS)
+  ) u_clock_reset (
     .clk_core          (clk_core),
     .scan_clk          (scan_clk),
     .scan_mode         (scan_mode),
@@ -204,7 +210,7 @@ module barbel_pae #(
     .clk_root          (clk_root),
     .clk_half          (clk_half),
     .clk_quarter       (clk_quarter),
-    .rst_core_n        (rst_core_n),
+    .rst_region_n      (rst_region_n),
     .core_ready        (core_ready),
     .half_rise_next    (half_rise_next),
     .quarter_rise_next (quarter_rise_next),
@@ -306,7 +312,7 @@ module barbel_pae #(
   core_bridge u_core_bridge (
     .clk            (clk_root),
     .clk_half       (clk_half),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_region_n[9]),
     .aresetn        (s_axi_aresetn),
     .core_ready     (core_ready),
     .half_rise_next (half_rise_next),
@@ -345,7 +351,7 @@ module barbel_pae #(
   sample_frontend u_sample_frontend (
     .clk          (clk_root),
     .scan_en      (scan_en),
-    .rst_n        (rst_core_n),
+    .rst_n        (rst_region_n[0]),
     .adc_valid    (adc_valid),
     .adc_data     (adc_data),
     .carrier_freq (cfg_carrier_freq),
@@ -359,7 +365,7 @@ module barbel_pae #(
   ) u_acq_control (
     .clk             (clk_root),
     .scan_en         (scan_en),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_region_n[1]),
     .acq_start       (acq_start),
     .acq_stop        (acq_stop),
     .cfg_acq_code    (cfg_ctrl[0]),
@@ -401,7 +407,7 @@ module barbel_pae #(
     .LANES (LANES)
   ) u_lane_array (
     .clk         (clk_root),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_region_n[3:2]),
     .scan_en     (scan_en),
     .bus_valid   (bus_valid),
     .bus_data    (bus_data),
@@ -418,7 +424,7 @@ module barbel_pae #(
   ) u_partial_sum_store (
     .clk            (clk_root),
     .scan_en        (scan_en),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_region_n[4]),
     .cfg_eshift     (cfg_eshift),
     .cfg_threshold  (cfg_threshold),
     .chain_valid    (chain_valid),
@@ -447,8 +453,8 @@ module barbel_pae #(
   );
 
   // code selects
-  always_ff @(posedge clk_root or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_root or negedge rst_region_n[9]) begin
+    if (!rst_region_n[9]) begin
       acq_code_q   <= 1'b0;
       track_code_q <= 1'b0;
       agg_code_q   <= 1'b0;
@@ -468,7 +474,7 @@ module barbel_pae #(
   code_memory u_code_memory (
     .clk           (clk_root),
     .scan_en       (scan_en),
-    .rst_n         (rst_core_n),
+    .rst_n         (rst_region_n[5]),
     .acq_sel       (acq_code_q),
     .trk_sel       (track_code_q),
     .agg_sel       (agg_code_q),
@@ -495,7 +501,7 @@ module barbel_pae #(
   code_tracking u_code_tracking (
     .clk                (clk_root),
     .scan_en            (scan_en),
-    .rst_n              (rst_core_n),
+    .rst_n              (rst_region_n[6]),
     .quarter_rise_next  (quarter_rise_next),
     .track_start        (track_start),
     .track_stop         (track_stop),
@@ -533,7 +539,7 @@ module barbel_pae #(
 
   loop_filter u_loop_filter (
     .clk         (clk_quarter),
-    .rst_n       (rst_core_n),
+    .rst_n       (rst_region_n[7]),
     .clear       (loop_clear),
     .k1          (loop_k1_q),
     .k2          (loop_k2_q),
@@ -548,7 +554,7 @@ module barbel_pae #(
 
   aggressor_gen u_aggressor_gen (
     .clk             (clk_root),
-    .rst_n           (rst_core_n),
+    .rst_n           (rst_region_n[8]),
     .scan_en         (scan_en),
     .agg_start       (agg_start),
     .agg_stop        (agg_stop),
@@ -573,7 +579,7 @@ module barbel_pae #(
   event_port u_event_port (
     .clk_core          (clk_root),
     .clk_quarter       (clk_quarter),
-    .rst_n             (rst_core_n),
+    .rst_n             (rst_region_n[7]),
     .quarter_rise_next (quarter_rise_next),
     .evt_enable        (cfg_ctrl[4]),
     .lock              (track_lock),

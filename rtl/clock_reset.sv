@@ -1,4 +1,6 @@
-module clock_reset (
+module clock_reset #(
+  parameter int REGIONS = 1
+) (
   input  logic        clk_core,
   input  logic        scan_clk,
   input  logic        scan_mode,
@@ -6,7 +8,7 @@ module clock_reset (
   output logic        clk_root,
   output logic        clk_half,
   output logic        clk_quarter,
-  output logic        rst_core_n,
+  output logic [REGIONS-1:0] rst_region_n,
   output logic        core_ready,
   output logic        half_rise_next,
   output logic        quarter_rise_next,
@@ -18,6 +20,8 @@ module clock_reset (
   // verilator lint_off SYNCASYNCNET
   logic reset_retimed;
   // verilator lint_on SYNCASYNCNET
+  logic [REGIONS-1:0] region_retimed;
+  logic rst_core_n;
   logic half_q;
   logic quarter_q;
   logic half_copy;
@@ -32,13 +36,21 @@ module clock_reset (
   );
 
   // reset retiming
-  sync_cell u_reset_sync (
+  sync_cell #(
+    .COPIES (REGIONS)
+  ) u_reset_sync (
     .clk      (clk_root),
     .data_in  (rst_n),
-    .data_out (reset_retimed)
+    .data_out (reset_retimed),
+    .copies   (region_retimed)
   );
 
   assign rst_core_n = scan_mode ? rst_n : reset_retimed;
+
+  // regional resets
+  // One retimed copy for each region of the core, so that no reset net has to cross the die within
+  // the cycle after its flop. Every copy changes on the same edge as the retimed reset.
+  assign rst_region_n = scan_mode ? {REGIONS{rst_n}} : region_retimed;
 
   // dividers
   // The clear is in the D logic rather than on a reset pin, so each divided clock

@@ -2,7 +2,7 @@ module lane_array #(
   parameter int LANES = 128
 ) (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic [1:0]         rst_n,
   input  logic               scan_en,
   input  logic               bus_valid,
   input  logic [63:0]        bus_data,
@@ -60,16 +60,19 @@ module lane_array #(
     logic [SECTIONS-1:0]    start_stage;
     logic [SECTIONS-1:0]    shift_stage;
     logic [LINE-1:0]        line;
+    logic                   band_rst_n;
     logic [COUNT_WIDTH-1:0] shifts_left;
     logic [47:0]            dump [GROUPS][2];
+
+    assign band_rst_n = rst_n[b];
 
     // array input
     always_ff @(posedge clk) begin
       combination_stage[0] <= combinations;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge band_rst_n) begin
+      if (!band_rst_n) begin
         run_stage[0] <= 1'b0;
         end_stage[0] <= 1'b0;
         start_stage[0] <= 1'b0;
@@ -81,8 +84,8 @@ module lane_array #(
     end
 
     // drain, one shift every two cycles after each segment end
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge clk or negedge band_rst_n) begin
+      if (!band_rst_n) begin
         shifts_left <= '0;
         shift_stage[0] <= 1'b0;
       end else if (end_stage[0]) begin
@@ -102,8 +105,8 @@ module lane_array #(
         combination_stage[s] <= combination_stage[s-1];
       end
 
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge band_rst_n) begin
+        if (!band_rst_n) begin
           run_stage[s] <= 1'b0;
           end_stage[s] <= 1'b0;
           start_stage[s] <= 1'b0;
@@ -133,8 +136,8 @@ module lane_array #(
       logic             dump_clk;
 
       // group enable delayed to its section
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge band_rst_n) begin
+        if (!band_rst_n) begin
           enable_delay <= '0;
         end else begin
           enable_delay[0] <= group_en[g];
@@ -188,8 +191,8 @@ module lane_array #(
 
     // chain outputs
     for (genvar i = 0; i < 2; i++) begin : chain
-      always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+      always_ff @(posedge clk or negedge band_rst_n) begin
+        if (!band_rst_n) begin
           chain_valid[2*b+i] <= 1'b0;
         end else begin
           chain_valid[2*b+i] <= end_stage[0] | shift_stage[0];

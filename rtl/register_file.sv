@@ -91,6 +91,8 @@ module register_file #(
   localparam logic [7:0] EVT_OVERFLOW_ADDR       = 8'h78;
   localparam logic [7:0] TIMESTAMP_ADDR          = 8'h7C;
   localparam logic [7:0] CYCLE_ADDR              = 8'h80;
+  localparam logic [7:0] REVISION_ADDR           = 8'h84;
+  localparam logic [31:0] REVISION = 32'h0002_0100;
 
   logic [15:0] seg_new;
   logic [7:0]  coh_new;
@@ -101,12 +103,20 @@ module register_file #(
   logic [5:0]  k1_new;
   logic [5:0]  k2_new;
   logic        write_ok;
+  logic [31:0] revision;
 
   function automatic logic [31:0] merge(input logic [31:0] current, input logic [31:0] data, input logic [3:0] strobe);
     logic [31:0] mask;
     mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
     return (current & ~mask) | (data & mask);
   endfunction
+
+  // release number in tie cells
+  revision_code #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .value (revision)
+  );
 
   // read view
   always_comb begin
@@ -144,6 +154,7 @@ module register_file #(
       EVT_OVERFLOW_ADDR:       reg_rdata = {16'd0, st_evt_overflow};
       TIMESTAMP_ADDR:          reg_rdata = st_timestamp;
       CYCLE_ADDR:              reg_rdata = st_cycle;
+      REVISION_ADDR:           reg_rdata = revision;
       default:                 reg_rdata = 32'd0;
     endcase
   end

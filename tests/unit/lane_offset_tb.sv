@@ -32,7 +32,7 @@ module lane_offset_tb #(
     .LANES (LANES)
   ) dut (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       ({2{rst_n}}),
     .scan_en     (1'b0),
     .bus_valid   (bus_valid),
     .bus_data    (bus_data),

@@ -138,7 +138,7 @@ module lane_store_tb #(
     .LANES (LANES)
   ) u_lanes (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       ({2{rst_n}}),
     .scan_en     (1'b0),
     .bus_valid   (bus_valid),
     .bus_data    (bus_data),

@@ -67,7 +67,7 @@ module loop_count_tb;
     .clk_root          (clk_root),
     .clk_half          (clk_half),
     .clk_quarter       (clk_quarter),
-    .rst_core_n        (rst_core_n),
+    .rst_region_n      (rst_core_n),
     .core_ready        (core_ready),
     .half_rise_next    (half_rise_next),
     .quarter_rise_next (quarter_rise_next),
