@@ -5,12 +5,20 @@
 RELEASES := $(ROOT)/build/releases
 RELEASE_COMMIT_1.0 := 6ad884ab60e295c7f94069408edec9c5c5cfdeec
 RELEASE_COMMIT_1.1 := 90290c27c72b272c277fa2e8fa3304eabd6098f6
+RELEASE_COMMIT_2.0 := 1e68956b9c0fa7e79bfb7cc4d05ed25b2809b18e
 
-# the make goal of each release, and the md5 of its final DEF in the release runs r11 and r14
+# the make goal of each release, and the md5 of its final DEF in the release runs r11, r14 and r25
 RELEASE_GOAL_1.0 := eco
 RELEASE_GOAL_1.1 := eco1
+RELEASE_GOAL_2.0 := eco
 RELEASE_MD5_1.0 := a9ebba8f603777a4fb10985ee174b0df
 RELEASE_MD5_1.1 := 62aaac5d4267e04863e906ec4fc065bd
+RELEASE_MD5_2.0 := c5a361b0f6f6f5f0b3cb62e7da507efe
+
+# the final DEFs that each tree builds
+RELEASE_LAYOUTS_1.0 := 1.0
+RELEASE_LAYOUTS_1.1 := 1.0 1.1
+RELEASE_LAYOUTS_2.0 := 2.0
 
 # The flow repeats exactly only at the thread count that the release was built with.
 RELEASE_THREADS := 8
@@ -29,15 +37,12 @@ $(RELEASES)/%/tree.done:
 	touch $@
 
 # the release's layout, then its final DEF held to the release run's
-release-1.0 release-1.1: release-%: $(RELEASES)/%/tree.done
+release-1.0 release-1.1 release-2.0: release-%: $(RELEASES)/%/tree.done
 	$(call release_make,$*) $(RELEASE_GOAL_$*)
-	@for release in $(sort 1.0 $*); do \
-	  def=$$(case $$release in 1.1) echo $(call release_def,1.1,$*);; *) echo $(call release_def,1.0,$*);; esac); \
-	  want=$$(case $$release in 1.1) echo $(RELEASE_MD5_1.1);; *) echo $(RELEASE_MD5_1.0);; esac); \
-	  sum=$$(md5sum < $$def | cut -d' ' -f1); \
-	  if [ "$$sum" = "$$want" ]; then echo "release $$release final DEF: md5 $$sum, as released"; \
-	  else echo "release $$release final DEF: md5 $$sum, released $$want: FAIL"; exit 1; fi; \
-	done
+	@$(foreach release,$(RELEASE_LAYOUTS_$*), \
+	  sum=$$(md5sum < $(call release_def,$(release),$*) | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(RELEASE_MD5_$(release))" ]; then echo "release $(release) final DEF: md5 $$sum, as released"; \
+	  else echo "release $(release) final DEF: md5 $$sum, released $(RELEASE_MD5_$(release)): FAIL"; exit 1; fi;)
 
 # Release 1.1 is signed off from this checkout with signoff/barbel_pae_eco1.toml. Its design file and the
 # frozen table of the tree count their paths from the tree, so copies that count from here are written.

@@ -264,6 +264,15 @@ the units were being written, at 128 lanes.
      - as r23 (the same DEF)
      - 0 router; 590 deck rules (release), no marker
      - 110.17 mW; SIGNOFF PASS barbel_pae, 31 checks with faults and record, every own check passes; release 2.0
+   * - r26 release 2.0 rebuilt from its commit, ``make release-2.0``
+     - b98cb42
+     - the release tree to its final DEF
+     - not timed
+     - --
+     - not timed
+     - as r23 (the same DEF)
+     - 0 router
+     - final DEF as released (md5 c5a361b0f6f6f5f0b3cb62e7da507efe); no sign-off
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
