@@ -41,7 +41,7 @@ include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
-  release-1.0 release-1.1 release-1.1-signoff-inputs pin-check
+  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -55,9 +55,10 @@ endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(ROOT)/tools/synth.tcl $(ROOT)/tools/flow.mk
 FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/tracks.tcl \
-  $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl
+  $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl \
+  $(ROOT)/flow/spares.tcl $(ROOT)/flow/revision_keep.tcl
 PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/pin_places.tcl $(ROOT)/flow/scan_stitch.tcl \
-  $(ROOT)/flow/place_repair.tcl
+  $(ROOT)/flow/revision_place.tcl $(ROOT)/flow/place_repair.tcl
 CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_fanout.tcl
 GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl
 ROUTE_INPUTS := $(BUILD)/stamps/grt.hash

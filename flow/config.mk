@@ -30,12 +30,23 @@ export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/revision_keep.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export SRAM_HALO = 40
 export MACRO_PLACE_HALO = $(SRAM_HALO) $(SRAM_HALO)
 export MACRO_CHANNEL = 100
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# spare cells: one module at each point of a 12 by 10 grid that clears the macros and their halos
+# (specification, Spare cells)
+export POST_TAPCELL_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_COLUMNS = 12
+export SPARE_ROWS = 10
+export SPARE_CELLS = sg13g2_inv_2 sg13g2_inv_2 sg13g2_buf_2 sg13g2_nand2_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_1
+export SPARE_TIE_FANOUT = 8
+export SPARE_MODULES = 80
+export SPARE_REACH = 320
 
 # pins
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
@@ -47,6 +58,7 @@ export PLACE_DENSITY = 0.68
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/revision_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SCAN_CHAINS = 16
 export REMOVE_ABC_BUFFERS = 1
@@ -71,5 +83,6 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # finishing
-# Decap cells break Metal1 spacing on this kit, so fill is plain filler.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+# decap cells in every gap of four sites or more, plain filler in the narrower ones
+# (specification, Decoupling capacitance)
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

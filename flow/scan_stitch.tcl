@@ -66,11 +66,12 @@ proc place_near {inst x y} {
 }
 
 # scan flops by branch, then in a serpentine of horizontal stripes
+# Spare flops stay off the chains, since a metal-only change may wire them into any clock domain.
 set die [$block getDieArea]
 set stripe [expr {[$die dy] / (2 * $chain_count)}]
 set keyed {}
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   lassign [$inst getLocation] x y

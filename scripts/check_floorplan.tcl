@@ -331,7 +331,7 @@ proc clock_branch {net} {
 set off_enable 0
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
+  if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
     set net [[$inst findITerm SCE] getNet]
     if {$net eq "NULL" || [source_port $net] ne "scan_en"} {
@@ -413,6 +413,120 @@ set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$len
 judge [expr {$spread <= 1}] chains "lengths [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
 judge [expr {$missing_lockups == 0}] chains "$missing_lockups clock branch changes without a lockup latch"
 judge [expr {[llength $bad_ends] == 0}] chains "[llength $bad_ends] chains end on a synchronizer's first stage"
+
+# spare modules: planned cells, fixed, inputs on the module's own ties, outputs open, off the chains,
+# and a module within reach of every register
+set planned_cells [lsort [setting SPARE_CELLS]]
+set tie_fanout [setting SPARE_TIE_FANOUT]
+set reach [setting SPARE_REACH]
+set minimum_modules [setting SPARE_MODULES]
+set modules {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+_\d+)_} [$inst getName] -> prefix]} {
+    dict lappend modules $prefix $inst
+  }
+}
+set module_faults {}
+set centres {}
+set spare_cells 0
+dict for {prefix insts} $modules {
+  set cells {}
+  set faults {}
+  set low_x {}
+  set low_y {}
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    lappend low_x [$box xMin] [$box xMax]
+    lappend low_y [$box yMin] [$box yMax]
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      lappend faults "[$inst getName] not fixed"
+    }
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      set loads [expr {[llength [[[$inst findITerm [expr {$master eq "sg13g2_tielo" ? "L_LO" : "L_HI"}]] getNet] getITerms]] - 1}]
+      if {$loads > $tie_fanout} {
+        lappend faults "[$inst getName] ties $loads pins"
+      }
+      continue
+    }
+    lappend cells $master
+    incr spare_cells
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {[$iterm isInputSignal]} {
+        set driver [expr {$net eq "NULL" ? "" : [driver_of $net]}]
+        if {$driver eq "" || ![string match ${prefix}_tie* [[$driver getInst] getName]]} {
+          lappend faults "[$inst getName]/$pin not on a tie of its module"
+        }
+      } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend faults "[$inst getName]/$pin drives a load"
+      }
+    }
+  }
+  if {[lsort $cells] ne $planned_cells} {
+    lappend faults "cells [lsort $cells]"
+  }
+  if {[llength $faults]} {
+    lappend module_faults "$prefix: [join [lrange $faults 0 2] {, }]"
+  }
+  lappend centres [list [expr {([tcl::mathfunc::min {*}$low_x] + [tcl::mathfunc::max {*}$low_x]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$low_y] + [tcl::mathfunc::max {*}$low_y]) / 2}]]
+}
+set module_count [dict size $modules]
+judge [expr {$module_count >= $minimum_modules}] spares "$module_count modules of [llength $planned_cells] cells, $spare_cells spare cells, at least $minimum_modules modules planned"
+judge [expr {[llength $module_faults] == 0}] spares "[llength $module_faults] modules off the plan[expr {[llength $module_faults] ? ": [lrange $module_faults 0 3]" : ""}]"
+
+set farthest 0
+set farthest_name ""
+set bins {}
+set bin [expr {round(100 * $dbu)}]
+foreach centre $centres {
+  lassign $centre x y
+  dict lappend bins [expr {$x / $bin}],[expr {$y / $bin}] $centre
+}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match sg13g2_sdfrbp_* $master] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set cell_x [expr {$x / $bin}]
+  set cell_y [expr {$y / $bin}]
+  for {set radius 0} {$nearest eq "" || $radius * $bin < $nearest + $bin} {incr radius} {
+    for {set i [expr {$cell_x - $radius}]} {$i <= $cell_x + $radius} {incr i} {
+      for {set j [expr {$cell_y - $radius}]} {$j <= $cell_y + $radius} {incr j} {
+        if {max(abs($i - $cell_x), abs($j - $cell_y)) != $radius || ![dict exists $bins $i,$j]} {
+          continue
+        }
+        foreach centre [dict get $bins $i,$j] {
+          lassign $centre centre_x centre_y
+          set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+          if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+      }
+    }
+    if {$radius > 40} {
+      break
+    }
+  }
+  if {$nearest eq ""} {
+    set nearest [expr {1e12}]
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set farthest_name [$inst getName]
+  }
+}
+judge [expr {$farthest <= $reach * $dbu}] spares "every register within [format %.0f [um $farthest]] um of a spare module ($farthest_name farthest), at most $reach um planned"
 
 if {$failures} {
   puts "check_floorplan: $failures rules failed"
