@@ -227,7 +227,7 @@ check-floorplan: $(BUILD)/stamps/place.done
 # the same on a given DEF, with no stage ahead of it
 floorplan-report:
 	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(PLACED_DEF) FLOW_CONFIG=$(ROOT)/flow/config.mk \
-	  openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+	  REVISION_RTL=$(ROOT)/rtl/register_file.sv openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # landing checks: the sources, benches, coverage and mutants, the unit benches, the placed layout against its
 # targets and the early sign-off of both modes on it, the flow to the gds with its router DRC and slack held to

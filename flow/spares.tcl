@@ -124,7 +124,7 @@ for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
     set ties {}
     for {set k 0} {$k < $tie_count} {incr k} {
       set tie [odb::dbInst_create $block $tie_master ${prefix}_tie$k]
-      set net [odb::dbNet_create $block ${prefix}_tie$k]
+      set net [odb::dbNet_create $block ${prefix}_low$k]
       [$tie findITerm L_LO] connect $net
       lappend ties $net
     }

@@ -67,6 +67,15 @@ at a release run.
    * - power split (``scripts/power_split.py``)
      - an instance table cut in the middle of a line (line 170,912)
      - "power_split: FAIL: ... expected 6 fields, got 5", exit 1, no output written
+   * - floorplan check, spares (``make floorplan-report``)
+     - run r27's placed DEF with one spare cell (``spare_2_1_nand2_2_3``) changed from FIXED to PLACED
+     - "FAIL  spares: 1 modules off the plan: {spare_2_1: spare_2_1_nand2_2_3 not fixed}", exit 1
+   * - floorplan check, revision register (``make floorplan-report``)
+     - run r27's placed DEF against a copy of ``rtl/register_file.sv`` that states 0x0002_0101
+     - "FAIL  revision: ... {bit 0: loads on {low}, value wants high}", exit 1
+   * - decap report (``scripts/decap_report.py``)
+     - run r27's placed DEF, which holds no decap cell
+     - "no decap cell in build/flow/results/3_place.def", exit 1
    * - worst paths (``scripts/worst_paths.py``)
      - a setup table of run r25 cut after its first 30 lines; a timing folder that does not exist
      - "a path without start, end or slack", exit 1; "No such file or directory", exit 1

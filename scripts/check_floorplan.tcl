@@ -528,6 +528,61 @@ foreach inst [$block getInsts] {
 }
 judge [expr {$farthest <= $reach * $dbu}] spares "every register within [format %.0f [um $farthest]] um of a spare module ($farthest_name farthest), at most $reach um planned"
 
+# revision register: 32 fixed tie pairs in one block, each bit's loads on the cell of its value in the rtl
+set source [open $::env(REVISION_RTL)]
+regexp {REVISION = 32'h([0-9A-Fa-f_]+);} [read $source] -> revision
+close $source
+set revision [scan [string map {_ {}} $revision] %x]
+set pair_faults {}
+set revision_boxes {}
+set revision_loads {}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set loaded {}
+  foreach half {high low} {
+    set inst [$block findInst "u_register_file.u_revision.tie_pair\\\[$bit\\\].u_$half"]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst "u_register_file.u_revision.tie_pair\[$bit\].u_$half"]
+    }
+    if {$inst eq "NULL"} {
+      lappend pair_faults "bit $bit: u_$half missing"
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {LOCKED FIRM}} {
+      lappend pair_faults "bit $bit: u_$half not fixed"
+    }
+    set box [$inst getBBox]
+    lappend revision_boxes [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+        if {$loads > 0} {
+          lappend loaded $half
+          lappend revision_loads {*}[lmap load [[$iterm getNet] getITerms] {expr {[$load getInst] eq $inst ? [continue] : [$load getInst]}}]
+        }
+      }
+    }
+  }
+  set want [expr {($revision >> $bit) & 1 ? "high" : "low"}]
+  if {$loaded ne $want} {
+    lappend pair_faults "bit $bit: loads on {$loaded}, value wants $want"
+  }
+}
+judge [expr {[llength $pair_faults] == 0}] revision "32 tie pairs for 0x[format %08X $revision], fixed, each bit read from the cell of its value[expr {[llength $pair_faults] ? ": [lrange $pair_faults 0 3]" : ""}]"
+if {[llength $revision_boxes]} {
+  set xs [lmap {x0 y0 x1 y1} $revision_boxes {list $x0 $x1}]
+  set ys [lmap {x0 y0 x1 y1} $revision_boxes {list $y0 $y1}]
+  set xs [concat {*}$xs]
+  set ys [concat {*}$ys]
+  set block_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  set block_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0}]
+  set farthest_load 0
+  foreach load $revision_loads {
+    lassign [$load getLocation] x y
+    set farthest_load [expr {max($farthest_load, hypot($x - $block_x, $y - $block_y))}]
+  }
+  judge [expr {$farthest_load <= 200 * $dbu}] revision "block of [expr {[llength $revision_boxes] / 4}] cells, its farthest load [format %.0f [um $farthest_load]] um away, at most 200 um"
+}
+
 if {$failures} {
   puts "check_floorplan: $failures rules failed"
   exit 1

@@ -172,8 +172,8 @@ module scan_capture_tb;
     .scan_out      ()
   );
 
-  // Captures need the divider flops at their reset state and the reset retiming released, since the
-  // retimed reset clears the whole core as soon as the muxes leave scan mode.
+  // Captures need the divider flops at their reset state and the reset retiming released, its regional
+  // copies included, since the retimed reset clears the whole core as soon as the muxes leave scan mode.
   function automatic int required_state(string name);
     string register_name;
     register_name = name;
@@ -182,6 +182,9 @@ module scan_capture_tb;
         register_name = name.substr(0, index - 1);
         break;
       end
+    end
+    if (register_name.len() > 33 && register_name.substr(0, 32) == "u_clock_reset.u_reset_sync.copies") begin
+      return 1;
     end
     case (register_name)
       "u_clock_reset.half_q", "u_clock_reset.quarter_q",
