@@ -5,7 +5,7 @@ Each row below is a concrete case that failed against the plan, with its severit
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
 Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
 specification now gives. Rows R17 to R23 were found in the power plan of release 2.0 (specification, Power and clock gating)
-before its RTL was written, by a review of that plan on the requirements and the specification alone. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+before its RTL was written, by a review of that plan on the requirements and the specification alone. Rows R24 to R37 were found in the plan of release 2.1's additions (specification, Metal-only changes and Decoupling capacitance, and the regional reset copies) by a review of that plan on the requirements and the specification alone, and R38 in its first trial layout. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +214,105 @@ before its RTL was written, by a review of that plan on the requirements and the
        skew and are timed by the gating check.
      - ``make clock-check`` on each layout (run r21: 2.730 ns and 0.510 ns at the slow corner), and the gating checks, read in
        run r21 at +1.383 ns setup and +0.221 ns hold at worst.
+   * - R24
+     - high
+     - A ``REVISION`` bit whose tie cell synthesis merges or removes, or that the floorplan's tie repair replaces with a new
+       tie cell beside its load, leaves no pair to rewire. In the first trial floorplan of release 2.1 the tie repair
+       replaced all 64 cells.
+     - Synthesis keeps the 64 cells under ``set_dont_touch``, and ``flow/revision_keep.tcl`` puts them under ``dont_touch``
+       before the floorplan's tie repair, which then leaves them and their loads. ``flow/revision_place.tcl`` fixes them as one
+       block beside the register file.
+     - The floorplan check's ``revision`` rules on every placed layout: 32 fixed pairs, each bit read from the cell of its value,
+       every load within 200 um of the block (run r29: pass, 167 um); seen to fail against a source that states 0x0002_0101.
+   * - R25
+     - high
+     - A tie cell is kept, but the read logic takes the bit as a constant and folds it away, so a later change has no gate pin
+       to move. 30 of the 32 bits are 0.
+     - Each bit's net is the output of a kept cell, so synthesis and repair see no constant on it. The floorplan check traces each
+       bit's loads from the pair.
+     - The floorplan check's ``revision`` rule (run r29: each of the 32 bits has its loads on the cell of its value). No layout
+       with a rewired bit was simulated.
+   * - R26
+     - high
+     - The plan did not say that the regional reset copies are bypassed in ``shift`` mode. A copy on a chain that shifts 0 would
+       clear its region while the chains shift, and a capture pattern with a copy at 0 holds its region in reset.
+     - Each copy passes through the ``scan_mode`` bypass, as the retimed reset does, and the capture sequence loads the ten
+       copies with 1 (specification, Clocks, resets and modes).
+     - The scan shift and scan capture runs of ``make netlist-checks``, whose capture bench now loads the copies with 1.
+   * - R27
+     - medium
+     - Synthesis may join the eleven equal second-stage flops into one, which gives release 2.0's single reset net back.
+     - Synthesis keeps every register as written (``set_keep_registers``).
+     - The synthesis netlist of run r27 holds ``copies[0]`` to ``copies[9]``; sign-off timing names ``copies[2]`` as the start of
+       the worst recovery path.
+   * - R28
+     - low
+     - The code memory and store regions each span both logic bands, so a copy placed among its flops is still far from some of
+       them.
+     - Accepted: the worst recovery path starts at a lane band's copy, at +0.432 ns in ``func`` at the slow corner in run r27
+       (release 2.0: +0.042 ns from the single reset), and no other region's path is near it.
+     - Sign-off ``slack`` on every layout, where recovery counts as setup.
+   * - R29
+     - medium
+     - The droop budget gave the block 5% and the chip 5% of the 10% below nominal and put the static IR drop beside them, so the
+       worst cell could see 1.008 V. By the plan's own figures the decap holds a cycle's charge to 177 mV, not 60 mV.
+     - The budget is restated inside 120 mV: 72 mV static at the limit, 24 mV each for the block's and the chip's dynamic droop.
+       The bound becomes 29.9 nF, and the decap's 2.77 nF meets 9% of it. The charge that the chip must deliver within a cycle is
+       stated for integration and listed as an open weakness.
+     - Specification, Decoupling capacitance; the decap count of each layout from ``scripts/decap_report.py``. No dynamic
+       droop is simulated.
+   * - R30
+     - medium
+     - A metal-only change held only by DEF comparison, with the spares exempt, would pass a diode added for an antenna, a resized
+       spare, or a changed cell layout in a new kit.
+     - The change's configuration keeps ``base_layers``, ``pins`` and ``outline`` with no cell exempt, antennas are mended by a
+       change of layer, and the GDS is compared layer by layer up to Cont.
+     - Not yet written: no metal-only change is made in release 2.1, and the layer comparison has no script.
+   * - R31
+     - medium
+     - Editing the revision parameter in ``rtl/`` after a metal-only change would stop make from rebuilding release 2.1.
+     - The new value is an ECO patch applied to a copy of the sources, as release 1.1's change was.
+     - Not yet written: no metal-only change is made in release 2.1.
+   * - R32
+     - low
+     - A register at the middle of an SRAM channel has only two modules within the 320 um reach, 18 gates and 4 flops, where a
+       fix of three cones of an adder bit and a load mux needs about six modules.
+     - Accepted: such a fix takes modules from 320 to 500 um away, with a buffer on the longer nets. The reach is measured on
+       every layout.
+     - The floorplan check's reach rule (run r27: every register within 295 um of a module).
+   * - R33
+     - low
+     - A spare flop on a scan chain or in the clock tree: the stitching would try to trace its tied clock, and the sentence that
+       every flop is on a chain contradicts the spares.
+     - The stitching passes over ``spare_*``, every spare input (clock, reset and scan pins included) is on a tie of its own
+       module, and the specification names the exception and how a used spare flop gets its clock.
+     - The floorplan check (run r27: 14,921 of 14,921 scan flops on the chains, no spare among them, 0 modules off the plan).
+   * - R34
+     - low
+     - The floorplan document still gave the estimated core of 3.26 by 2.04 mm, 593 um bands and 353 um end columns.
+     - Figures recomputed from the outline and the SRAM size: 454 and 451 um bands, 223 um end columns, a north pin pitch of
+       about 1.4 um.
+     - The floorplan check on every placed layout (outline, macros, pins).
+   * - R35
+     - medium
+     - Decap beside a cell pattern that breaks a DRC rule, at a row end or at an SRAM halo edge.
+     - Decap fills every gap of four sites or more. A test layout with each decap cell beside every cell type the design uses,
+       in every orientation and at row ends, gave no marker beside a decap cell (run r28).
+     - Run r28; the whole layout's DRC with every rule in the record run of release 2.1 (not yet run).
+   * - R36
+     - medium
+     - Equivalence and gate-level runs with unloaded cells: the spares, and the unused tie of each revision pair.
+     - The spare outputs and unused ties drive nothing, and the spare flops are held at 0 by their tied reset, so no output and
+       no register of the design depends on them.
+     - Sign-off ``equiv``, ``gatesim`` and ``lvs`` on each layout of release 2.1 (not yet run).
+   * - R37
+     - medium
+     - A read of ``REVISION`` in the first access after each reset, and in mid-traffic.
+     - The value is a constant of the layout, and the register read path is that of every other read-only register.
+     - The main bench reads it after each reset and during traffic, and checks it against the model (not yet run).
+   * - R38
+     - medium
+     - A spare tie net named like its tie cell (``spare_0_0_tie0``) stopped sign-off's netlist reader, so the structure check
+       could not run on run r27's layout.
+     - The nets are named ``spare_C_R_lowK``.
+     - Sign-off ``structure`` on run r29's layout (passes, 7 of 7).

@@ -10,15 +10,15 @@ as estimates rest on the estimated placed area (specification, Sizes and margins
 Outline
 -------
 
-The core is a rectangle of about 3.26 by 2.04 mm (estimate), 1.6 to 1, with its long edges north and south.
-It is set from the measured placed area at RTL freeze, and the die adds a margin of about 10 um on each side,
-inside the 7 mm2 that the die plan allows.
+The die is 3100 by 1943 um, 1.6 to 1, with its long edges north and south, and the core is 3079.68 by 1920.24 um inside a
+margin of about 10 um on each side, within the 7 mm2 that the die plan allows. The outline was set from the measured placed
+area at RTL freeze of release 1.0 and has not changed since.
 
 Every SRAM has a halo of 40 um, and the macros of a row stand 100 um apart, so the channels between them keep 20 um
 outside the halos. The edge rows stand one halo in from the core edge, and the two middle rows are stacked back to back at a pitch
-of 192.78 um. The rows and their halos take about 850 um of the core height, which leaves two logic bands of about 593 um each
-(estimate). A row with its two channels is 3 x 784.48 + 2 x 100 = 2,553.4 um wide, which leaves two end columns of about 353 um
-each (estimate).
+of 192.78 um. The SRAM is 191.34 um high, so the rows and their halos take 1,015 um of the core height, which leaves a south logic band of
+454 um and a north one of 451 um. A row with its two channels is 3 x 784.48 + 2 x 100 = 2,553.4 um wide, which leaves two end
+columns of 223 um each outside the halos.
 
 SRAM rows
 ---------
@@ -116,7 +116,7 @@ Pins
      - ``scan_out``
      - 16
 
-The 154 north pins over a west end column of about 353 um stand at a pitch of about 2.3 um (estimate).
+The 154 north pins over the west end column of 223 um stand at a pitch of about 1.4 um.
 
 Routing layers
 --------------

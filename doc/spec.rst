@@ -335,12 +335,23 @@ Both flops clear synchronously while the retimed reset is asserted, so each divi
 ``rst_n`` passes through two retiming flops on the muxed core clock before it clears any logic.
 Its release is a timed input, so the divider phase does not depend on how a synchronizer resolves.
 The retimed reset clears the core and quarter domains and holds the dividers.
+From release 2.1 the second retiming flop has ten copies in parallel with it, one for each region of the core, all loaded from
+the first flop, so every copy changes on the same edge as the retimed reset and the reset timing below is unchanged. Each
+region's logic is cleared by its own copy, which the placer puts among the flops that it clears. Synthesis keeps the copies
+apart, as it keeps every register as written. In ``shift`` mode each copy is bypassed by ``rst_n``, as the retimed reset is,
+so a copy on a scan chain never clears its region while the chains shift. The regions are the sample front end, the acquisition control,
+each of the two lane bands, the store, the code memory, the tracking correlators, the loop filter with the event port, the
+aggressor, and the bridge with the code selects. In release 2.0 one retimed reset reached every region, and its buffer chain
+across the die took 6.7 ns of the 7.81 ns cycle, so its recovery check into the north lane band was the worst setup path of the
+block (+0.042 ns). A copy's path from the first flop is a few long wires with ten loads, and the path from a copy to its flops
+stays inside one region.
 The core-domain copies of the divider state (``half_rise_next``, ``quarter_rise_next``) let core logic
 hand data to the divided domains on known edges.
 Crossings among the three functional clocks are timed synchronous paths.
 
 In ``shift`` mode, ``scan_mode`` and ``scan_en`` are 1, the three bypass muxes pass ``scan_clk``, and the reset retiming is bypassed.
-Every flop is an ``sg13g2_sdfrbp_1`` on one of 16 chains, the divider and retiming flops included.
+Every flop is an ``sg13g2_sdfrbp_1`` on one of 16 chains, the divider and retiming flops included. The spare flops of
+release 2.1 (Metal-only changes) are the exception, and stay off the chains.
 Clock gates take ``scan_en`` on their test input.
 
 Scan capture is run on the functional clocks: the muxes are switched with all clocks low,
@@ -349,8 +360,8 @@ patterns load the divider flops with their reset state, and a capture is one or 
 The capture sequence is as follows. Times are from the last shift edge of ``scan_clk``, with ``scan_clk`` and ``clk_core`` low.
 
 #. The last shift leaves the divider flops and their core-domain copies (``half_q``, ``quarter_q``, ``half_copy``,
-   ``quarter_copy``) at 0, their reset state, and both reset retiming flops at 1, the released state, so that the
-   retimed reset does not clear the core once the bypass is off.
+   ``quarter_copy``) at 0, their reset state, and both reset retiming flops and the ten regional copies of the second
+   one at 1, the released state, so that the retimed reset does not clear the core once the bypass is off.
 #. ``scan_en`` goes to 0, and at least 12.5 ns later ``scan_mode`` goes to 0. At least 25 ns later comes the first
    ``clk_core`` pulse, and the pulses follow at the functional period of 7.81 ns.
 #. After the last pulse, with ``clk_core`` low, ``scan_mode`` and then ``scan_en`` go back to 1, and the chains shift out.
@@ -1071,6 +1082,124 @@ change elsewhere:
    * - worst setup and hold slack
      - at least +0.045 ns and +0.0905 ns
      - release 1.0's (+0.045133 ns and +0.090594 ns): an ECO gives no margin away
+
+Decoupling capacitance
+----------------------
+
+The workload of release 2.0 draws 110.17 mW at the typical corner (run r25), so the block takes a charge of
+P / (VDD f) = 110.17 mW / (1.2 V x 128 MHz) = 717 pC from the supply in every core cycle, and switches
+P / (VDD^2 f) = 598 pF. The slow corner's libraries are characterised at 1.08 V, so the cells may see at most 120 mV less than the nominal 1.2 V.
+The static IR drop limit of the specification takes up to 3% on each rail, 72 mV for the two together (the block's own grid
+used 3 mV of it in run r25), which leaves 48 mV for the dynamic droop of the block and of the chip. Half of that, 24 mV, is
+the block's budget for the charge of one cycle. If that whole charge came from capacitance inside the block, it would need
+717 pC / 24 mV = 29.9 nF. This is a bound from above, since the package and the chip's grid deliver part of the charge within
+the cycle, and the logic that does not switch holds charge of its own (run r27's typical extraction gives 1.28 nF of wire, plus
+the pins, on nets that mostly do not switch in a given cycle). Neither share is modelled here.
+
+The fill stage puts ``sg13g2_decap_8`` and ``sg13g2_decap_4`` into every gap of four sites or more, and ``sg13g2_fill_2``
+and ``sg13g2_fill_1`` into the rest. The kit's transistor models give 35.46 fF and 17.92 fF for the two cells at the typical corner
+(33.77 fF and 17.07 fF at the slow one), from ``scripts/decap_capacitance.py``, which simulates the kit's own cell netlists in
+ngspice. These figures are gate capacitance alone, without the n-well junction. Run r27's layout holds 69,079 ``sg13g2_decap_8``
+and 18,034 ``sg13g2_decap_4``, 2.77 nF at the typical corner, 9% of the bound. Within the block's 24 mV they give
+2.77 nF x 24 mV = 66 pC of a cycle's 717 pC, so the chip's grid and package must deliver the other 651 pC within the cycle, or
+the idle logic must hold part of it, and the integration manual states this for the chip's own budget. Fill cells take the rest
+of the free sites, so more decap would need a lower utilization than the specification's 62%.
+
+The decap lies where the rows are free, which is not in proportion to the switching. ``scripts/decap_report.py`` gives each
+decap cell to the unit of the nearest register or clock cell (``doc/decap_2.1.rst``). Against the power of release 2.0's
+workload (``doc/power_2.0.rst``), the lane bands draw 38% of the power and hold 30% of the decap, the store 11% and 19%,
+and the clock tree with its gates 16% and 19%. The lane bands are the densest logic of the block, so their decap is the
+thinnest per unit of power.
+
+Release 2.0 filled with plain filler on the strength of a note that the kit's decap cells break Metal1 spacing. No run had
+shown it. Release 2.1 tested the claim twice: once on a test layout that abuts each decap cell on both sides, above and below
+every cell type that the design uses, in every orientation and at row ends (``scripts/decap_neighbours.py``), where the kit's
+decks found no marker beside a decap cell, and once on the whole layout in the record run of release 2.1, whose DRC runs every rule of the
+kit's decks, the extra ones included.
+
+Metal-only changes
+------------------
+
+Release 2.1 prepares the layout for a fix after the base layers are made. A metal-only change may alter Metal1 outside the
+cell layouts, Via1 to Via4, Metal2 to Metal5, and the nets on them. Every layer up to and including Cont, the cell layouts and
+the power grid on Metal5 and TopMetal1 stay as they are. No metal-only change is made in release 2.1.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+``REVISION`` (interface document, Register map) reads 32 bits that come from 32 pairs of tie cells in ``rtl/revision_code.sv``,
+one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each bit. The RTL gives the value as a parameter of the register file
+(0x0002_0100 in release 2.1), and each bit's net is wired to the cell of its value, so synthesis, equivalence, the testbench and
+the model agree on it. Synthesis keeps all 64 cells under ``set_dont_touch``, and the floorplan stage keeps them under
+``dont_touch`` before its tie repair, which would otherwise give each load a new tie cell and drop the pairs
+(``flow/revision_keep.tcl``). Before detailed placement the 64 cells are placed as one fixed block of 16 by 4 cells at the
+middle of the read logic that they feed, beside the register file (``flow/revision_place.tcl``), the pair of bit ``i`` side by
+side.
+
+Each bit's net has one driver, the cell of its value, and its loads in the read logic, so the read value follows the net.
+A metal-only change sets a new value by moving each changed bit's net from one cell of its pair to the other, in Metal1 to
+Metal2 inside the block. The metal revision field counts such changes. Like any change to a frozen release, it is an ECO:
+the parameter's new value is a patch that make applies to a copy of the sources, so that the equivalence and the benches of
+the change agree with its layout while the release's own sources still rebuild the release. The floorplan check holds the
+pairs to the value in the RTL, bit by bit, and the block to within 200 um of every load (167 um in run r29).
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are sized from the fixes that a metal-only change must carry. Release 1.1's functional change took 48 register
+cones of about 8 gates each (451 added cells), which needs new base layers in any case. A metal-only fix is normally a few
+cones, so a region of the core should offer about 24 gates and a few flops within reach. The spares come in modules of 11
+cells, placed on a regular grid over the standard-cell rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a module
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity fixes
+   * - ``sg13g2_buf_2``
+     - 1
+     - delay or drive on a rerouted net
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - small cones, enables and masks
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a choice between two values
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an AND-OR term
+   * - ``sg13g2_sdfrbp_1``
+     - 2
+     - a pipeline stage or state bit, with reset
+   * - ``sg13g2_tielo``
+     - 4
+     - ties for the module's 27 inputs, at most 8 pins each
+
+The grid has 12 columns and 10 rows over the core, at a pitch of 256.6 um by 192.0 um, with one module at each grid point
+whose two rows clear the SRAMs and their halos. 80 of the 120 points do, so the layout holds 880 spare cells and 320 ties,
+1.1% of the standard cells. A module is about 38 um wide, with its logic cells and ties in one row and its flops in the row
+above. The planned reach is 320 um: every register of the design lies within 320 um of a module's centre, and the floorplan
+check measures it on every placed layout (295 um in run r27).
+
+Every spare is an instance named ``spare_C_R_CELL_N`` (grid column ``C``, row ``R``), and its ties ``spare_C_R_tieK``. The modules
+are placed and fixed after the macros and before global placement (``flow/spares.tcl``), so the logic is placed around them.
+Every input is tied low through the module's own ties, the outputs are left open, and each flop's clock, data, scan and
+reset pins are tied, so it holds 0 and is no clock sink. The scan stitching passes over the spare flops, so they are on no
+chain, and the clock tree does not reach them.
+
+A metal-only fix takes the module nearest to the logic that it changes. Each used input is cut from its tie and wired to its
+new driver, and each used output is wired to its loads. The tie cells stay in place, with fewer loads. A used spare flop takes its clock from the nearest leaf net of its domain, and the change is then checked for clock slew,
+skew and hold like any other.
+
+The sign-off configuration of such a change starts from release 2.1's final layout and keeps ``base_layers``, ``pins`` and
+``outline`` under sign-off's ``frozen`` check, so no cell may be added, removed, resized or moved, fill and decap included.
+No cell is exempt, and an antenna on a rewired net is mended by a change of layer, never by a diode. The check compares the
+layouts as DEF, so the kit's cell layouts must be those of release 2.1, and the two GDS streams must also be compared layer by
+layer up to Cont (an XOR in KLayout), which no script of release 2.1 does yet.
 
 RTL freeze
 ----------
