@@ -11,6 +11,12 @@ package barbel_model_pkg;
   localparam longint SUM24_LIMIT = 64'd8388607;
   localparam real PI = 3.14159265358979323846;
 
+  // REVISION of release 2.1: major release 2, minor release 1, metal revision 0
+  localparam logic [7:0] RELEASE_MAJOR = 8'd2;
+  localparam logic [7:0] RELEASE_MINOR = 8'd1;
+  localparam logic [7:0] METAL_REVISION = 8'd0;
+  localparam logic [31:0] REVISION_VALUE = {8'h00, RELEASE_MAJOR, RELEASE_MINOR, METAL_REVISION};
+
   // arithmetic helpers
 
   function automatic longint clamp(longint value, longint low, longint high);

@@ -43,6 +43,7 @@ module barbel_pae_control_tb;
   localparam logic [15:0] REG_EVT_OVERFLOW = 16'h0078;
   localparam logic [15:0] REG_TIMESTAMP = 16'h007C;
   localparam logic [15:0] REG_CYCLE = 16'h0080;
+  localparam logic [15:0] REG_REVISION = 16'h0084;
 
   // command bits
   localparam logic [31:0] CMD_ACQ_START = 32'h01;
@@ -886,7 +887,7 @@ module barbel_pae_control_tb;
     case (a)
       REG_ID, REG_PARAMS, REG_STATUS, REG_ACQ_START_CYCLE, REG_PEAK_ENERGY, REG_PEAK_HYP, REG_OVER_COUNT,
       REG_RESULT_COUNT, REG_TRACK_RATE_LO, REG_TRACK_RATE_HI, REG_TRACK_PHASE, REG_EVT_OVERFLOW,
-      REG_TIMESTAMP, REG_CYCLE: return 1'b1;
+      REG_TIMESTAMP, REG_CYCLE, REG_REVISION: return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -923,6 +924,7 @@ module barbel_pae_control_tb;
       REG_TINT: return 32'h0000_0800;
       REG_LOOP_SHAPE: return 32'h0002_0810;
       REG_AGG_AMPLITUDE: return 32'h0000_0080;
+      REG_REVISION: return barbel_model_pkg::REVISION_VALUE;
       default: return 32'h0;
     endcase
   endfunction
@@ -1009,6 +1011,10 @@ module barbel_pae_control_tb;
 
   task automatic reg_check(input logic [15:0] a, input string what);
     read_expect(a, reg_model[a[7:2]], OKAY, what);
+  endtask
+
+  task automatic check_revision(input string what);
+    read_expect(REG_REVISION, barbel_model_pkg::REVISION_VALUE, OKAY, what);
   endtask
 
   task automatic check_config_registers(input string what);
@@ -1211,6 +1217,7 @@ module barbel_pae_control_tb;
       lanes = 128;
       dwells = 16;
     end
+    check_revision("REVISION after both resets");
     gap = (lanes + 3 + 3) / 4 + 16;
     set_dwell(128, 1, 1);
     reg_model_reset();
@@ -1416,6 +1423,11 @@ module barbel_pae_control_tb;
       end
     end
     read_expect(REG_ID, 32'h8A4B_0001, OKAY, "ID after write");
+    check_revision("REVISION after write");
+    for (int j = 0; j < 16; j++) begin
+      reg_write(REG_REVISION, ~barbel_model_pkg::REVISION_VALUE, 4'(j), "REVISION write");
+      check_revision($sformatf("REVISION after a write with strobes %04b", 4'(j)));
+    end
     read_expect(REG_PARAMS, reg_reset(REG_PARAMS), OKAY, "PARAMS after write");
     read_expect(REG_STATUS, 32'h0, OKAY, "STATUS after write");
     check_status_cleared("read-only after write");
@@ -1546,6 +1558,9 @@ module barbel_pae_control_tb;
       expect_true(wresp == OKAY && rresp == OKAY, "same-cycle register write and read answered OKAY");
       expect_equal(data, reg_model[a[7:2]], "same-cycle read returns the written value");
     end
+    axi_write_read_same(REG_REVISION, ~barbel_model_pkg::REVISION_VALUE, 4'hF, wresp, data, rresp);
+    expect_true(wresp == OKAY && rresp == OKAY, "same-cycle REVISION write and read answered OKAY");
+    expect_equal(data, barbel_model_pkg::REVISION_VALUE, "same-cycle read of REVISION ignores the write");
     for (int i = 0; i < 4; i++) begin
       logic [31:0] fresh;
       fresh = $urandom;
@@ -1581,6 +1596,7 @@ module barbel_pae_control_tb;
         fail($sformatf("code memory access took %0d core cycles with readers busy, idle %0d, slot wait at most 8", latency, idle_latency));
       end
     end
+    check_revision("REVISION with the readers busy");
     for (int i = 0; i < 6; i++) begin
       axi_read(store_address(int'($urandom_range(2047)), i % 2), data, resp);
       expect_true(resp == OKAY, "store read during acquisition");
@@ -1747,6 +1763,7 @@ module barbel_pae_control_tb;
     @(negedge clk_core);
     rst_n = 1'b1;
     check_cycle("first access after rst_n");
+    check_revision("REVISION after rst_n");
     while (!done) begin
       @(step_event);
     end
@@ -1877,6 +1894,7 @@ module barbel_pae_control_tb;
       read_okay(REG_ACQ_START_CYCLE, first);
       core_cycles(40);
       read_okay(REG_ACQ_START_CYCLE, second);
+      check_revision("REVISION after rst_n with a command");
       expect_equal(second, first, "a command across rst_n is taken at most once");
       checks++;
       if (!status[ST_ACQ_RUNNING] && first != 0) begin
@@ -1905,6 +1923,7 @@ module barbel_pae_control_tb;
     end
     reg_model_reset();
     read_expect(REG_CTRL, 32'h0, OKAY, what);
+    check_revision(what);
     read_expect(REG_SEG, 32'h80, OKAY, what);
     read_expect(REG_TINT, 32'h800, OKAY, what);
     axi_settle(what);
@@ -1947,6 +1966,7 @@ module barbel_pae_control_tb;
     end
     expect_true(local_resp == DROPPED, "write cut by s_axi_aresetn has no response");
     check_cycle("first access after s_axi_aresetn");
+    check_revision("REVISION after s_axi_aresetn");
     reg_model_reset();
     check_all_reset_values_config("registers after s_axi_aresetn");
     read_okay(REG_STATUS, status);
@@ -2023,6 +2043,7 @@ module barbel_pae_control_tb;
                   $sformatf("code memory read cut after %0d clk_half cycles answered %0d data 0x%08h", k, local_resp, local_data));
       cm_check(3, 7, 1, $sformatf("code memory read after a cut read (%0d)", k));
       cm_check(1, 50, 0, $sformatf("code memory read after a cut read (%0d)", k));
+      check_revision($sformatf("REVISION after a cut read (%0d)", k));
     end
     after_axi_reset("cut code memory reads");
 
@@ -2048,6 +2069,7 @@ module barbel_pae_control_tb;
     cm_check(1, 50, 0, "code memory read after a dropped store read");
     cm_check(1, 50, 1, "code memory read after a dropped store read");
     cm_check(3, 7, 1, "code memory read after a dropped store read");
+    check_revision("REVISION after a dropped store read");
     read_okay(REG_STATUS, status);
     expect_true(status[ST_ACQ_RUNNING], "acquisition keeps running");
     wait_results(1, 2000, "held search completes");
@@ -2109,6 +2131,9 @@ module barbel_pae_control_tb;
           a = 16'($urandom_range(63) * 4);
           axi_read(a, data, resp);
           expect_true(resp == OKAY || resp == DROPPED, $sformatf("random register read answered %0d", resp));
+          if (a == REG_REVISION && resp == OKAY) begin
+            expect_equal(data, barbel_model_pkg::REVISION_VALUE, "random read of REVISION");
+          end
         end
         4: begin
           if (traffic_commands) begin
@@ -2444,6 +2469,7 @@ module barbel_pae_control_tb;
     rst_n = 1'b1;
     wait_until_c(12);
     read_expect(REG_EVT_OVERFLOW, 32'h0, OKAY, "EVT_OVERFLOW after rst_n");
+    check_revision("REVISION after rst_n");
     read_okay(REG_STATUS, status);
     expect_true(!status[ST_TRACK_RUNNING] && !status[ST_LOCK], $sformatf("STATUS 0x%02h after rst_n", status));
     core_cycles(16 * tint);

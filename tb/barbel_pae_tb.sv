@@ -35,6 +35,7 @@ module barbel_pae_tb;
   localparam logic [15:0] REG_AGG_FREQ        = 16'h0070;
   localparam logic [15:0] REG_AGG_AMPLITUDE   = 16'h0074;
   localparam logic [15:0] REG_EVT_OVERFLOW    = 16'h0078;
+  localparam logic [15:0] REG_REVISION        = 16'h0084;
   localparam logic [15:0] STORE_BASE          = 16'h4000;
   localparam logic [15:0] CODE_BASE           = 16'h8000;
 
@@ -432,14 +433,19 @@ module barbel_pae_tb;
   endtask
 
   task automatic axi_read(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    to_drive_point();
+    s_axi_araddr = addr;
+    s_axi_arvalid = 1'b1;
+    axi_read_finish(addr, data, resp);
+  endtask
+
+  // completes a read whose address is already on the bus
+  task automatic axi_read_finish(input logic [15:0] addr, output logic [31:0] data, output logic [1:0] resp);
     bit address_taken;
     longint begun;
     data = 'x;
     resp = 2'bxx;
-    to_drive_point();
     begun = cycle;
-    s_axi_araddr = addr;
-    s_axi_arvalid = 1'b1;
     forever begin
       to_sample_point();
       address_taken = s_axi_arready === 1'b1;
@@ -525,17 +531,42 @@ module barbel_pae_tb;
                 REG_PEAK_ENERGY, REG_PEAK_HYP, REG_OVER_COUNT, REG_RESULT_COUNT, REG_TINT, REG_LOOP_SHAPE,
                 REG_TRACK_HYP, REG_LOCK_THRESHOLD, REG_TRACK_RATE_LO, REG_TRACK_RATE_HI, REG_TRACK_PHASE,
                 REG_AGG_OFFSET_LO, REG_AGG_OFFSET_HI, REG_AGG_CODE_PHASE, REG_AGG_FREQ, REG_AGG_AMPLITUDE,
-                REG_EVT_OVERFLOW};
+                REG_EVT_OVERFLOW, REG_REVISION};
     expected = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h1,
                  32'h0, 32'd128, 32'h0010_0101, 32'h1, 32'hFFFF, 32'h0,
                  32'h0, 32'h0, 32'h0, 32'h0, 32'd2048, 32'h0002_0810,
                  32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
                  32'h0, 32'h0, 32'h0, 32'h0, 32'h80,
-                 32'h0};
+                 32'h0, REVISION_VALUE};
     foreach (address[i]) begin
       reg_read(address[i], value);
       if (value !== expected[i]) fail($sformatf("register %h reads %h after reset, reset value %h", address[i], value, expected[i]));
     end
+  endtask
+
+  // release register
+
+  task automatic check_revision(input string when);
+    logic [31:0] value;
+    reg_read(REG_REVISION, value);
+    if (value !== REVISION_VALUE) fail($sformatf("REVISION reads %h %s, model %h", value, when, REVISION_VALUE));
+  endtask
+
+  task automatic write_revision(input logic [31:0] data, input logic [3:0] strobe, input string when);
+    logic [1:0] resp;
+    axi_write(REG_REVISION, data, strobe, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("write of %h with strobes %b to REVISION %s answered %b, a read-only register answers OKAY", data,
+                     strobe, when, resp));
+    check_revision($sformatf("after a write of %h with strobes %b %s", data, strobe, when));
+  endtask
+
+  // each byte alone, alternate bytes, all and none, with every bit the inverse of the value
+  task automatic check_revision_writes();
+    logic [3:0] strobes[$];
+    strobes = '{4'hF, 4'h1, 4'h2, 4'h4, 4'h8, 4'h5, 4'hA, 4'h0};
+    foreach (strobes[i]) write_revision(~REVISION_VALUE, strobes[i], "after reset");
+    write_revision(32'h0, 4'hF, "after reset");
   endtask
 
   // acquisition helpers
@@ -758,6 +789,9 @@ module barbel_pae_tb;
     rst_n = 1'b1;
     wait_until(8);
     s_axi_aresetn = 1'b1;
+
+    // presented at the first clk_half edge that samples s_axi_aresetn high
+    check_revision("in the first access after both resets");
     wait_until(16);
   endtask
 
@@ -793,6 +827,7 @@ module barbel_pae_tb;
     read_params();
     params_known = 1'b1;
     check_reset_values();
+    check_revision_writes();
     case (test_name)
       "combined": run_combined();
       "workload": run_workload();

@@ -56,10 +56,12 @@
     command(CMD_AGG_START);
     agg_response = last_response_edge;
     figure("workload_from_ns", time_of_edge(model.start));
+    write_revision(32'hFFFF_FFFF, 4'hF, "while acquisition, tracking and the aggressor run");
 
     wait_result(1, 3 * model.window_length());
     model.run_window(0, adc_log, fe);
     check_results(model, 1);
+    check_revision("between the two windows of the workload");
     wait_result(2, 3 * model.window_length());
     figure("workload_to_ns", time_of_edge(cycle));
     model.run_window(1, adc_log, fe);
@@ -134,6 +136,7 @@
     // THRESHOLD and ESHIFT are taken at ACQ_START, so these writes must leave the window alone
     reg_write(REG_THRESHOLD, 32'hFFFF);
     reg_write(REG_ACQ_SHAPE, {10'h0, 6'(model.eshift - 4), 8'(model.ncoh), 8'(model.coh)});
+    write_revision(32'hFFFF_FFFF, 4'hF, "while acquisition runs");
     wait_result(1, 3 * model.window_length());
     model.run_window(0, adc_log, fe);
     check_results(model, 1);
@@ -179,6 +182,7 @@
   // rst_n while the queued result event is on the port: evt_valid falls and the queue is emptied
   task automatic reset_while_sending();
     logic [31:0] value;
+    logic [1:0] resp;
     longint begun;
     longint words_before;
     logic [15:0] kept_address[$];
@@ -202,9 +206,19 @@
       return;
     end
 
+    // A REVISION read is put on the bus while the dividers are stopped, so the slave first sees it at edge 2
+    // and must take it at edge 4, the first edge at which a transfer can be accepted.
     rst_n = 1'b0;
-    repeat (12) @(negedge clk_core);
+    repeat (6) @(negedge clk_core);
+    s_axi_araddr = REG_REVISION;
+    s_axi_arvalid = 1'b1;
+    repeat (6) @(negedge clk_core);
     rst_n = 1'b1;
+    axi_read_finish(REG_REVISION, value, resp);
+    if (resp !== RESP_OKAY || value !== REVISION_VALUE)
+      fail($sformatf("REVISION reads %h answered %b in the first access after rst_n, model %h", value, resp, REVISION_VALUE));
+    if (last_request_edge != 4)
+      fail($sformatf("read held over rst_n taken at edge %0d, the first edge that can accept it is 4", last_request_edge));
     wait_until(16);
     reg_read(REG_CTRL, value);
     if (value !== ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1)) fail($sformatf("CTRL %h after rst_n alone", value));
@@ -503,6 +517,7 @@
     command(CMD_AGG_START);
     agg_response = last_response_edge;
     for (int k = 0; k < BURSTS; k++) burst_word[first_burst + BURST_OFFSET[k]] = bursts.data[k];
+    check_revision("while tracking and the aggressor run");
     wait_until(first_burst + 400);
     reg_read(REG_TRACK_RATE_LO, value);
     final_rate[31:0] = value;
@@ -599,6 +614,88 @@
     wait_cycles(16);
     reg_read(REG_STATUS, value);
     if (value[3] !== 1'b0) fail($sformatf("tracking still running after TRACK_STOP, STATUS %h", value));
+
+    track_standing_words();
+  endtask
+
+  // Tracking at rate 0 on chip 32 of one code word, so that every chip index stays in that word. Each bit of the word
+  // number is 0 in one case and 1 in another for even and for odd words, and both victim memories are used.
+  // An integration counts only while the reader holds the word, so lock is set only if the reader finds it.
+  localparam int STANDING_CASES = 8;
+  localparam logic [8:0] STANDING_WORD[STANDING_CASES] = '{9'h000, 9'h001, 9'h1FE, 9'h1FF, 9'h0AA, 9'h0AB, 9'h154, 9'h155};
+
+  task automatic track_standing_words();
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [1:0] resp;
+    logic [15:0] half_chip;
+    longint pulse;
+    longint words_before;
+    int memory;
+    int half;
+    int locked;
+
+    // memory 1 gets each word that it serves here and the word after it
+    for (int i = 0; i < STANDING_CASES; i++) begin
+      if ((i / 2) % 2 == 1) begin
+        for (int n = 0; n < 4; n++) begin
+          half = (2 * int'(STANDING_WORD[i]) + n) % (2 * CODE_WORDS);
+          axi_write(CODE_BASE + 16'(16'h1000 + 4 * half), codes[0].half_word(half), 4'hF, resp);
+          if (resp !== RESP_OKAY) fail($sformatf("code write %0d of memory 1 answered %b", half, resp));
+        end
+      end
+    end
+
+    reg_write(REG_CARRIER_FREQ, 32'h0);
+    reg_write(REG_ACQ_RATE_LO, 32'h0);
+    reg_write(REG_ACQ_RATE_HI, 32'h0);
+    reg_write(REG_TRACK_HYP, 32'h0);
+    reg_write(REG_LOCK_THRESHOLD, 32'h0);
+    constant_word = {4{8'h00, 8'h40}};
+    adc_mode = ADC_CONSTANT;
+
+    for (int i = 0; i < STANDING_CASES; i++) begin
+      string what;
+      memory = (i / 2) % 2;
+      half_chip = {STANDING_WORD[i], 7'h40};
+      what = $sformatf("standing phase %h in word %0d of memory %0d", half_chip, STANDING_WORD[i], memory);
+      reg_write(REG_CTRL, ctrl_word(1'b0, memory[0], 1'b0, 1'b1, 1'b1));
+      reg_write(REG_ACQ_CODE_PHASE, {16'h0, half_chip});
+      words_before = evt_words;
+
+      // the combined command loads T = ACQ_CODE_PHASE * 2^32, which rate 0 keeps
+      command(CMD_ACQ_START | CMD_TRACK_START);
+      pulse = pulse_of(last_response_edge);
+      command(CMD_ACQ_STOP);
+      check_revision("while tracking runs");
+      wait_until(pulse + 16 * TRACK_TINT);
+
+      // early and late have equal power, so D is 0 and TR stays at ACQ_RATE
+      reg_read(REG_STATUS, value);
+      if (value[3] !== 1'b1 || value[4] !== 1'b1) fail($sformatf("%s: STATUS %h, lock not set", what, value));
+      reg_read(REG_TRACK_PHASE, value);
+      if (value !== {16'h0, half_chip}) fail($sformatf("%s: TRACK_PHASE %h", what, value));
+      reg_read(REG_TRACK_RATE_LO, value);
+      reg_read(REG_TRACK_RATE_HI, high);
+      if (value !== 32'h0 || high !== 32'h0) fail($sformatf("%s: TRACK_RATE %h_%h, ACQ_RATE 0", what, high, value));
+
+      command(CMD_TRACK_STOP);
+      wait_cycles(48);
+      reg_read(REG_STATUS, value);
+      if (value[3] !== 1'b0 || value[4] !== 1'b0) fail($sformatf("%s: STATUS %h after TRACK_STOP", what, value));
+
+      // one tracking event with lock set, carrying T[47:32]
+      locked = 0;
+      for (longint n = words_before; n < evt_words; n++) begin
+        if (event_lock(evt_log_word[n])) begin
+          locked++;
+          if (event_phase(evt_log_word[n]) !== half_chip)
+            fail($sformatf("%s: lock event %h carries phase %h", what, evt_log_word[n], event_phase(evt_log_word[n])));
+        end
+      end
+      if (locked != 1) fail($sformatf("%s: %0d event words with lock set", what, locked));
+    end
+    adc_mode = ADC_ZERO;
   endtask
 
   // mismatching DAC samples for one choice of integration phase, latency and sample offset;
@@ -749,6 +846,7 @@
         changes.push_back('{last_request_edge, last_response_edge, cases[i].new_amplitude});
       end
       wait_cycles(cases[i].cycles);
+      check_revision($sformatf("while aggressor case %0d runs", i));
       command(CMD_AGG_STOP);
       stop_request = last_request_edge;
       stop_response = last_response_edge;
