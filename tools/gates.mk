@@ -1,11 +1,14 @@
 # the clock-gate bench: a monitor bound to every clock_gate instance and one on the block's outputs, run by the
-# simulator poppy with the locked top-level bench for several of its runs, on the sources and on the sources before
+# simulator poppy with release 1.1's top-level bench for several of its runs, on the sources and on the sources before
 # gating (the 1.1 function, commit 4a91873, taken from the history), and the merge that wants every gate seen closed
 # and open and the outputs of both equal in every checkpoint
+# Both sides run the bench and model of that commit, since the present bench also reads the revision register,
+# which the sources before gating do not hold.
 GATE_BUILD ?= $(ROOT)/build/gates
 GATE_RUNS ?= workload acquire track aggressor combined dropped urgent
 GATE_REFERENCE_COMMIT := 4a91873f9fdf5f460b9fdaad5b2c93e432f1d848
 GATE_REFERENCE := $(GATE_BUILD)/reference_tree
+GATE_CURRENT := $(GATE_BUILD)/current_tree
 GATE_SIM = timeout 900 poppy sim --threads 1 --build-threads 1 --seed 1 -f tests/gates/gates.f --top barbel_pae_tb
 
 .PHONY: gate-check
@@ -14,8 +17,10 @@ gate-check:
 	@mkdir -p $(GATE_BUILD)/reference $(GATE_REFERENCE)
 	@git -C $(ROOT) archive --format=tar $(GATE_REFERENCE_COMMIT) rtl tb model | tar -x -C $(GATE_REFERENCE)
 	@cp -r $(ROOT)/tests $(GATE_REFERENCE)/
+	@mkdir -p $(GATE_CURRENT)
+	@cp -r $(ROOT)/rtl $(ROOT)/tests $(GATE_REFERENCE)/tb $(GATE_REFERENCE)/model $(GATE_CURRENT)/
 	@status=0; for run in $(GATE_RUNS); do \
-	  (cd $(ROOT) && $(GATE_SIM) +test=$$run) > $(GATE_BUILD)/$$run.log 2>&1 || { echo "gates $$run: simulator exit $$?"; status=1; }; \
+	  (cd $(GATE_CURRENT) && $(GATE_SIM) +test=$$run) > $(GATE_BUILD)/$$run.log 2>&1 || { echo "gates $$run: simulator exit $$?"; status=1; }; \
 	  (cd $(GATE_REFERENCE) && $(GATE_SIM) +test=$$run) > $(GATE_BUILD)/reference/$$run.log 2>&1 \
 	    || { echo "gates $$run on the reference: simulator exit $$?"; status=1; }; \
 	done; \
