@@ -4,7 +4,7 @@ bind clock_gate gate_monitor u_gate_monitor (
   .clk         (clk),
   .test_enable (test_enable),
   .gated_clk   (gated_clk),
-  .rst_n       (barbel_pae.rst_core_n),
+  .rst_n       (barbel_pae.u_clock_reset.rst_core_n),
   .scan_en     (barbel_pae.scan_en)
 );
 
