@@ -58,7 +58,7 @@ FLOORPLAN_INPUTS := $(NETLIST) $(FUNC_SDC) $(ROOT)/flow/config.mk $(ROOT)/flow/t
   $(ROOT)/flow/fastroute.tcl $(ROOT)/flow/scan_replace.tcl $(ROOT)/flow/macros.tcl $(ROOT)/flow/pdn.tcl \
   $(ROOT)/flow/spares.tcl $(ROOT)/flow/revision_keep.tcl
 PLACE_INPUTS := $(BUILD)/stamps/floorplan.hash $(ROOT)/flow/pins.tcl $(ROOT)/flow/pin_places.tcl $(ROOT)/flow/scan_stitch.tcl \
-  $(ROOT)/flow/revision_place.tcl $(ROOT)/flow/place_repair.tcl
+  $(ROOT)/flow/gate_bands.tcl $(ROOT)/flow/revision_place.tcl $(ROOT)/flow/place_repair.tcl
 CTS_INPUTS := $(BUILD)/stamps/place.hash $(ROOT)/flow/clock_tree.tcl $(ROOT)/flow/cts.tcl $(ROOT)/flow/clock_fanout.tcl
 GRT_INPUTS := $(BUILD)/stamps/cts.hash $(ROOT)/flow/route_setup.tcl
 ROUTE_INPUTS := $(BUILD)/stamps/grt.hash

@@ -328,9 +328,10 @@ foreach sram [lsort [lmap inst [$block getInsts] {
     estimate_parasitics -placement
   }
   # A move takes a whole buffer out of the path, about 0.15 ns. Where that leaves the sram further
-  # ahead than the skew budget allows, a small buffer in front of its clock pin alone takes part back.
+  # ahead than the skew budget allows, a small buffer in front of its clock pin alone takes part back,
+  # and more, up to three, where one is not enough (run r31: 0.43 ns ahead after three moves and one buffer).
   set trimmed ""
-  if {$register_latency - [latency $clock_pin] > $lead_max} {
+  for {set trim 0} {$trim < 3 && $register_latency - [latency $clock_pin] > $lead_max} {incr trim} {
     set pin_box [$clock_pin getBBox]
     set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set dbu [$block getDbUnitsPerMicron]
@@ -340,7 +341,7 @@ foreach sram [lsort [lmap inst [$block getInsts] {
       -buffer_name sram_clock_trim -net_name sram_clock_trimmed
     detailed_placement
     estimate_parasitics -placement
-    set trimmed ", trimmed by a buffer"
+    set trimmed ", trimmed by [expr {$trim + 1}] buffers"
   }
   puts "$sram: clock [format %.3f $first_lead] ns ahead of [llength $registers] read registers as built,\
     [format %.3f [expr {$register_latency - [latency $clock_pin]}]] ns after $step moves$trimmed"
