@@ -102,13 +102,19 @@ if {$order ne ""} {
   close $order
 }
 
+# spare flops stay off the chains by plan
 set all_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdfrbp_* [[$inst getMaster] getName]]} {
-    incr all_flops
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      incr all_flops
+    }
   }
 }
-puts "flops on chains: $total of $all_flops scan flops"
+puts "flops on chains: $total of $all_flops scan flops, $spare_flops spare flops off the chains"
 if {$total != $all_flops} {
   puts "FAIL  [expr {$all_flops - $total}] scan flops are on no chain"
   incr failures

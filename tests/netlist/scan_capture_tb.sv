@@ -261,8 +261,8 @@ module scan_capture_tb;
         $fatal(1, "chain %0d: %0d flops in the order, %0d in the chain", index, listed[index], length[index]);
       end
     end
-    if (required != 6) begin
-      $fatal(1, "%0d of the 6 divider and reset flops found in the order", required);
+    if (required != 16) begin
+      $fatal(1, "%0d of the 16 divider and reset flops found in the order", required);
     end
 
     if (!$value$plusargs("pulses=%s", pulse_list)) begin
