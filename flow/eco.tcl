@@ -50,13 +50,15 @@ report_scenes "before the eco" $scenes
 # changed nets are routed.
 remove_fillers
 global_route -start_incremental
-repair_design
+# Sign-off's extraction of a repaired net can exceed this session's view of it (run r34: a load of 383 fF
+# against the 300 fF limit, slews of 2.67 ns against 2.507 ns), so the repair keeps 15% in hand.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
 # capacitance and slew again, since the setup repair's new buffers are sized for delay
 # (run r17: fourteen rebuffer cells drove up to 374 fF against the 300 fF limit at the slow corner)
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc [file rootname $::env(ECO_ODB)].drc.rpt

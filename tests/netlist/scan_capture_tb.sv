@@ -26,18 +26,28 @@ module capture_flop (Q, Q_N, CLK, D, RESET_B, SCD, SCE);
 
   logic  state;
   logic  next_state;
+  logic  spare;
   string name;
 
   assign Q   = state;
   assign Q_N = ~state;
 
+  // spare flops are on no chain, and their tied reset holds them at 0
   initial begin
     name = $sformatf("%m");
+    spare = 1'b0;
+    for (int index = 0; index + 7 <= name.len(); index++) begin
+      if (name.substr(index, index + 6) == ".spare_") begin
+        spare = 1'b1;
+      end
+    end
   end
 
   always @(capture_state::load) begin
     if (capture_state::loads.exists(name)) begin
       state = capture_state::loads[name];
+    end else if (spare) begin
+      state = 1'b0;
     end else begin
       state = 1'bx;
       capture_state::missing++;
@@ -57,7 +67,9 @@ module capture_flop (Q, Q_N, CLK, D, RESET_B, SCD, SCE);
   end
 
   always @(capture_state::collect) begin
-    capture_state::states[name] = state;
+    if (!spare) begin
+      capture_state::states[name] = state;
+    end
   end
 
 endmodule
