@@ -5,7 +5,7 @@ Each row below is a concrete case that failed against the plan, with its severit
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
 Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
 specification now gives. Rows R17 to R23 were found in the power plan of release 2.0 (specification, Power and clock gating)
-before its RTL was written, by a review of that plan on the requirements and the specification alone. Rows R24 to R37 were found in the plan of release 2.1's additions (specification, Metal-only changes and Decoupling capacitance, and the regional reset copies) by a review of that plan on the requirements and the specification alone, and R38 in its first trial layout. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+before its RTL was written, by a review of that plan on the requirements and the specification alone. Rows R24 to R37 were found in the plan of release 2.1's additions (specification, Metal-only changes and Decoupling capacitance, and the regional reset copies) by a review of that plan on the requirements and the specification alone, and R38 and R39 in its first trial layouts. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -257,7 +257,7 @@ before its RTL was written, by a review of that plan on the requirements and the
      - The droop budget gave the block 5% and the chip 5% of the 10% below nominal and put the static IR drop beside them, so the
        worst cell could see 1.008 V. By the plan's own figures the decap holds a cycle's charge to 177 mV, not 60 mV.
      - The budget is restated inside 120 mV: 72 mV static at the limit, 24 mV each for the block's and the chip's dynamic droop.
-       The bound becomes 29.9 nF, and the decap's 2.77 nF meets 9% of it. The charge that the chip must deliver within a cycle is
+       The bound becomes 29.9 nF, and the decap's 2.80 nF (run r32) meets 9% of it. The charge that the chip must deliver within a cycle is
        stated for integration and listed as an open weakness.
      - Specification, Decoupling capacitance; the decap count of each layout from ``scripts/decap_report.py``. No dynamic
        droop is simulated.
@@ -316,3 +316,13 @@ before its RTL was written, by a review of that plan on the requirements and the
        could not run on run r27's layout.
      - The nets are named ``spare_C_R_lowK``.
      - Sign-off ``structure`` on run r29's layout (passes, 7 of 7).
+   * - R39
+     - high
+     - In run r29 nine registers of a store stage gate stood across the middle SRAM rows from the rest, and their subtree ran
+       through a channel: the core clock's skew came to 0.781 ns at the slow corner, over the 0.6 ns limit. A first fix that
+       moved every split gate's registers (427) made the core tree 0.4 ns later (run r30).
+     - Registers of a gate that stand across the rows are moved to the others' band before legalization where they are at
+       most a fifth of the gate's registers, and an SRAM clock pin may take up to three trim buffers (specification, Clock
+       tree with gates).
+     - ``make clock-check`` on each layout (run r34: 0.577 ns slow, 0.266 ns fast); not a check of the plan alone, since the
+       split is a placement result that can come back with another netlist.

@@ -1003,6 +1003,17 @@ The insertion delay and skew of each gated branch are read at both corners after
 levels more and the core clock reached 3.25 ns (runs r17 to r21). On run r23 the latest flop takes ``clk_core`` at 2.362 ns
 and the skew is 0.464 ns at the slow corner (1.072 ns and 0.234 ns at the fast one).
 
+A gate whose registers stand on both sides of the middle SRAM rows gets a subtree that runs through a channel. In release
+2.1's run r29 the placer put the nine address-stage registers of each store stage on the far side of the rows from the rest
+of their gate, and one such branch arrived 0.39 ns after the rest and gave the core clock a skew of 0.781 ns. Before
+legalization the flow now moves the registers of a gate that stand across the rows, between the end columns, to the middle of
+the others, where they are at most a fifth of the gate's registers (``flow/gate_bands.tcl``, 200 registers of 24 gates in
+runs r31 to r34). A larger split is left as placed, since its data runs across the rows in any case. An SRAM whose clock a tree move
+leaves more than 0.32 ns ahead of its read registers gets up to three small buffers in front of its clock pin, where one was
+not enough in run r31. On run r34 the latest flop takes ``clk_core`` at 2.924 ns and the skew is 0.577 ns at the slow corner
+(1.261 ns and 0.266 ns at the fast one). The tree builder's latency moved by up to 0.55 ns between runs r29 and r34 for small
+changes of the placement, so these margins are thin.
+
 A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow
 corner. The gates' clock pins are not registers, so they count neither in a domain's skew nor at the crossings; their
 timing is the gating check. Its enable is launched by a
@@ -1093,22 +1104,22 @@ The static IR drop limit of the specification takes up to 3% on each rail, 72 mV
 used 3 mV of it in run r25), which leaves 48 mV for the dynamic droop of the block and of the chip. Half of that, 24 mV, is
 the block's budget for the charge of one cycle. If that whole charge came from capacitance inside the block, it would need
 717 pC / 24 mV = 29.9 nF. This is a bound from above, since the package and the chip's grid deliver part of the charge within
-the cycle, and the logic that does not switch holds charge of its own (run r27's typical extraction gives 1.28 nF of wire, plus
+the cycle, and the logic that does not switch holds charge of its own (run r29's typical extraction gives 1.28 nF of wire, plus
 the pins, on nets that mostly do not switch in a given cycle). Neither share is modelled here.
 
 The fill stage puts ``sg13g2_decap_8`` and ``sg13g2_decap_4`` into every gap of four sites or more, and ``sg13g2_fill_2``
 and ``sg13g2_fill_1`` into the rest. The kit's transistor models give 35.46 fF and 17.92 fF for the two cells at the typical corner
 (33.77 fF and 17.07 fF at the slow one), from ``scripts/decap_capacitance.py``, which simulates the kit's own cell netlists in
-ngspice. These figures are gate capacitance alone, without the n-well junction. Run r27's layout holds 69,079 ``sg13g2_decap_8``
-and 18,034 ``sg13g2_decap_4``, 2.77 nF at the typical corner, 9% of the bound. Within the block's 24 mV they give
-2.77 nF x 24 mV = 66 pC of a cycle's 717 pC, so the chip's grid and package must deliver the other 651 pC within the cycle, or
+ngspice. These figures are gate capacitance alone, without the n-well junction. Run r32's layout holds 70,118 ``sg13g2_decap_8``
+and 17,582 ``sg13g2_decap_4``, 2.80 nF at the typical corner, 9% of the bound. Within the block's 24 mV they give
+2.80 nF x 24 mV = 67 pC of a cycle's 717 pC, so the chip's grid and package must deliver the other 650 pC within the cycle, or
 the idle logic must hold part of it, and the integration manual states this for the chip's own budget. Fill cells take the rest
 of the free sites, so more decap would need a lower utilization than the specification's 62%.
 
 The decap lies where the rows are free, which is not in proportion to the switching. ``scripts/decap_report.py`` gives each
 decap cell to the unit of the nearest register or clock cell (``doc/decap_2.1.rst``). Against the power of release 2.0's
-workload (``doc/power_2.0.rst``), the lane bands draw 38% of the power and hold 30% of the decap, the store 11% and 19%,
-and the clock tree with its gates 16% and 19%. The lane bands are the densest logic of the block, so their decap is the
+workload (``doc/power_2.0.rst``), the lane bands draw 38% of the power and hold 30% of the decap, the store 11% and 20%,
+and the clock tree with its gates 16% and 17% (run r32). The lane bands are the densest logic of the block, so their decap is the
 thinnest per unit of power.
 
 Release 2.0 filled with plain filler on the strength of a note that the kit's decap cells break Metal1 spacing. No run had

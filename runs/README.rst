@@ -273,8 +273,80 @@ the units were being written, at 128 lanes.
      - as r23 (the same DEF)
      - 0 router
      - final DEF as released (md5 c5a361b0f6f6f5f0b3cb62e7da507efe); no sign-off
+   * - r27 first layout of release 2.1
+     - a963884 with working changes
+     - GDS after ECO; sign-off placement, electrical, slack, corners, structure
+     - +0.065 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - not read
+     - 0 router
+     - structure could not read the netlist (a spare tie net named like its cell); worst recovery +0.432 ns (2.0: +0.042)
+   * - r28 decap cells beside every cell type, test layout
+     - 02cee66
+     - the kit's DRC decks on two test layouts, every rule
+     - --
+     - --
+     - --
+     - --
+     - 9 global density markers with decap and 9 with plain fill, none beside a decap cell
+     - decap does not break Metal1 spacing on the test layout
+   * - r29 spare nets renamed
+     - 898fd77
+     - GDS after ECO; 18 sign-off checks, own clock and netlist checks
+     - +0.065 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 4,897 tracks before repair
+     - 0 router
+     - 18 sign-off checks pass (lvs, equiv, structure among them); own clock check fails at 0.781 ns core skew
+   * - r30 every split gate's registers moved
+     - 0d82ef1 with working changes
+     - detailed route
+     - not read
+     - --
+     - not read
+     - 8,294 tracks before repair
+     - 0 router
+     - 427 registers moved; tree mean 2.962 ns, wire 8.86 m; rejected
+   * - r31 registers moved only where at most a fifth of their gate
+     - 0d82ef1 with working changes
+     - GDS after ECO, own clock check
+     - +0.200 (flow)
+     - --
+     - +0.103 (flow)
+     - 6,776 tracks before repair
+     - 0 router
+     - core skew 0.630 ns, an SRAM clock 0.43 ns ahead of its read registers
+   * - r32 up to three SRAM trim buffers
+     - 4184eb7
+     - GDS after ECO; sign-off placement, structure, equiv, crossings, slack, electrical, corners, constrained, sdc
+     - +0.237 (flow)
+     - 0 (sign-off slack passes)
+     - +0.102 (flow)
+     - not read
+     - 0 router
+     - core skew 0.515 and 0.223 ns; electrical fails on 4 scan inputs of moved registers (2.871 ns against 2.507)
+   * - r33 registers moved before the chains are stitched
+     - 2c8ee30 with working changes
+     - GDS after ECO, own clock check
+     - +0.158 (flow)
+     - --
+     - +0.098 (flow)
+     - 7,636 tracks before repair
+     - 0 router
+     - core insertion 3.142 ns, over 3.0; rejected
+   * - r34 repair after the move
+     - 2c8ee30 with working changes
+     - GDS after ECO; sign-off slack, electrical, corners; own clock and netlist checks
+     - -0.054 (sign-off)
+     - -0.169
+     - +0.060 (sign-off)
+     - not read
+     - 0 router
+     - clock passes (0.577 and 0.266 ns skew); sign-off slack and electrical fail (3 slews, 1 load of 383 fF); rejected
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
-``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
+``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, and runs r29 to r35 in ``r29_clock_skew.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
