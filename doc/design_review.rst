@@ -257,7 +257,7 @@ before its RTL was written, by a review of that plan on the requirements and the
      - The droop budget gave the block 5% and the chip 5% of the 10% below nominal and put the static IR drop beside them, so the
        worst cell could see 1.008 V. By the plan's own figures the decap holds a cycle's charge to 177 mV, not 60 mV.
      - The budget is restated inside 120 mV: 72 mV static at the limit, 24 mV each for the block's and the chip's dynamic droop.
-       The bound becomes 29.9 nF, and the decap's 2.80 nF (run r32) meets 9% of it. The charge that the chip must deliver within a cycle is
+       The bound becomes 29.9 nF, and the decap's 2.80 nF (run r35) meets 9% of it. The charge that the chip must deliver within a cycle is
        stated for integration and listed as an open weakness.
      - Specification, Decoupling capacitance; the decap count of each layout from ``scripts/decap_report.py``. No dynamic
        droop is simulated.
@@ -324,5 +324,5 @@ before its RTL was written, by a review of that plan on the requirements and the
      - Registers of a gate that stand across the rows are moved to the others' band before legalization where they are at
        most a fifth of the gate's registers, and an SRAM clock pin may take up to three trim buffers (specification, Clock
        tree with gates).
-     - ``make clock-check`` on each layout (run r34: 0.577 ns slow, 0.266 ns fast); not a check of the plan alone, since the
+     - ``make clock-check`` on each layout (run r35: 0.518 ns slow, 0.223 ns fast); not a check of the plan alone, since the
        split is a placement result that can come back with another netlist.

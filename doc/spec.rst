@@ -1008,11 +1008,11 @@ A gate whose registers stand on both sides of the middle SRAM rows gets a subtre
 of their gate, and one such branch arrived 0.39 ns after the rest and gave the core clock a skew of 0.781 ns. Before
 legalization the flow now moves the registers of a gate that stand across the rows, between the end columns, to the middle of
 the others, where they are at most a fifth of the gate's registers (``flow/gate_bands.tcl``, 200 registers of 24 gates in
-runs r31 to r34). A larger split is left as placed, since its data runs across the rows in any case. An SRAM whose clock a tree move
+runs r31 to r35). A larger split is left as placed, since its data runs across the rows in any case. An SRAM whose clock a tree move
 leaves more than 0.32 ns ahead of its read registers gets up to three small buffers in front of its clock pin, where one was
-not enough in run r31. On run r34 the latest flop takes ``clk_core`` at 2.924 ns and the skew is 0.577 ns at the slow corner
-(1.261 ns and 0.266 ns at the fast one). The tree builder's latency moved by up to 0.55 ns between runs r29 and r34 for small
-changes of the placement, so these margins are thin.
+not enough in run r31. On run r35 the latest flop takes ``clk_core`` at 2.554 ns and the skew is 0.518 ns at the slow corner
+(1.134 ns and 0.223 ns at the fast one). The tree builder's latency moved by up to 0.55 ns between runs r29 and r34 for small
+changes of the placement, so a change of the placement must be followed by the clock check.
 
 A gate's clock arrives earlier than its flops' clocks by its own delay and its subtree, about 0.65 to 0.95 ns at the slow
 corner. The gates' clock pins are not registers, so they count neither in a domain's skew nor at the crossings; their
@@ -1110,8 +1110,8 @@ the pins, on nets that mostly do not switch in a given cycle). Neither share is 
 The fill stage puts ``sg13g2_decap_8`` and ``sg13g2_decap_4`` into every gap of four sites or more, and ``sg13g2_fill_2``
 and ``sg13g2_fill_1`` into the rest. The kit's transistor models give 35.46 fF and 17.92 fF for the two cells at the typical corner
 (33.77 fF and 17.07 fF at the slow one), from ``scripts/decap_capacitance.py``, which simulates the kit's own cell netlists in
-ngspice. These figures are gate capacitance alone, without the n-well junction. Run r32's layout holds 70,118 ``sg13g2_decap_8``
-and 17,582 ``sg13g2_decap_4``, 2.80 nF at the typical corner, 9% of the bound. Within the block's 24 mV they give
+ngspice. These figures are gate capacitance alone, without the n-well junction. Run r35's layout holds 70,086 ``sg13g2_decap_8``
+and 17,586 ``sg13g2_decap_4``, 2.80 nF at the typical corner, 9% of the bound. Within the block's 24 mV they give
 2.80 nF x 24 mV = 67 pC of a cycle's 717 pC, so the chip's grid and package must deliver the other 650 pC within the cycle, or
 the idle logic must hold part of it, and the integration manual states this for the chip's own budget. Fill cells take the rest
 of the free sites, so more decap would need a lower utilization than the specification's 62%.
@@ -1119,7 +1119,7 @@ of the free sites, so more decap would need a lower utilization than the specifi
 The decap lies where the rows are free, which is not in proportion to the switching. ``scripts/decap_report.py`` gives each
 decap cell to the unit of the nearest register or clock cell (``doc/decap_2.1.rst``). Against the power of release 2.0's
 workload (``doc/power_2.0.rst``), the lane bands draw 38% of the power and hold 30% of the decap, the store 11% and 20%,
-and the clock tree with its gates 16% and 17% (run r32). The lane bands are the densest logic of the block, so their decap is the
+and the clock tree with its gates 16% and 17% (run r35). The lane bands are the densest logic of the block, so their decap is the
 thinnest per unit of power.
 
 Release 2.0 filled with plain filler on the strength of a note that the kit's decap cells break Metal1 spacing. No run had
@@ -1152,7 +1152,7 @@ A metal-only change sets a new value by moving each changed bit's net from one c
 Metal2 inside the block. The metal revision field counts such changes. Like any change to a frozen release, it is an ECO:
 the parameter's new value is a patch that make applies to a copy of the sources, so that the equivalence and the benches of
 the change agree with its layout while the release's own sources still rebuild the release. The floorplan check holds the
-pairs to the value in the RTL, bit by bit, and the block to within 200 um of every load (167 um in run r29).
+pairs to the value in the RTL, bit by bit, and the block to within 200 um of every load (167 um in run r35).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1194,7 +1194,7 @@ The grid has 12 columns and 10 rows over the core, at a pitch of 256.6 um by 192
 whose two rows clear the SRAMs and their halos. 80 of the 120 points do, so the layout holds 880 spare cells and 320 ties,
 1.1% of the standard cells. A module is about 38 um wide, with its logic cells and ties in one row and its flops in the row
 above. The planned reach is 320 um: every register of the design lies within 320 um of a module's centre, and the floorplan
-check measures it on every placed layout (295 um in run r27).
+check measures it on every placed layout (291 um in run r35).
 
 Every spare is an instance named ``spare_C_R_CELL_N`` (grid column ``C``, row ``R``), and its ties ``spare_C_R_tieK``. The modules
 are placed and fixed after the macros and before global placement (``flow/spares.tcl``), so the logic is placed around them.

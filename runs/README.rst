@@ -345,6 +345,15 @@ the units were being written, at 128 lanes.
      - not read
      - 0 router
      - clock passes (0.577 and 0.266 ns skew); sign-off slack and electrical fail (3 slews, 1 load of 383 fF); rejected
+   * - r35 the ECO's repair keeps 15% of each slew and load limit
+     - c1c92ec
+     - GDS after ECO; sign-off slack, electrical, corners; own clock and floorplan checks
+     - +0.332 (flow), sign-off slack passes
+     - 0
+     - +0.099 (flow)
+     - 6,776 tracks before repair (as r31)
+     - 0 router
+     - core skew 0.518 and 0.223 ns, insertion 2.554 and 1.134 ns; the layout of the record run of release 2.1
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in

@@ -48,10 +48,19 @@ rest, where release 2.0's placement had kept bank 2 in one band.
    * - r34
      - the move after the chains again, as in r32, with a repair of slew and capacitance right after it
      - 2.348 to 2.924 ns, skew 0.577 ns; fast corner 0.994 to 1.261 ns, skew 0.266 ns
-     - passes, with 0.076 ns of insertion and 0.023 ns of skew to spare at the slow corner
+     - the clock passes (0.076 ns of insertion and 0.023 ns of skew to spare at the slow corner), but sign-off's ``slack``
+       fails at -0.054 ns (``stored_word[445]`` to ``over_total[11]``, 5 endpoints) and ``electrical`` on 3 slews up to
+       2.671 ns and one load of 383 fF, which the ECO's repair had not seen; rejected
+   * - r35
+     - r32's layout again, with the ECO's slew and load repair keeping 15% of each limit in hand
+     - 2.036 to 2.554 ns, skew 0.518 ns; fast corner 0.911 to 1.134 ns, skew 0.223 ns
+     - passes; sign-off's ``electrical`` (19 of 19), ``slack`` (42 of 42) and ``corners`` pass; the flow's own setup figure
+       +0.332 ns, hold +0.099 ns
 
 The tree's mean latency at its build moved between 2.41 and 2.96 ns in runs r29 to r34 for small changes of the placement
 (release 2.0: 2.29 ns), so one more level in the tree builder's choice costs about 0.4 ns, and the margin of run r34 is thin.
-No setting of the tree builder was changed, since no run showed which of its choices gives the extra level. The move is in
-``flow/gate_bands.tcl``, run after the placement repair, and the trim in ``flow/cts.tcl``. Run r32 also failed the scan capture bench of ``make netlist-checks``, which wanted every flop of the
+No setting of the tree builder was changed, since no run showed which of its choices gives the extra level. Runs r32 and r35
+built the same tree from the same placement (2.414 ns mean at the build), as the flow repeats at a fixed thread count. The move
+is in ``flow/gate_bands.tcl``, run after the placement repair, the trim in ``flow/cts.tcl``, and the margins in
+``flow/eco.tcl``. Run r32 also failed the scan capture bench of ``make netlist-checks``, which wanted every flop of the
 reference netlist on a chain; the spare flops are now loaded with 0, the state that their tied reset holds.
