@@ -7,8 +7,9 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-The block is released as release 2.0 (commit 1e68956), release 1.1's function re-implemented with clock gating; its
-sign-off, release run r25, is in the README. What release 2.0 changes for the top is in the next section, with its figures
+Release 2.1 on main adds a revision register, spare cells for metal-only changes and decap cells to release 2.0, and is
+described in the next section, with its figures from the views of record run r36. Release 2.0 (commit 1e68956), release
+1.1's function re-implemented with clock gating, was signed off by release run r25 (release notes). What release 2.0 changes for the top is in the next section, with its figures
 from the views of record run r24, whose final DEF release run r25 rebuilt unchanged (both equal run r23's); the views that
 ``make views`` writes on main are those of the 2.0 layout. Release 1.1 (commit 90290c2), the functional ECO of release 1.0,
 is the section after it, with its figures from the third record run of run r13, whose layout release run r14 rebuilt
@@ -16,6 +17,40 @@ unchanged. The other figures below are release 1.0's (commit 6ad884a): they come
 from run r10 (``make signoff`` from an empty build folder), whose layout the release run r11 rebuilt unchanged and which is also
 that of run r09 (the final DEFs are identical), unless a figure names another run. Where release 1.1 or 2.0 changes such a
 figure, the sections on those releases or a table beside it say so.
+
+Release 2.1: what changes for the top
+-------------------------------------
+
+Release 2.1 keeps release 2.0's function, outline, pins and SRAMs, and adds three things that a chip team needs before
+tape-out (specification, Metal-only changes and Decoupling capacitance). The figures below come from the views that
+``make views`` wrote in record run r36, against those of release run r25.
+
+- ``REVISION`` at 0x084 reads 0x0002_0100 (interface document, Register map). Releases up to 2.0 read 0 there, so software
+  tells release 2.1 and later from the earlier ones by this register, and ``ID`` keeps 0x8A4B_0001. A metal-only change
+  counts the low byte up.
+- Ports, pin shapes, layers and order and the outline are unchanged: ``scripts/compare_lef_pins.py`` finds the outline of
+  3100 by 1943 um and all 339 pins equal to release 2.0's, and ``make pin-check`` holds every signal pin at its 1.0 place.
+- The layout holds 80 spare modules (880 cells and 320 ties, all fixed, all inputs tied low, no output connected) and 64
+  fixed tie cells of the revision register. None of them is a clock sink or on a scan chain, so the scan chains keep 16 chains
+  of 932 or 933 flops and the clock-latency report is not changed by them.
+- Every gap of four sites or more in the rows holds a decap cell: 70,086 ``sg13g2_decap_8`` and 17,586 ``sg13g2_decap_4``,
+  2.80 nF at the typical corner. The block's own budget for the droop of one cycle's charge is 24 mV, within which the decap
+  gives 67 pC of the 717 pC that the workload draws in a cycle. The chip's grid and package must deliver the rest within the
+  cycle, and the chip's own supply budget must count the block's static IR drop and this charge (specification, Decoupling
+  capacitance).
+- The reset of each region of the core comes from its own copy of the retiming flop, released on the same edge as before, so
+  the reset timing at the ports is unchanged. ``rst_n`` now loads the first retiming flop and the ten scan bypass muxes of the
+  copies, so the slow Liberty model asks ``rst_n`` to arrive 0.496 ns before the clock (release 2.0: -0.919 ns). The budget of
+  the integration notes, ``rst_n`` at most 3.9 ns after the clock, still holds with sign-off's margin.
+- The clock-latency report gives ``clk_core`` at 2.036 to 2.554 ns (mean 2.394) at the slow corner and 0.911 to 1.134 ns
+  (mean 1.069) at the fast one, against 1.897 to 2.362 (2.250) and 0.838 to 1.072 (0.986) in release 2.0; ``clk_half`` and
+  ``clk_quarter`` arrive at 2.267 to 2.331 ns at the slow corner. ``scan_clk`` in shift mode arrives at 2.965 to 3.978 ns
+  (2.0: 2.603 to 3.446). A top balanced to release 2.0 must be balanced again, by about 0.14 ns at the slow corner.
+- The power of the workload run at the typical corner is 110.76 mW (release 2.0: 110.17 mW), of which 0.094 mW is leakage
+  (0.031 mW), 0.062 mW of it in the decap cells (``doc/power_2.1.rst``, run r36). The spares and the revision cells add 0.0002 mW.
+- The Liberty models differ from release 2.0's by at most 0.16 ns on the ADC, DAC, AXI and event ports
+  (``scripts/compare_liberty.py``), and every port keeps its budget in both modes at every corner (sign-off ``slack`` and
+  ``sdc`` in run r36).
 
 Release 2.0: what changes for the top
 -------------------------------------

@@ -53,8 +53,8 @@ and caught, and the figures equal those of record run r24 (``runs/signoff.csv``)
 b98be1e1741fc2a1ebcdc5b1c69d6c11c0ce1292be7b43a96d6f9ba6689562b4. Record run r24 on the same inputs ran the whole sign-off
 with the DRC decks' extra rules, 862 rules without a marker (``runs/r24_record20.rst``).
 
-The picture in the README is the final layout of release 2.0, drawn by ``make doc-pictures`` on run r23 (commit 0c6ab95),
-whose final DEF record run r24 and release run r25 rebuilt unchanged. The SRAMs and pins are those of releases 1.0 and 1.1.
+The pictures of release 2.0 were drawn by ``make doc-pictures`` on run r23 (commit 0c6ab95), whose final DEF record run r24
+and release run r25 rebuilt unchanged, and are kept in the history at commit 1e68956. The SRAMs and pins are those of releases 1.0 and 1.1.
 
 Results
 ~~~~~~~
@@ -174,8 +174,22 @@ corner (runs r17 to r21). The pins were then held at their 1.0 places (run r22),
 of their own were declared packed, because sign-off's RTL reader needs that (run r23, ``runs/r17_gated_layouts.rst``).
 
 For the top, the ports, pins, outline and LEF are unchanged. The clock arrives about 0.38 ns earlier at the slow corner, and
-the Liberty models change with it (``doc/integration.rst``). The weaknesses known at the release are the open items of the
-README.
+the Liberty models change with it (``doc/integration.rst``).
+
+The weaknesses known at release 2.0 were these:
+
+- Sign-off's figure ``clock_latency_ns`` (3.124 ns in r24 and r25) is the mean clock arrival at port registers of ``scan_clk``
+  in shift mode, not the insertion delay of the specification, and stays a 'tool:' row of ``tb/pending``.
+- Worst setup and hold slack were +0.042 ns and +0.043 ns, thinner than release 1.1's +0.082 ns and +0.094 ns. The setup
+  path was the recovery check of the single retimed reset into the north lane band, which release 2.1 treats with a copy of
+  the reset for each region.
+- Mutant 4 of the draw (``rtl/code_reader.sv:175``, bit 3 of the tracking reader's ``slot_tag[13]`` stuck at 1) survived the
+  design's own bench, 29 of 30 there (96.7%, bar 85%), and the locked control bench caught it. Release 2.1's bench catches it.
+- On the sources before the packed arrays (commit fdaa093), mutants 8, 11, 90 and 96 had survived both benches and the extra
+  bench ``barbel_pae_power_tb``. None of them changes a port in functional operation: 8 lets the squares load on an
+  integration that is not counted, 11 holds one lane dump gate open, 90 leaves one aggressor flag set after a stop, and 96
+  reloads a copy of a constant behind the same gate enable.
+- Sign-off's DRC check did not check density, and the release run left out the extra rules, which record run r24 ran.
 
 Release 1.1
 -----------
