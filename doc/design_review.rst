@@ -238,7 +238,8 @@ before its RTL was written, by a review of that plan on the requirements and the
        clear its region while the chains shift, and a capture pattern with a copy at 0 holds its region in reset.
      - Each copy passes through the ``scan_mode`` bypass, as the retimed reset does, and the capture sequence loads the ten
        copies with 1 (specification, Clocks, resets and modes).
-     - The scan shift and scan capture runs of ``make netlist-checks``, whose capture bench now loads the copies with 1.
+     - The scan shift and scan capture runs of ``make netlist-checks``, whose capture bench now loads the copies with 1 (record
+       run r36: both pass).
    * - R27
      - medium
      - Synthesis may join the eleven equal second-stage flops into one, which gives release 2.0's single reset net back.
@@ -298,18 +299,18 @@ before its RTL was written, by a review of that plan on the requirements and the
      - Decap beside a cell pattern that breaks a DRC rule, at a row end or at an SRAM halo edge.
      - Decap fills every gap of four sites or more. A test layout with each decap cell beside every cell type the design uses,
        in every orientation and at row ends, gave no marker beside a decap cell (run r28).
-     - Run r28; the whole layout's DRC with every rule in the record run of release 2.1 (not yet run).
+     - Run r28; the whole layout's DRC with every rule, the extra ones included, in record run r36 (no marker).
    * - R36
      - medium
      - Equivalence and gate-level runs with unloaded cells: the spares, and the unused tie of each revision pair.
      - The spare outputs and unused ties drive nothing, and the spare flops are held at 0 by their tied reset, so no output and
        no register of the design depends on them.
-     - Sign-off ``equiv``, ``gatesim`` and ``lvs`` on each layout of release 2.1 (not yet run).
+     - Sign-off ``equiv``, ``gatesim`` and ``lvs`` on each layout of release 2.1 (record run r36: all pass).
    * - R37
      - medium
      - A read of ``REVISION`` in the first access after each reset, and in mid-traffic.
      - The value is a constant of the layout, and the register read path is that of every other read-only register.
-     - The main bench reads it after each reset and during traffic, and checks it against the model (not yet run).
+     - The main bench reads it after each reset and during traffic, and checks it against the model (record run r36: bench passes).
    * - R38
      - medium
      - A spare tie net named like its tie cell (``spare_0_0_tie0``) stopped sign-off's netlist reader, so the structure check

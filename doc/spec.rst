@@ -1125,8 +1125,8 @@ thinnest per unit of power.
 Release 2.0 filled with plain filler on the strength of a note that the kit's decap cells break Metal1 spacing. No run had
 shown it. Release 2.1 tested the claim twice: once on a test layout that abuts each decap cell on both sides, above and below
 every cell type that the design uses, in every orientation and at row ends (``scripts/decap_neighbours.py``), where the kit's
-decks found no marker beside a decap cell, and once on the whole layout in the record run of release 2.1, whose DRC runs every rule of the
-kit's decks, the extra ones included.
+decks found no marker beside a decap cell, and once on the whole layout in record run r36, whose DRC ran every rule of the kit's decks, the
+extra ones included, and found no marker.
 
 Metal-only changes
 ------------------
