@@ -41,7 +41,7 @@ include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
-  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check
+  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check base-layer-check base-layer-cases
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -310,6 +310,17 @@ pin-check:
 	diff $(BUILD)/pin_check.want $(BUILD)/pin_check.have > $(BUILD)/pin_check.diff \
 	  && echo "pin check: every signal pin at its release 1.0 place" \
 	  || { head -8 $(BUILD)/pin_check.diff; echo "pin check: FAIL, $$(grep -c '^>' $(BUILD)/pin_check.diff) pins moved"; exit 1; }
+
+# base layers and cell layouts of a metal-only change (CHANGED_GDS) against this release's final layout
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+BASE_GDS ?= $(RESULTS)/eco_final.gds
+base-layer-check:
+	test -n "$(CHANGED_GDS)"
+	$(KLAYOUT_PYTHON) $(ROOT)/scripts/base_layer_compare.py $(BASE_GDS) $(CHANGED_GDS) barbel_pae
+
+# the same comparison on changes planted in copies of the final layout
+base-layer-cases: $(BUILD)/stamps/eco.done
+	$(KLAYOUT_PYTHON) $(ROOT)/tests/layout/base_layer_cases.py $(RESULTS)/eco_final.gds $(BUILD)/base_layer_cases
 
 unit: unit-benches
 

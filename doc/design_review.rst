@@ -267,8 +267,11 @@ before its RTL was written, by a review of that plan on the requirements and the
      - A metal-only change held only by DEF comparison, with the spares exempt, would pass a diode added for an antenna, a resized
        spare, or a changed cell layout in a new kit.
      - The change's configuration keeps ``base_layers``, ``pins`` and ``outline`` with no cell exempt, antennas are mended by a
-       change of layer, and the GDS is compared layer by layer up to Cont.
-     - Not yet written: no metal-only change is made in release 2.1, and the layer comparison has no script.
+       change of layer, and ``scripts/base_layer_compare.py`` holds every layer but Metal1 to Metal5 and Via1 to Via4, and
+       the cell layouts on every layer, against the release's GDS.
+     - ``make base-layer-cases`` on run r36's GDS: a moved cell, an added Activ shape, a changed cell layout and a removed
+       decap cell each fail, and an added Metal2 wire with a new via passes (6 of 6 as expected). No metal-only change is
+       made in release 2.1, so the comparison has not yet judged a real one.
    * - R31
      - medium
      - Editing the revision parameter in ``rtl/`` after a metal-only change would stop make from rebuilding release 2.1.

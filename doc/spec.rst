@@ -1209,8 +1209,10 @@ skew and hold like any other.
 The sign-off configuration of such a change starts from release 2.1's final layout and keeps ``base_layers``, ``pins`` and
 ``outline`` under sign-off's ``frozen`` check, so no cell may be added, removed, resized or moved, fill and decap included.
 No cell is exempt, and an antenna on a rewired net is mended by a change of layer, never by a diode. The check compares the
-layouts as DEF, so the kit's cell layouts must be those of release 2.1, and the two GDS streams must also be compared layer by
-layer up to Cont (an XOR in KLayout), which no script of release 2.1 does yet.
+layouts as DEF, so the kit's cell layouts must be those of release 2.1, and the two GDS streams are also compared by
+``scripts/base_layer_compare.py``. It holds every layer other than Metal1 to Metal5 and Via1 to Via4 at the top and in every
+placed cell that reaches those layers, and every layer inside the cell layouts, through the hierarchy rather than by a flat
+XOR. The grid on Metal5 is held by the DEF comparison alone.
 
 RTL freeze
 ----------

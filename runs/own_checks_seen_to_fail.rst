@@ -79,6 +79,12 @@ at a release run.
    * - worst paths (``scripts/worst_paths.py``)
      - a setup table of run r25 cut after its first 30 lines; a timing folder that does not exist
      - "a path without start, end or slack", exit 1; "No such file or directory", exit 1
+   * - base layers of a metal-only change (``scripts/base_layer_compare.py``, ``make base-layer-cases``)
+     - copies of run r36's final GDS with a ``sg13g2_nand2_1`` moved by one site, an Activ shape added at the top, a Metal1
+       shape added inside ``sg13g2_inv_1``, and one ``sg13g2_decap_8`` removed; release 2.0's final GDS (run r25)
+     - "DIFFER, 2 differences", "DIFFER, 1 differences" (three times), each exit 1; release 2.0 against 2.1: "instances:
+       259040 only in the base layout, 260623 only in the changed layout", exit 1. The unchanged GDS and a copy with a
+       Metal2 wire and a new via cell added give "SAME", exit 0
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules.
