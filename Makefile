@@ -35,13 +35,14 @@ include $(ROOT)/tools/flow.mk
 include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
 include $(ROOT)/tools/gates.mk
+include $(ROOT)/tools/metal.mk
 VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
 include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
-  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check base-layer-check base-layer-cases
+  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check base-layer-check base-layer-cases metal-trial revision-bits
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is
@@ -321,6 +322,25 @@ base-layer-check:
 # the same comparison on changes planted in copies of the final layout
 base-layer-cases: $(BUILD)/stamps/eco.done
 	$(KLAYOUT_PYTHON) $(ROOT)/tests/layout/base_layer_cases.py $(RESULTS)/eco_final.gds $(BUILD)/base_layer_cases
+
+# a trial metal-only change: the revision bits of the final layout set to METAL_REVISION by metal and vias alone,
+# with its base layers held to the final layout's
+METAL_REVISION ?= 0x00020101
+METAL_DEF := $(RESULTS)/metal_final.def
+METAL_GDS := $(RESULTS)/metal_final.gds
+metal-trial: $(BUILD)/stamps/eco.done $(ROOT)/flow/metal_change.tcl
+	$(run_metal_change)
+	ODB_FILE=$(METAL_VARIANT_RESULTS)/6_final.odb DEF_FILE=$(METAL_DEF) $(PNR_SCRIPT) $(ROOT)/flow/write_def.tcl
+	cp $(METAL_VARIANT_RESULTS)/6_final.gds $(METAL_GDS)
+	$(MAKE) -f $(ROOT)/Makefile base-layer-check CHANGED_GDS=$(METAL_GDS)
+	$(MAKE) -f $(ROOT)/Makefile revision-bits REVISION_DEF=$(METAL_DEF) REVISION_VALUE=$(METAL_REVISION)
+
+# the value that the revision tie pairs of a final layout give
+REVISION_DEF ?= $(ECO_DEF)
+REVISION_VALUE ?= 0x$(subst _,,$(shell sed -nE "s/.*REVISION = 32'h([0-9A-Fa-f_]+);.*/\1/p" $(ROOT)/rtl/register_file.sv))
+revision-bits:
+	LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" DEF_FILE=$(REVISION_DEF) REVISION_VALUE=$(REVISION_VALUE) \
+	  openroad -no_init -exit $(ROOT)/scripts/revision_bits.tcl
 
 unit: unit-benches
 

@@ -172,6 +172,9 @@ Each reader (acquisition, tracking, aggressor) presents its chip indices every c
 with a hit flag that is low while its two-word buffer does not hold them.
 The buffer holds the word of the reader's lowest index and the next word, and fetches ahead when the indices move into the next word.
 A jump (dwell step, tracking or aggressor start) refills the buffer in at most 12 cycles.
+A reset clears each reader's memory select to 0 (victim memory 0, aggressor memory 0), and the start command of its unit
+loads it from ``CTRL``. After a reset the idle readers therefore fill their buffers from memories 0 and 2, and an AXI access to
+memory 1 or 3 meets no reader there.
 
 Code tracking loop
 ~~~~~~~~~~~~~~~~~~
@@ -1213,6 +1216,12 @@ layouts as DEF, so the kit's cell layouts must be those of release 2.1, and the 
 ``scripts/base_layer_compare.py``. It holds every layer other than Metal1 to Metal5 and Via1 to Via4 at the top and in every
 placed cell that reaches those layers, and every layer inside the cell layouts, through the hierarchy rather than by a flat
 XOR. The grid on Metal5 is held by the DEF comparison alone.
+
+``make metal-trial`` makes such a change on the final layout, in a flow variant of its own (``flow/metal_change.tcl``).
+It sets the revision bits to ``METAL_REVISION`` (0x0002_0101 by default) by moving each changed bit's net to the other cell
+of its pair, and the net without loads that synthesis left on that cell to the first one. Every placed cell is locked, and
+only the moved nets are routed again. The flow's report and GDS stages then run on it, ``scripts/base_layer_compare.py``
+holds its GDS to the release's, and ``make revision-bits`` reads the value that the pairs of a final DEF give.
 
 RTL freeze
 ----------
