@@ -35,7 +35,7 @@ reason = "scan flops and chains are stitched after placement, and the RTL ties t
 [[extra_bench]]
 top = "barbel_pae_control_tb"
 files = ["model/barbel_model_pkg.sv", "tb/barbel_pae_control_tb.sv"]
-plusargs = ["+test=axi", "+test=collide", "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=events", "+test=urgent", "+test=refill"]
+plusargs = ["+test=axi", "+test=collide", "+test=reset_core", "+test=reset_axi", "+test=reset_both", "+test=events", "+test=urgent", "+test=refill", "+test=reset_select"]
 
 # mutants that the two benches above leave: 15 (code memory 1's address gate), and runs that stop and restart the
 # aggressor in each phase of its start sequence

@@ -2642,10 +2642,10 @@ module barbel_pae_control_tb;
   end
 
   // sample k of the first dac word, at half a half-chip a sample with AGG_FREQ 0 and AMP 0x80
-  function automatic logic [19:0] first_sample(input int phase, input int k);
+  function automatic logic [19:0] first_sample(input int m, input int phase, input int k);
     int chip;
     chip = (2 * phase + k) / 4;
-    return cm_word[2][chip / 64][chip % 64] ? 20'h0_0300 : 20'h0_0100;
+    return cm_word[m][chip / 64][chip % 64] ? 20'h0_0300 : 20'h0_0100;
   endfunction
 
   // run refill
@@ -2696,15 +2696,111 @@ module barbel_pae_control_tb;
         end
         for (int k = 0; k < 4; k++) begin
           checks++;
-          if (dac_first_data[20*k +: 20] !== first_sample(phases[p], k)) begin
+          if (dac_first_data[20*k +: 20] !== first_sample(2, phases[p], k)) begin
             fail($sformatf("phase %0d: first dac word sample %0d is 0x%05h, expected 0x%05h", phases[p], k,
-                           dac_first_data[20*k +: 20], first_sample(phases[p], k)));
+                           dac_first_data[20*k +: 20], first_sample(2, phases[p], k)));
           end
         end
         command(CMD_AGG_STOP, "stop");
       end
     end
     axi_settle("refill");
+    glitch_enable = 1'b0;
+  endtask
+
+  // run reset_select
+  localparam int PARK_PHASE = 40;
+  localparam int SPAN_PHASE = 127;
+
+  // A start at rate 0 on memory 3 fills the reader with words 0 and 1 of memory 3, since PARK_PHASE lies in word 0.
+  // The settings of the next start are written afterwards, because rst_n keeps them.
+  task automatic park_on_memory_3(input bit stop);
+    reg_set(REG_CTRL, 32'h0000_0004);
+    reg_set(REG_ACQ_RATE_LO, 32'h0);
+    reg_set(REG_ACQ_RATE_HI, 32'h0);
+    reg_set(REG_AGG_CODE_PHASE, 32'(PARK_PHASE));
+    command(CMD_AGG_START, "park");
+    core_cycles(40);
+    if (stop) begin
+      command(CMD_AGG_STOP, "park");
+    end
+    reg_set(REG_ACQ_RATE_LO, 32'h8000_0000);
+    reg_set(REG_AGG_CODE_PHASE, 32'(SPAN_PHASE));
+  endtask
+
+  // A start at SPAN_PHASE needs words 0 and 1 of memory 3. dac_valid rises at s+12 when the reader holds both already,
+  // and at s+13 to s+23 when it must refill them. A core reset sets the select back to memory 2, so the start after one refills.
+  task automatic start_on_memory_3(input bit held, input string what);
+    int start;
+    dac_first_c = -1;
+    command(CMD_AGG_START, what);
+    start = last_cmd_c - 1;
+    wait_until_c(start + 40);
+    checks++;
+    if (held && dac_first_c != start + 12) begin
+      fail($sformatf("%s: dac_valid rose in cycle s+%0d, expected s+12 with words 0 and 1 of memory 3 held", what, dac_first_c - start));
+    end else if (!held && (dac_first_c <= start + 12 || dac_first_c > start + 23)) begin
+      fail($sformatf("%s: dac_valid rose in cycle s+%0d, expected a refill from memory 3, s+13 to s+23", what, dac_first_c - start));
+    end
+    for (int k = 0; k < 4; k++) begin
+      checks++;
+      if (dac_first_data[20*k +: 20] !== first_sample(3, SPAN_PHASE, k)) begin
+        fail($sformatf("%s: first dac word sample %0d is 0x%05h, expected 0x%05h from memory 3", what, k,
+                       dac_first_data[20*k +: 20], first_sample(3, SPAN_PHASE, k)));
+      end
+    end
+    if (trace) begin
+      $display("c=%0d %s: dac_valid rose in cycle s+%0d", cur_c(), what, dac_first_c - start);
+    end
+    command(CMD_AGG_STOP, what);
+  endtask
+
+  task automatic core_reset_then(input int cycles);
+    @(posedge clk_core);
+    #(period_ns * (0.1 + 0.8 * real'($urandom_range(100)) / 100.0));
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    core_cycles(cycles);
+  endtask
+
+  task automatic run_reset_select();
+    start_up();
+    glitch_enable = 1'b1;
+    for (int w = 0; w < 2; w++) begin
+      cm_load(2, w, {$urandom, $urandom});
+      cm_load(3, w, ~cm_word[2][w]);
+    end
+
+    // no reset
+    park_on_memory_3(1'b1);
+    start_on_memory_3(1'b1, "no reset");
+
+    // rst_n alone, with the aggressor stopped or running and the start early or late
+    for (int i = 0; i < 4; i++) begin
+      park_on_memory_3(i % 2 == 0);
+      core_reset_then((i < 2) ? 0 : 200);
+      start_on_memory_3(1'b0, $sformatf("rst_n %0d", i));
+    end
+
+    // both resets together
+    park_on_memory_3(1'b0);
+    @(step_event);
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    axi_reset_now(3);
+    repeat (8) @(posedge clk_core);
+    @(negedge clk_core);
+    rst_n = 1'b1;
+    reg_model_reset();
+    reg_set(REG_CTRL, 32'h0000_0004);
+    reg_set(REG_ACQ_RATE_LO, 32'h8000_0000);
+    reg_set(REG_ACQ_RATE_HI, 32'h0);
+    reg_set(REG_AGG_CODE_PHASE, 32'(SPAN_PHASE));
+    start_on_memory_3(1'b0, "both resets");
+    axi_settle("reset_select");
     glitch_enable = 1'b0;
   endtask
 
@@ -2748,6 +2844,7 @@ module barbel_pae_control_tb;
       "events": run_events();
       "urgent": run_urgent();
       "refill": run_refill();
+      "reset_select": run_reset_select();
       default: fail($sformatf("unknown run '%s'", test_name));
     endcase
     core_cycles(8);
