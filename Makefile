@@ -42,7 +42,7 @@ include $(ROOT)/flow/releases.mk
 
 .PHONY: all synth floorplan place place-timing picture check-floorplan floorplan-report cts grt route finish gds eco \
   clock-check clock-report ci route-check signoff unit doc-pictures doc-eco-map views clean FORCE \
-  release-1.0 release-1.1 release-2.0 release-1.1-signoff-inputs pin-check base-layer-check base-layer-cases metal-trial revision-bits
+  release-1.0 release-1.1 release-2.0 release-2.1 release-1.1-signoff-inputs pin-check base-layer-check base-layer-cases metal-trial revision-bits
 all: check-floorplan picture
 
 # A stage is redone when the content of its inputs changes: each stamp holds their hashes and is

@@ -6,19 +6,23 @@ RELEASES := $(ROOT)/build/releases
 RELEASE_COMMIT_1.0 := 6ad884ab60e295c7f94069408edec9c5c5cfdeec
 RELEASE_COMMIT_1.1 := 90290c27c72b272c277fa2e8fa3304eabd6098f6
 RELEASE_COMMIT_2.0 := 1e68956b9c0fa7e79bfb7cc4d05ed25b2809b18e
+RELEASE_COMMIT_2.1 := 0b9e90f20e3d339fa9420066cfd179928f15ecfc
 
-# the make goal of each release, and the md5 of its final DEF in the release runs r11, r14 and r25
+# the make goal of each release, and the md5 of its final DEF in the release runs r11, r14, r25 and r37
 RELEASE_GOAL_1.0 := eco
 RELEASE_GOAL_1.1 := eco1
 RELEASE_GOAL_2.0 := eco
+RELEASE_GOAL_2.1 := eco
 RELEASE_MD5_1.0 := a9ebba8f603777a4fb10985ee174b0df
 RELEASE_MD5_1.1 := 62aaac5d4267e04863e906ec4fc065bd
 RELEASE_MD5_2.0 := c5a361b0f6f6f5f0b3cb62e7da507efe
+RELEASE_MD5_2.1 := 101146a394c1fce943190421419c793e
 
 # the final DEFs that each tree builds
 RELEASE_LAYOUTS_1.0 := 1.0
 RELEASE_LAYOUTS_1.1 := 1.0 1.1
 RELEASE_LAYOUTS_2.0 := 2.0
+RELEASE_LAYOUTS_2.1 := 2.1
 
 # The flow repeats exactly only at the thread count that the release was built with.
 RELEASE_THREADS := 8
@@ -37,7 +41,7 @@ $(RELEASES)/%/tree.done:
 	touch $@
 
 # the release's layout, then its final DEF held to the release run's
-release-1.0 release-1.1 release-2.0: release-%: $(RELEASES)/%/tree.done
+release-1.0 release-1.1 release-2.0 release-2.1: release-%: $(RELEASES)/%/tree.done
 	$(call release_make,$*) $(RELEASE_GOAL_$*)
 	@$(foreach release,$(RELEASE_LAYOUTS_$*), \
 	  sum=$$(md5sum < $(call release_def,$(release),$*) | cut -d' ' -f1); \
