@@ -7,11 +7,12 @@ and makes ``clk_half`` and ``clk_quarter`` itself. The top builds its own copies
 and the timing controller, and these must run in phase with the block's. Port behaviour and the register map are given in the
 Barbel-PAE interface document, and the internal clocking in the Barbel-PAE specification.
 
-Release 2.1 on main adds a revision register, spare cells for metal-only changes and decap cells to release 2.0, and is
-described in the next section, with its figures from the views of record run r36. Release 2.0 (commit 1e68956), release
-1.1's function re-implemented with clock gating, was signed off by release run r25 (release notes). What release 2.0 changes for the top is in the next section, with its figures
-from the views of record run r24, whose final DEF release run r25 rebuilt unchanged (both equal run r23's); the views that
-``make views`` writes on main are those of the 2.0 layout. Release 1.1 (commit 90290c2), the functional ECO of release 1.0,
+Release 2.1 (commit 0b9e90f), signed off by release run r37, adds a revision register, spare cells for metal-only changes
+and decap cells to release 2.0. It is described in the next section, with its figures from the views of record run r36,
+whose final DEF release run r37 rebuilt unchanged; the views that ``make views`` writes on main are those of the 2.1 layout.
+Release 2.0 (commit 1e68956), release 1.1's function re-implemented with clock gating, was signed off by release run r25
+(release notes). What release 2.0 changes for the top is in the section after it, with its figures from the views of record
+run r24, whose final DEF release run r25 rebuilt unchanged (both equal run r23's). Release 1.1 (commit 90290c2), the functional ECO of release 1.0,
 is the section after it, with its figures from the third record run of run r13, whose layout release run r14 rebuilt
 unchanged. The other figures below are release 1.0's (commit 6ad884a): they come
 from run r10 (``make signoff`` from an empty build folder), whose layout the release run r11 rebuilt unchanged and which is also

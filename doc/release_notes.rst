@@ -1,7 +1,7 @@
 Barbel-PAE release notes
 ========================
 
-Barbel-PAE has been released three times. Each release is a commit of main, and its release run is
+Barbel-PAE has been released four times. Each release is a commit of main, and its release run is
 ``make signoff SIGNOFF_FLAGS=--release`` in a fresh clone of that commit with an empty build folder. The run rebuilds
 synthesis and every flow stage, signs the layout off at the release bars with the release faults planted, and runs every own
 check of the project on it.
@@ -14,6 +14,11 @@ check of the project on it.
      - Release run
      - Sign-off configuration
      - Final DEF in the build folder of the release run
+   * - 2.1
+     - 0b9e90f
+     - r37, 135 minutes
+     - ``signoff/barbel_pae.toml``
+     - ``build/flow/results/eco_final.def``, md5 101146a394c1fce943190421419c793e
    * - 2.0
      - 1e68956
      - r25, 83 minutes
@@ -29,6 +34,68 @@ check of the project on it.
      - r11
      - ``signoff/barbel_pae.toml`` of that commit
      - ``build/flow/results/eco_final.def``, md5 a9ebba8f603777a4fb10985ee174b0df
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 0b9e90f, and it is signed off. It keeps release 2.0's function, outline, pins and SRAMs and adds what a
+chip's tape-out expects of the block: a revision register that a metal-only change can set (``REVISION`` at 0x084, 0x0002_0100,
+from 32 tie-cell pairs), 80 modules of spare cells (880 cells and 320 ties), decap cells in the fill (70,086
+``sg13g2_decap_8`` and 17,586 ``sg13g2_decap_4``, 2.80 nF at typical), and a copy of the retimed reset for each of ten regions
+(specification, Metal-only changes, Decoupling capacitance, and Clocks, resets and modes).
+
+Release run r37 ran ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone of 0b9e90f with an empty build folder. It
+rebuilt synthesis and every flow stage, signed off ``signoff/barbel_pae.toml`` at the release bars and ran every own check on
+the layout. It ended with:
+
+.. code-block:: text
+
+   SIGNOFF PASS barbel_pae: 31 passed; not applicable: frozen, rebuilt, levels
+   make signoff (main): SIGNOFF PASS and every own check passes
+
+The layout passes in both modes at the slow, typical and fast corners. Both release faults were planted and caught, and the
+figures equal those of record run r36 (``runs/signoff.csv``). The run took 135 minutes (``runs/r37_release21.rst``). Its
+final DEF is that of runs r35 and r36, sha256 dbf5df6b17806008c777d40fe6daf251625d24877893830763fe7dd28d8037fa. Record run r36
+on the same inputs ran the DRC decks' extra rules as well, with no marker (``runs/r36_record21.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (r25)
+     - Release 2.1 (r37)
+   * - worst setup, ``func`` at the slow corner
+     - +0.042 ns, recovery of ``u_reset_sync.data_out`` into ``band[1].start_stage[1]``
+     - +0.122 ns, a store data path; that recovery check +3.803 ns, from ``u_reset_sync.copies[3]``
+   * - worst hold, every mode and corner
+     - +0.043 ns, ``adc_data[19]`` in ``shift`` at the fast corner
+     - +0.071 ns, ``adc_data[47]`` there; ``adc_data[19]`` +0.097 ns
+   * - ``clk_core`` insertion delay and skew, slow corner
+     - 2.362 ns, 0.464 ns
+     - 2.554 ns, 0.518 ns
+   * - ``clk_core`` insertion delay and skew, fast corner
+     - 1.072 ns, 0.234 ns
+     - 1.134 ns, 0.223 ns
+   * - power of the workload run, typical corner (goal 117.5 mW)
+     - 110.17 mW, 0.031 mW leakage
+     - 110.76 mW, 0.094 mW leakage
+   * - static IR drop on VDD
+     - 0.14%
+     - 0.17%
+   * - cells in the synthesis log
+     - 109,453
+     - 110,157
+
+Known weaknesses at the release:
+
+- The decap's 2.80 nF is 9% of the 29.9 nF that would hold a core cycle's charge within the block's droop budget of 24 mV.
+  No dynamic droop was simulated.
+- The core clock tree's latency moved by up to 0.55 ns between trial layouts for small changes of the placement, and the
+  release keeps 0.446 ns of insertion and 0.082 ns of skew to spare at the slow corner.
+- Mutant 108 of the control draw (``agg_code_q`` never reset) survived both benches of the release. The control bench's run
+  ``reset_select`` on main, after the release, catches it (run r39).
+- No metal-only change was made. The base-layer comparison and a trial change came after the release (run r38).
+- Sign-off's DRC check did not check density, and the release run left out the extra rules, which record run r36 ran.
 
 Release 2.0
 -----------
@@ -470,7 +537,7 @@ Rebuilding a release
 --------------------
 
 The sources on main have moved on from every release, so a release is rebuilt from the tree of its own commit.
-``make release-2.0``, ``make release-1.1`` and ``make release-1.0`` each take that tree from the history into
+``make release-2.1``, ``make release-2.0``, ``make release-1.1`` and ``make release-1.0`` each take that tree from the history into
 ``build/releases/`` with ``git archive``, build it there with the make of the release at 8 threads, and hold each final DEF
 that it builds to the md5 of the release run. The flow repeats exactly only at the thread count of the release. The 1.1 tree
 builds the 1.0 layout first, so ``make release-1.1`` holds both final DEFs. Every final DEF gives one line, and a sum that
@@ -481,6 +548,7 @@ differs fails the target:
    release 1.0 final DEF: md5 a9ebba8f603777a4fb10985ee174b0df, as released
    release 1.1 final DEF: md5 62aaac5d4267e04863e906ec4fc065bd, as released
    release 2.0 final DEF: md5 c5a361b0f6f6f5f0b3cb62e7da507efe, as released
+   release 2.1 final DEF: md5 101146a394c1fce943190421419c793e, as released
 
 A checkout without history (a shallow clone or an exported archive) holds no release commit. ``git archive`` then stops with
 "not a valid object name", and no release can be rebuilt.

@@ -1233,4 +1233,5 @@ and ``tests/unit/`` took release 1.1's patches, so the sources carry the 1.1 fun
 Release 2.0's RTL froze at commit 0c6ab95, the last change to ``rtl/``, on which runs r23 to r25 were made (record run r24
 and release run r25 rebuilt r23's final DEF). A change to ``rtl/`` after it is a new release, with a reason from a report, a
 review row or a failing test, recorded in ``runs/``.
-Releases 1.0 and 1.1 are rebuilt from their commits (``make release-1.0``, ``make release-1.1``).
+Release 2.1's RTL froze at commit f30270e, the last change to ``rtl/`` before its record run r36 and release run r37.
+Every release is rebuilt from its commit (``make release-1.0``, ``make release-1.1``, ``make release-2.0``, ``make release-2.1``).

@@ -363,16 +363,34 @@ the units were being written, at 128 lanes.
      - as r35 (the same DEF)
      - 0 router; every deck rule, extra ones included, no marker
      - 110.76 mW; SIGNOFF PASS barbel_pae, 29 checks, every own check passes; figures written to signoff.csv
+   * - r37 release run of release 2.1
+     - 0b9e90f
+     - fresh clone, empty build folder: GDS after ECO, sign-off with --release, own checks, views
+     - +0.122 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - as r35 (the same DEF)
+     - 0 router; 590 deck rules, no marker (extra rules not run at a release)
+     - 110.76 mW; SIGNOFF PASS barbel_pae, 31 checks, both release faults caught, record equal; every own check passes
    * - r38 trial metal-only change: revision bit 0 moved to its high cell
-     - working changes on 3736700
+     - 090e8af (its working tree)
      - r36's final layout: incremental route of 2 nets, report and GDS stages, base layers, revision bits
      - 0.33 (flow, as r36)
      - 0
      - not read
      - 2 nets rerouted
      - 0 router, 0 antenna; base layers the same as r36's; the pairs give 0x0002_0101; no sign-off run
+   * - r39 control-bench case reset_select for mutant 108
+     - c85cc4b
+     - sign-off bench and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutant 108 caught by reset_select; 30 of 30 and 20 of 20 with both benches, 95% of the control draw by the own bench alone
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
-``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, runs r29 to r35 in ``r29_clock_skew.rst``, run r36 in ``r36_record21.rst``, and run r38 in ``r38_metal_trial.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
+``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, runs r29 to r35 in ``r29_clock_skew.rst``, run r36 in ``r36_record21.rst``, run r37 in ``r37_release21.rst``, run r38 in ``r38_metal_trial.rst``, and run r39 in ``r39_control_reset_select.rst``. The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.

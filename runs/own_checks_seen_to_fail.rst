@@ -85,6 +85,9 @@ at a release run.
      - "DIFFER, 2 differences", "DIFFER, 1 differences" (three times), each exit 1; release 2.0 against 2.1: "instances:
        259040 only in the base layout, 260623 only in the changed layout", exit 1. The unchanged GDS and a copy with a
        Metal2 wire and a new via cell added give "SAME", exit 0
+   * - revision bits of a final layout (``make revision-bits``)
+     - run r36's final DEF with 0x0002_0101 expected
+     - "the tie pairs give 0x00020100, 0x00020101 expected", "revision bits: FAIL", exit 1
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules.
