@@ -542,13 +542,17 @@ standing for the folder that holds it. ``ECO_DEF`` is the DEF that the clock-lat
 View check
 ~~~~~~~~~~
 
-The view check (``make views-check``, part of ``make views``) holds the views against the layout at the slow corner.
+The view check (``make views-check``, part of ``make views``) holds the views against the layout at the slow corner, and
+the fast model and SPEF against the layout at the fast corner in sessions of their own.
 It reads both SDC views back into the netlist and requires them to be written again unchanged (1,021 lines in ``func`` and
 1,013 in ``shift``, runs r09 and r10). It checks that each signal pin of the LEF stands on its edge and layer, that the supply pins lie on
 TopMetal1 only, that the obstructions cover Metal1 to Metal5, and that the Liberty model has the same 337 pins.
 It then places the block under a small top with registers and divided clocks of its own, and times 16 ports (32 setup and hold slacks)
 once through the slow model and once flat, through the routed netlist with the slow SPEF. The check fails when a slack is missing
 or when the two differ by more than 25 ps. In runs r09 and r10 it passed with a worst difference of 20.4 ps, at ``adc_valid`` hold.
+On the layout of release 2.1 (run r40) the worst difference was 9.7 ps at the slow corner and 8.6 ps at the fast one. A fast
+model written with the slow corner loaded would give the slow delays, and the top would read the block's hold 1.5 ns better
+than it is (``dac_valid``), so the fast corner is checked as well.
 The model gives each port a lumped capacitance where the flat timing drives the resistance of the port net, so the two can
 differ by some picoseconds on a long port net.
 

@@ -27,8 +27,14 @@ VIEW_FILES := $(VIEWS)/barbel_pae.gds $(VIEWS)/barbel_pae.lef $(VIEWS)/barbel_pa
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/barbel_pae_$(corner).lib $(VIEWS)/barbel_pae_$(corner).spef)
 
 # the views that the check reads, replaceable by others for a trial
+# The fast model is checked on its own, since a model written with several corners loaded takes the slow delays
+# and would hide hold misses at the top.
 VIEWS_CHECK_LIB ?= $(VIEWS)/barbel_pae_slow.lib
+VIEWS_CHECK_LIB_slow = $(VIEWS_CHECK_LIB)
+VIEWS_CHECK_LIB_fast ?= $(VIEWS)/barbel_pae_fast.lib
 VIEWS_CHECK_LEF ?= $(VIEWS)/barbel_pae.lef
+VIEWS_TOP_LIB_slow = $(SLOW_STDCELL_LIB)
+VIEWS_TOP_LIB_fast = $(FAST_STDCELL_LIB)
 
 .PHONY: views-here views-check
 # the views of the layout in $(BUILD); the Makefile's views target chooses the folder by release
@@ -66,15 +72,21 @@ $(VIEWS)/barbel_pae_%.lib $(VIEWS)/barbel_pae_%.spef: $(VIEWS_ODB) $(VIEWS)/barb
 	$(call views_session,timing,ODB_FILE=$(VIEWS_ODB) CORNER=$* LIB_FILES="$(VIEWS_LIBS_$*)" \
 	  FUNC_VIEW_SDC=$(VIEWS)/barbel_pae_func.sdc RCX_RULES=$(VIEWS_RCX_RULES),timing_$*)
 
-# flat timing of a few port paths under a small top, then the same paths through the LEF and the slow model
+# flat timing of a few port paths under a small top, then the same paths through the LEF and the model, at each corner
+define views_check_corner
+	mkdir -p $(VIEWS_CHECK_DIR)/$(1)
+	$(call views_session,check_flat,CHECK_DIR=$(VIEWS_CHECK_DIR)/$(1) CHECK_CORNER=$(1) \
+	  LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" LIB_FILES="$(VIEWS_LIBS_$(1))",check_flat_$(1))
+	@grep -E "^sdc " $(VIEWS_LOG)/check_flat_$(1).log
+	CHECK_DIR=$(VIEWS_CHECK_DIR)/$(1) VIEWS=$(VIEWS) LEF_FILES="$(TECH_LEF) $(SC_LEF)" LIB_FILES="$(VIEWS_TOP_LIB_$(1))" \
+	  CHECK_LEF=$(VIEWS_CHECK_LEF) CHECK_LIB=$(VIEWS_CHECK_LIB_$(1)) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) $(VIEWS_SCRIPTS)/check.tcl \
+	  > $(VIEWS_LOG)/check_$(1).log 2>&1; status=$$?; \
+	  echo "view check, $(1) corner:"; \
+	  grep -E "^(lef|lib):|^(FAIL|PASS|port) | (ok|over|missing arc)$$" $(VIEWS_LOG)/check_$(1).log; \
+	  test $$status -eq 0 && grep -q "^PASS view check" $(VIEWS_LOG)/check_$(1).log
+endef
+
 views-check: $(VIEW_FILES) $(VIEWS_SCRIPTS)/check_top.tcl $(VIEWS_SCRIPTS)/check_flat.tcl $(VIEWS_SCRIPTS)/check.tcl
 	rm -rf $(VIEWS_CHECK_DIR)
-	mkdir -p $(VIEWS_CHECK_DIR)
-	$(call views_session,check_flat,CHECK_DIR=$(VIEWS_CHECK_DIR) LEF_FILES="$(TECH_LEF) $(SC_LEF) $(SRAM_LEF)" \
-	  LIB_FILES="$(VIEWS_LIBS_slow)",check_flat)
-	@grep -E "^sdc " $(VIEWS_LOG)/check_flat.log
-	CHECK_DIR=$(VIEWS_CHECK_DIR) VIEWS=$(VIEWS) LEF_FILES="$(TECH_LEF) $(SC_LEF)" LIB_FILES="$(SLOW_STDCELL_LIB)" \
-	  CHECK_LEF=$(VIEWS_CHECK_LEF) CHECK_LIB=$(VIEWS_CHECK_LIB) timeout $(VIEWS_TIMEOUT) $(PNR_SCRIPT) $(VIEWS_SCRIPTS)/check.tcl \
-	  > $(VIEWS_LOG)/check.log 2>&1; status=$$?; \
-	  grep -E "^(lef|lib):|^(FAIL|PASS|port) | (ok|over|missing arc)$$" $(VIEWS_LOG)/check.log; \
-	  test $$status -eq 0 && grep -q "^PASS view check" $(VIEWS_LOG)/check.log
+	$(call views_check_corner,slow)
+	$(call views_check_corner,fast)

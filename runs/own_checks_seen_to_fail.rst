@@ -34,6 +34,10 @@ at a release run.
        its full obstructions; a missing Liberty file; an SPEF with every 50th net removed; a garbage line in the flat slack file
      - each a FAIL line and a non-zero exit (r06 layout): 2 missing arcs; 32 slacks over the tolerance, by up to 1.3 ns;
        an obstruction on TopMetal1; a missing file; 2,632 unannotated nets; an unparsed line
+   * - view check at the fast corner (``make views-check``)
+     - the slow model given as the fast one (``VIEWS_CHECK_LIB_fast=build/flow/views/barbel_pae_slow.lib``), run r40's views
+     - "FAIL view check: 31 of 32 slacks missing or more than 25.0 ps from the flat timing" (``dac_valid`` hold 2.736 ns in the
+       model, 1.230 ns flat), exit 2
    * - size table (``scripts/size_table.py``)
      - a missing report, a corrupted line, lane cells raised by 1,200, a report cut to 5 lines
      - "missing", "cannot parse", "more than 1% from the flat run", "units without cells", each exit 1 or 2

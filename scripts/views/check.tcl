@@ -1,5 +1,5 @@
-# writes the view check's table: the LEF abstract against the block's floorplan rules, and the slow Liberty model
-# timed under a small top against the flat timing of the same paths
+# writes the view check's table: the LEF abstract against the block's floorplan rules, and the Liberty model of one
+# corner timed under a small top against the flat timing of the same paths at that corner
 source [file join [file dirname [info script]] check_top.tcl]
 set views $::env(VIEWS)
 set work $::env(CHECK_DIR)

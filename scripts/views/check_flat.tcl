@@ -1,5 +1,5 @@
-# writes the flat timing of the view check's port paths, from the routed netlist and the slow SPEF under a small top,
-# after reading both SDC views back into the netlist
+# writes the flat timing of the view check's port paths, from the routed netlist and the SPEF of one corner under a small
+# top, after reading both SDC views back into the netlist
 source [file join [file dirname [info script]] check_top.tcl]
 set views $::env(VIEWS)
 set work $::env(CHECK_DIR)
@@ -37,7 +37,7 @@ set parasitics [file join $work check_top.spef]
 write_check_top $netlist $parasitics $block_netlist $check_ports
 read_verilog $netlist
 link_design -hier check_top
-read_spef -path u_block [need_file [file join $views barbel_pae_slow.spef]]
+read_spef -path u_block [need_file [file join $views barbel_pae_$::env(CHECK_CORNER).spef]]
 read_spef $parasitics
 
 # every net of the block that has a load carries parasitics
