@@ -5,7 +5,7 @@ Each row below is a concrete case that failed against the plan, with its severit
 now carry or the reason for none, and the test or run that covers it. No requirement was relaxed by any fix.
 Rows R1 to R11 were found in the plan before design work. Rows R12 to R16 were added later, with the dispositions that the
 specification now gives. Rows R17 to R23 were found in the power plan of release 2.0 (specification, Power and clock gating)
-before its RTL was written, by a review of that plan on the requirements and the specification alone. Rows R24 to R37 were found in the plan of release 2.1's additions (specification, Metal-only changes and Decoupling capacitance, and the regional reset copies) by a review of that plan on the requirements and the specification alone, and R38 and R39 in its first trial layouts. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
+before its RTL was written, by a review of that plan on the requirements and the specification alone. Rows R24 to R37 were found in the plan of release 2.1's additions (specification, Metal-only changes and Decoupling capacitance, and the regional reset copies) by a review of that plan on the requirements and the specification alone, and R38 and R39 in its first trial layouts. Rows R40 to R43 were found after release 2.1's release run, in the views, the benches and a trial metal-only change. R16 is fixed in release 1.1 only. A test that does not exist yet is marked as not yet written, and one that exists but has not passed a run is marked as not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +331,33 @@ before its RTL was written, by a review of that plan on the requirements and the
        tree with gates).
      - ``make clock-check`` on each layout (run r35: 0.518 ns slow, 0.223 ns fast); not a check of the plan alone, since the
        split is a placement result that can come back with another netlist.
+   * - R40
+     - high
+     - A fast Liberty model written with the slow corner also loaded takes the slow delays, and the top then reads the block's
+       hold better than it is (1.5 ns at ``dac_valid``). The view check timed the slow model alone, so it would not see it.
+     - Each corner's model and SPEF are written in a session of their own with only that corner's Liberty (this was so from
+       release 1.0), and the view check times the fast model against flat timing at the fast corner too.
+     - ``make views-check`` at both corners on release 2.1's views (run r40: within 9.7 and 8.6 ps); the slow model given as
+       the fast one fails 31 of 32 slacks.
+   * - R41
+     - medium
+     - Mutant 108 (``agg_code_q`` never reset) survived both benches: a reset changed only which memory the idle aggressor
+       reader fills from, and no bench looked at it.
+     - The specification states the readers' selects after a reset, and the control bench's run ``reset_select`` checks the
+       first DAC word's timing and samples after a start that follows a core reset.
+     - Sign-off ``mutants`` (run r39: caught, 20 of 20). A release counts the own bench alone, which still leaves it. The case
+       relies on the aggressor's chip index and the code NCO's phase after a reset, which the specification does not fix.
+   * - R42
+     - low
+     - Built with random start values, every control-bench run stops on the assertion at ``rtl/acq_control.sv:349`` before
+       the first reset, since it is disabled only while the reset is low.
+     - None in release 2.1: the assertion is RTL and the release's RTL is frozen. Sign-off builds its benches without random
+       start values.
+     - Not yet written.
+   * - R43
+     - medium
+     - A metal-only change that takes the net without loads on a revision pair's unused cell for the bit's net moves every
+       bit's loads off their drivers (the first trial script did so for 31 bits).
+     - The bit's net is the one with loads, and ``make revision-bits`` reads the value that the pairs of a DEF give and fails
+       on a bit without a driver or with two.
+     - Run r38 (0x0002_0101 read back); ``make revision-bits`` fails on r36's DEF when 0x0002_0101 is expected.

@@ -390,7 +390,7 @@ the units were being written, at 128 lanes.
      - not run
      - mutant 108 caught by reset_select; 30 of 30 and 20 of 20 with both benches, 95% of the control draw by the own bench alone
    * - r40 view check at the fast corner as well
-     - working changes on 8b5ef65
+     - c7f933d (its working tree)
      - views of r36's final layout (the release's DEF): view check at the slow and the fast corner
      - not read
      - not read
