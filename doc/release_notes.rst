@@ -568,6 +568,9 @@ A checkout without history (a shallow clone or an exported archive) holds no rel
    * - ``make release-2.0``
      - r26, at commit b98cb42
      - final DEF as released (r25's), 6 minutes 40 seconds
+   * - ``make release-2.1``
+     - r41, at commit 35727f2
+     - final DEF as released (r37's), 12 minutes
 
 Release 1.1 is signed off from this checkout by ``make signoff RELEASE=1.1``, with ``signoff/barbel_pae_eco1.toml`` on the
 rebuilt tree and the tree's own checks run by the tree's make. The tree's design file and frozen table count their paths from
