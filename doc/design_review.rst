@@ -271,8 +271,9 @@ before its RTL was written, by a review of that plan on the requirements and the
        the cell layouts on every layer, against the release's GDS.
      - ``make base-layer-cases`` on run r36's GDS: a moved cell, an added Activ shape, a changed cell layout and a removed
        decap cell each fail, and an added Metal2 wire with a new via passes (6 of 6 as expected). Trial run r38 moved
-       revision bit 0 on the final layout by metal alone and gave the same base layers. No metal-only change is released,
-       and no sign-off configuration of one has been run.
+       revision bit 0 on the final layout by metal alone, gave the same base layers, and passed sign-off's ``frozen`` (base
+       layers, pins, outline), ``routing``, ``antenna``, ``lvs`` and timing checks in a scratch configuration. No metal-only
+       change is released, and DRC was not run on the trial.
    * - R31
      - medium
      - Editing the revision parameter in ``rtl/`` after a metal-only change would stop make from rebuilding release 2.1.
