@@ -272,8 +272,8 @@ before its RTL was written, by a review of that plan on the requirements and the
      - ``make base-layer-cases`` on run r36's GDS: a moved cell, an added Activ shape, a changed cell layout and a removed
        decap cell each fail, and an added Metal2 wire with a new via passes (6 of 6 as expected). Trial run r38 moved
        revision bit 0 on the final layout by metal alone, gave the same base layers, and passed sign-off's ``frozen`` (base
-       layers, pins, outline), ``routing``, ``antenna``, ``lvs`` and timing checks in a scratch configuration. No metal-only
-       change is released, and DRC was not run on the trial.
+       layers, pins, outline), ``routing``, ``antenna``, ``lvs``, timing and DRC (the rules of a release) checks in a scratch
+       configuration. No metal-only change is released.
    * - R31
      - medium
      - Editing the revision parameter in ``rtl/`` after a metal-only change would stop make from rebuilding release 2.1.

@@ -65,6 +65,10 @@ minutes:
 moved and one net rerouted. The worst setup and hold slack of each mode and corner equal release run r37's to the
 picosecond.
 
-Not run on the trial layout: DRC, power, the clock and constraint checks, and everything that needs the RTL with the new
-value (the benches, ``equiv``, ``rtl`` and gate-level runs), since the patch that states 0x0002_0101 in a copy of the
-sources and its synthesis are not written.
+A second run, ``--only drc -j 8`` with ``[decks] extra_rules = false`` added to the scratch configuration (the rules of a
+release), took 43 minutes: ``PASS  drc  3 of 3 items passed``, 590 rules with no marker, every shape of the database in the
+GDS. The extra rules and density were not checked on the trial.
+
+Not run on the trial layout: power, the clock and constraint checks, and everything that needs the RTL with the new value
+(the benches, ``equiv``, ``rtl`` and gate-level runs), since the patch that states 0x0002_0101 in a copy of the sources and
+its synthesis are not written.
