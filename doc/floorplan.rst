@@ -16,8 +16,8 @@ area at RTL freeze of release 1.0 and has not changed since.
 
 Every SRAM has a halo of 40 um, and the macros of a row stand 100 um apart, so the channels between them keep 20 um
 outside the halos. The edge rows stand one halo in from the core edge, and the two middle rows are stacked back to back at a pitch
-of 192.78 um. The SRAM is 191.34 um high, so the rows and their halos take 1,015 um of the core height, which leaves a south logic band of
-454 um and a north one of 451 um. A row with its two channels is 3 x 784.48 + 2 x 100 = 2,553.4 um wide, which leaves two end
+of 196.56 um (52 rows), so that at least 2 um stays between the two macros. The SRAM is 191.34 um high, so the rows and their
+halos take 1,015 um of the core height, which leaves a south logic band of 454 um and a north one of 451 um. A row with its two channels is 3 x 784.48 + 2 x 100 = 2,553.4 um wide, which leaves two end
 columns of 223 um each outside the halos.
 
 SRAM rows

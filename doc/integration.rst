@@ -984,8 +984,8 @@ and every clock gate takes ``scan_en`` on its test input.
 Capture runs on the functional clocks. The test controller drives this sequence, with times from the last shift edge of
 ``scan_clk`` and with ``scan_clk`` and ``clk_core`` low (specification, Clocks, resets and modes).
 
-#. The last shift loads the divider flops and their core-domain copies with 0 and both reset retiming flops with 1,
-   so that the core is not cleared when the bypass turns off.
+#. The last shift loads the divider flops and their core-domain copies with 0 and both reset retiming flops and the ten
+   regional copies of the second one with 1, so that the core is not cleared when the bypass turns off.
 #. ``scan_en`` falls, and ``scan_mode`` falls at least 12.5 ns later.
 #. The first ``clk_core`` pulse comes at least 25 ns after ``scan_mode`` falls, and further pulses follow at 7.81 ns.
 #. After the last pulse, with ``clk_core`` low, ``scan_mode`` and then ``scan_en`` rise, and the chains shift out.

@@ -218,7 +218,8 @@ The early, prompt and late replicas are ``chip(T(m) + 2^32)``, ``chip(T(m))`` an
 or a ``TRACK_START`` up to four core cycles after an ``ACQ_START``, starts tracking on the new acquisition's reference, so that
 ``T(4S) = ACQ_CODE_PHASE * 2^32 - h * 2^32`` for the combined command. With ``ACQ_STOP`` in the same command as ``ACQ_START``
 the stop wins, and tracking starts on the reference that runs on. Release 1.0 started the combined command on the reference
-from before the new acquisition; release 1.1 corrects it.
+from before the new acquisition; release 1.1 corrects it. Before the first ``ACQ_START`` after ``rst_n``, ``R`` and the
+captured ``ACQ_RATE`` are 0.
 
 Each integration sums ``TINT`` core cycles of rotated samples against each replica into 24-bit saturating I and Q sums.
 Integration boundaries are aligned to ``clk_quarter`` (see the specification).
@@ -235,14 +236,18 @@ For each integration:
 
 The code-loop latency, from the ``clk_quarter`` edge that registers the last sample of an integration
 to the first DAC sample whose aggressor chip was accumulated at the corrected rate, is 14 core cycles (at most 16 is required).
-``TRACK_STOP`` stops tracking and clears lock. A lock change sends a tracking event.
+``TRACK_STOP`` stops tracking. An update whose D the loop filter took at or before the stop's pulse cycle
+(edge 4 of the schedule) still reaches a following aggressor, and a later one is dropped. ``TRACK_START`` and ``TRACK_STOP``
+clear lock and its count of four in a row. A lock change sends a tracking event.
 
 Aggressor
 ---------
 
 ``AGG_START`` captures ``AGG_CODE_PHASE``, ``AGG_FREQ``, ``AGG_RATE_OFFSET``, ``CTRL.agg_code`` and ``CTRL.agg_follow``.
 With ``agg_follow`` set and tracking running, the aggressor phase starts at ``A(0) = T + AGG_CODE_PHASE * 2^32``
-and its rate ``AR`` follows each loop update. Otherwise ``A(0) = AGG_CODE_PHASE * 2^32`` and ``AR = ACQ_RATE + AGG_RATE_OFFSET``
+and its rate ``AR`` follows each loop update. Tracking running means running before the command, so an ``AGG_START`` in the
+command of ``TRACK_START`` does not follow a loop that was stopped, and one in the command of ``TRACK_STOP`` follows the stopped
+loop, whose phase runs on at its last rate. Otherwise ``A(0) = AGG_CODE_PHASE * 2^32`` and ``AR = ACQ_RATE + AGG_RATE_OFFSET``
 (``ACQ_RATE`` as written, ``sat48'`` applied), fixed until the next ``AGG_START``.
 Output sample ``m`` (0 is sample 0 of the first cycle with ``dac_valid`` high):
 
@@ -254,7 +259,8 @@ Output sample ``m`` (0 is sample 0 of the first cycle with ``dac_valid`` high):
    dQ  = s * ((AMP * round(511 sin(2 pi p / 256)) + 128) >>> 8)
    A(m + 1) = A(m) + AR
 
-``AMP`` is ``AGG_AMPLITUDE``, which takes effect within 8 core cycles of its write.
+``AMP`` is ``AGG_AMPLITUDE``, which takes effect within 8 core cycles of its write. After ``s_axi_aresetn``, ``AMP`` is 0x80
+within 8 core cycles.
 ``dac_valid`` stays high in every cycle from the first sample until ``AGG_STOP``, and ``dac_data`` is 0 whenever ``dac_valid`` is low.
 
 Events
@@ -262,7 +268,8 @@ Events
 
 One event is one 32-bit word: bit 31 lock, bits 30..15 the victim code phase in half-chips, bits 14..0 the low bits of ``TIMESTAMP``
 at the ``clk_quarter`` edge that puts the word into the queue.
-An acquisition event carries ``(R - PEAK_HYP * 2^32)[47:32]`` and a tracking event ``T[47:32]``, both taken in the core cycle that raises the event.
+An acquisition event carries ``(R - PEAK_HYP * 2^32)[47:32]`` and a tracking event ``T[47:32]``, both at sample position
+``4(x-4)`` for an event raised in core cycle ``x``, that is sample 0 of the bus word of that cycle.
 The queue holds 8 words and sends one word a ``clk_quarter`` cycle while ``CTRL.evt_enable`` is set.
 Events enter the queue whatever the setting, so with ``evt_enable`` clear the queue fills and holds its words.
 An event that finds the queue full is dropped and counted in ``EVT_OVERFLOW`` (saturating at 0xFFFF), so every word that is sent is a whole event.
@@ -273,6 +280,7 @@ Register map
 All registers are 32 bits wide. Bits not listed read 0 and ignore writes.
 Write strobes apply by byte. Writes to read-only registers are ignored with OKAY.
 A write of a refused value leaves the register unchanged and answers SLVERR.
+A value is refused or taken as the register reads after the strobed bytes are merged.
 Configuration registers are reset by ``s_axi_aresetn`` only, and keep their values through ``rst_n``.
 
 .. list-table::
@@ -307,7 +315,8 @@ Configuration registers are reset by ``s_axi_aresetn`` only, and keep their valu
      - ``STATUS``
      - RO
      - 0
-     - [0] acq_running, [1] search_busy, [2] result_valid, [3] track_running, [4] lock, [5] agg_running, [6] finished half
+     - [0] acq_running, [1] search_busy, [2] result_valid (set by the first result after ``rst_n``, cleared only by ``rst_n``),
+       [3] track_running, [4] lock, [5] agg_running (set at edge s+1 of ``AGG_START``, cleared by ``AGG_STOP``), [6] finished half
    * - 0x014
      - ``CARRIER_FREQ``
      - RW
@@ -480,7 +489,7 @@ Requests that meet on one resource:
    * - Case
      - Outcome
    * - AXI access to a code memory while code readers use it
-     - The AXI access waits for a free slot (at most 8 core cycles). A reader that fetches the written word in the same slot may get the old or the new word; the order is free. Software loads codes while no unit reads them.
+     - The AXI access waits for a free slot (at most 8 core cycles). A reader that fetches the written word in the same slot may get the old or the new word; the order is free. A write takes the written word out of every reader buffer: the acquisition lanes and the aggressor go on with the old or the new word until the refetch, and the tracking integration in progress is dropped. Software loads codes while no unit reads them.
    * - AXI read of the store during the search
      - The read waits until the search ends and returns the newly finished half.
    * - AXI read of the store when the next window ends
@@ -507,7 +516,7 @@ Resets
    * - ``s_axi_aresetn``
      - 2 ``clk_half`` cycles, while ``rst_n`` is high
      - the AXI slave, the register file (to the reset values above), the core-side request and response registers of memory accesses
-     - everything else
+     - the read-only status and result registers, which read core state, and everything else
 
 While ``rst_n`` is low, and until the dividers restart, the AXI ready outputs are low, so no transfer is accepted.
 A transfer that was accepted before ``rst_n`` fell is answered once after the release: a register access normally,

@@ -296,7 +296,7 @@ While waiting, the NCO is reloaded every cycle and psi is held at 0.
 If r is the first cycle from s+7 on in which the reader holds the chips of that phase, the word of cycle r is the first valid one,
 and ``dac_valid`` first rises in cycle r+5. That is cycle s+12 when the reader already holds the words, and at most s+23 after a refill.
 ``psi`` is 0 at sample 0 of that word. ``AGG_AMPLITUDE`` reaches the DAC within 3 cycles.
-An ``AGG_STOP`` pulse in cycle x clears ``dac_valid`` and ``dac_data`` at edge x+1. An ``AGG_START`` while running drops ``dac_valid`` until the new first word.
+An ``AGG_STOP`` pulse in cycle x clears ``dac_valid`` and ``dac_data`` at edge x+1. An ``AGG_START`` while running drops ``dac_valid`` from edge s+1, as for ``AGG_STOP``, until the new first word.
 
 Without follow, A(0) = AGG_CODE_PHASE * 2^32. With follow and tracking running, if d0 is the edge that registers the first valid word,
 A(0) = T(4(d0-12)) + 12 (T(4(d0-13)) - T(4(d0-14))) + AGG_CODE_PHASE * 2^32.
@@ -541,27 +541,27 @@ Area
      - 1.80
      - 12 x 150,102.4 um2 (784.48 by 191.34 um)
    * - SRAMs with halos
-     - 2.61
+     - 2.62
      - a halo of 40 um round every SRAM, 100 um channels between the macros of a row, the middle rows back to back (estimate)
 
 A flop without a reset is mapped to ``sg13g2_dfrbpq_1`` (49.0 um2) with its reset tied off, and grows by 20.0 um2 as an ``sg13g2_sdfrbp_1``.
 If most of the 16,000 flops are of that kind, the scan line becomes 0.32 mm2 and the placed area about 2.56 mm2.
 
 The halos of the two edge rows cover 2 x 3 x 864.48 x 271.34 um2 = 1.41 mm2, and those of the middle pair, stacked at a
-pitch of 192.78 um, cover 3 x 864.48 x 464.12 um2 = 1.20 mm2.
+pitch of 196.56 um (52 rows, since at least 2 um must stay between the two macros), cover 3 x 864.48 x 467.90 um2 = 1.21 mm2.
 
 Utilization is the placed standard-cell area over the core area less the SRAMs and their halos.
-At 62% the cells need 2.50 / 0.62 = 4.03 mm2, so the core is 4.03 + 2.61 = 6.64 mm2.
-At 1.6 to 1 it is sqrt(6.64 x 1.6) = 3.26 mm wide and 3.26 / 1.6 = 2.04 mm high.
-With a margin of 10 um on each side the die is about 3.28 by 2.06 mm (6.75 mm2), inside the 7 mm2 of the die plan.
-With the larger scan figure above the core grows to 6.74 mm2 and the die to 6.85 mm2.
+At 62% the cells need 2.50 / 0.62 = 4.03 mm2, so the core is 4.03 + 2.62 = 6.65 mm2.
+At 1.6 to 1 it is sqrt(6.65 x 1.6) = 3.26 mm wide and 3.26 / 1.6 = 2.04 mm high.
+With a margin of 10 um on each side the die is about 3.28 by 2.06 mm (6.76 mm2), inside the 7 mm2 of the die plan.
+With the larger scan figure above the core grows to 6.75 mm2 and the die to 6.86 mm2.
 This outline is an estimate for the 128-lane plan.
 
 At the chosen 48 lanes the measured placed cell area is 2.03 mm2 (run r04), so the core is set to 3079.7 by 1920.2 um
-(5.91 mm2, die 3100 by 1943 um, 6.02 mm2). The area outside the SRAMs and their halos is 3.30 mm2, and the measured utilization
-is 2.03 / 3.30 = 61.6%. The outline is set again from the placed area at RTL freeze.
+(5.91 mm2, die 3100 by 1943 um, 6.02 mm2). The area outside the SRAMs and their halos is 3.29 mm2, and the measured utilization
+is 61.6%. The outline is set again from the placed area at RTL freeze.
 The placement figure of sign-off counts the SRAMs with the cells over the whole core,
-so for the 6.64 mm2 core it reads (2.50 + 1.80) / 6.64 = 65%.
+so for the 6.65 mm2 core it reads (2.50 + 1.80) / 6.65 = 65%.
 
 Planned size at 48 lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~
