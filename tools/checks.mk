@@ -27,7 +27,12 @@ define netlist_run
 endef
 
 # layout netlist and its chains, read from the DEF
-$(LAYOUT_NETLIST): $(CHECK_DEF) $(ROOT)/scripts/def_to_verilog.tcl
+# The netlist is written again whenever CHECK_DEF names another layout or its content changes, because a netlist
+# of an earlier CHECK_DEF can be newer than the DEF now named and would otherwise be kept.
+$(CHECKS)/layout/def.hash: FORCE
+	$(call write_stamp,$(CHECK_DEF),layout netlist)
+
+$(LAYOUT_NETLIST): $(CHECK_DEF) $(CHECKS)/layout/def.hash $(ROOT)/scripts/def_to_verilog.tcl
 	mkdir -p $(dir $@)
 	LEF_FILES="$(CHECK_LEFS)" DEF_FILE=$(CHECK_DEF) NETLIST=$@.new \
 	  openroad -no_init -exit -threads $(CHECK_THREADS) $(ROOT)/scripts/def_to_verilog.tcl > $(dir $@)write.log 2>&1 \
