@@ -231,8 +231,9 @@ floorplan-report:
 	  REVISION_RTL=$(ROOT)/rtl/register_file.sv openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 # landing checks: the sources, benches, coverage and mutants, the unit benches, the placed layout against its
-# targets and the early sign-off of both modes on it, the flow to the gds with its router DRC and slack held to
-# tb/pending, and the routed netlist proved equal to the RTL
+# targets and the early sign-off of both modes on it, the flow to the ECO with the router DRC and antenna violations
+# of its routed stage and of the ECO and the final slack held to tb/pending, and the netlist of the ECO's final
+# layout proved equal to the RTL
 CI_CONFIG := signoff/barbel_pae.toml
 CI_OUT := $(BUILD)/ci
 ci:
@@ -241,15 +242,17 @@ ci:
 	$(MAKE) -f $(ROOT)/Makefile check-floorplan
 	cd $(ROOT) && signoff run $(CI_CONFIG) --early $(PLACED_DEF) --out $(CI_OUT)/early
 	$(MAKE) -f $(ROOT)/Makefile route-check
-	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ROUTED_DEF)
+	$(MAKE) -f $(ROOT)/Makefile equiv-layout CHECK_DEF=$(ECO_DEF)
 
-# router violations of the routed layout and slack of the final one after the ECO, against the pending list
+# router DRC and antenna violations of the routed layout and of the ECO's routing, and slack of the final layout
+# after the ECO, against the pending list
 # ROUTE_BASE names the flow folder of the routed layout when the last stage ran in another
 ROUTE_BASE ?= $(ORFS_WORK)
 ROUTE_DEPS ?= $(BUILD)/stamps/eco.done
 route-check: $(ROUTE_DEPS) $(ROOT)/scripts/route_check.py
 	python3 $(ROOT)/scripts/route_check.py --reports $(ROUTE_BASE)/reports/ihp-sg13g2/barbel_pae/base \
 	  --logs $(ROUTE_BASE)/logs/ihp-sg13g2/barbel_pae/base --final-logs $(ORFS_WORK)/logs/ihp-sg13g2/barbel_pae/eco \
+	  --eco-drc $(ECO_VARIANT_RESULTS)/6_1_fill.drc.rpt --eco-antennas $(ECO_VARIANT_RESULTS)/6_1_fill.antenna.rpt \
 	  --pending $(ROOT)/tb/pending
 
 # the whole sign-off from a clean build: every stage to the gds and the eco, the sign-off command, and the

@@ -68,7 +68,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 
 # the database is written ahead of extraction, which drops the router's patches
-check_antennas
+check_antennas -report_file [file rootname $::env(ECO_ODB)].antenna.rpt
 write_db $::env(ECO_ODB)
 corner_parasitics $rules $spef_base
 report_scenes "after the eco" $scenes

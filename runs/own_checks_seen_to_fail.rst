@@ -20,6 +20,24 @@ at a release run.
    * - route check (``make route-check``)
      - the routed stage's slack before the ECO, read by the first version of the check
      - "FAIL route_setup worst setup slack (ns): -0.226223" (r09)
+   * - route check, router DRC of the ECO's routing (``make route-check``, ``eco_drc``)
+     - a copy of the ECO's DRC report, which is empty, with one Metal1 short planted, against ``tb/pending`` and against
+       a copy of it with an ``eco_drc`` row; the router's report, checked without routing, on a copy of the ECO's database
+       with its 33 antenna diodes removed and one ``sg13g2_nand2_1`` moved by 0.96 um; a copy with a line of another
+       format; a report cut inside a violation; a missing report
+     - "FAIL    eco_drc         router DRC violations of the ECO: 1", exit 1, and with the row "pending eco_drc ...: 1",
+       exit 0; "FAIL ... 166", exit 1; "cannot read 'total violations 0'", "ends inside a violation", "is missing",
+       each exit 1 (release 2.1's final layout as main rebuilds it, md5 101146a394c1fce943190421419c793e)
+   * - route check, antennas after the ECO (``make route-check``, ``eco_antenna``)
+     - a copy of the ECO's antenna report, which is empty, with one violating net planted (``adc_data[11]``, cumulative
+       area ratio 229.61 on Metal5 against 200); the report of ``check_antennas`` on the copy of the ECO's database with
+       its 33 antenna diodes removed; a copy with a line of another format; a missing report
+     - "FAIL    eco_antenna     nets with antenna violations after the ECO: 1", exit 1; "FAIL ... 29", exit 1;
+       "cannot read 'antenna violations 0'", "is missing", each exit 1 (the same layout)
+   * - equivalence of the ECO's final layout (``make equiv-layout CHECK_DEF=build/flow/results/eco_final.def``)
+     - a copy of the final DEF with one gate changed, ``_097086_`` from ``sg13g2_nand2_1`` to ``sg13g2_nor2_1``
+     - not equivalent, with the first difference at the write enable of ``u_partial_sum_store.bank[0].half[0].u_sram``,
+       "equivalence equiv_layout: FAIL", make exit 2; the final DEF itself was then proved equivalent
    * - scan shift (``tests/netlist/scan_shift_tb.sv``)
      - a chain file that gives chain 5 one flop less (948 for 949)
      - "chain 5: edge 947 gives x", "scan shift: 1 of 16 chains do not shift", exit 1 (r10 layout netlist)
@@ -94,4 +112,6 @@ at a release run.
      - "the tie pairs give 0x00020100, 0x00020101 expected", "revision bits: FAIL", exit 1
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
-``make netlist-checks`` builds, with the same options as its rules.
+``make netlist-checks`` builds, with the same options as its rules. The route check runs of the ECO's reports called
+``scripts/route_check.py`` with the arguments of ``make route-check`` and a copied report or pending list in
+``build/faults/route`` in place of the real one.
