@@ -71,8 +71,10 @@ Sample bus
 The front end registers the ADC word, rotates each sample by the carrier phase (interface document, Front end rotation)
 and drives the 64-bit sample bus four core cycles after the ADC port register.
 The bus carries sample k at bits 16k+15..16k with I in the low byte, as at the ADC port, and a valid bit.
-The carrier NCO advances every cycle. ``restart`` from ``acq_control`` is registered with ADC cycle ``S``,
-sets the phase of that word's sample 0 to zero and captures ``CARRIER_FREQ``.
+The carrier NCO advances every cycle. ``restart`` from ``acq_control`` is registered with ADC cycle ``S``.
+On the next edge, as that word enters the angle stage, the registered restart sets the phase of its sample 0 to zero and
+captures ``CARRIER_FREQ``. The word of cycle S-1 leaves the angle stage on that edge, so all four of its samples are rotated with the
+previous frequency.
 
 Lanes and dump chains
 ~~~~~~~~~~~~~~~~~~~~~
@@ -125,8 +127,10 @@ The bus word of ADC cycle ``a`` is on ``bus_data`` in cycle a+4.
      - c0
    * - configuration and ``ACQ_RATE`` captured, ``fe_restart`` and ``acq_abort`` high, ``running`` set
      - c0+1
-   * - start cycle ``S`` (``start_cycle``), front end takes ``CARRIER_FREQ`` with the ADC word of ``S``
+   * - start cycle ``S`` (``start_cycle``), ADC word of ``S`` registered with ``restart``
      - c0+2
+   * - front end's carrier phase cleared and ``CARRIER_FREQ`` taken, with the ADC word of ``S`` in the angle stage
+     - c0+3
    * - ``R(4a)`` on ``ref_phase`` (release 1.0: a+4)
      - a
    * - acquisition NCO phase of ADC cycle ``a``, and its load at a dwell start ``a0`` with ``R(4 a0) - d LANES 2^32``

@@ -46,10 +46,12 @@ module sample_frontend (
     end
   end
 
-  // carrier frequency, taken with restart
+  // carrier frequency, taken on the edge that clears theta
+  // The word before the restart is still in the angle stage on the edge that registers restart, and
+  // keeps the previous frequency.
   clock_gate u_freq_gate (
     .clk         (clk),
-    .enable      (restart),
+    .enable      (restart_q),
     .test_enable (scan_en),
     .gated_clk   (freq_clk)
   );
