@@ -493,12 +493,16 @@ that done, and an access to the other memory does not.
 A CMD write holds ``cmd_valid`` for the ``clk_half`` cycle that starts at the edge registering BVALID. The units take the
 command pulse two core edges after BVALID rises.
 
-The event port holds at most one event of each kind between two ``clk_quarter`` edges. An event raised in the cycle that ends
-at core edge ``k`` enters the queue at the first ``clk_quarter`` edge after ``k``, with the TIMESTAMP count of that edge in its
-word. With an empty queue, ``evt_valid`` is registered 5, 6, 7 or 8 core edges after ``k``, for ``k mod 4`` = 1, 0, 3 and 2.
-A further event of a kind already waiting is dropped and counted in ``EVT_OVERFLOW``. So is a tracking word that finds 8 words in
-the queue after the head has left, which can happen only when both kinds arrive at one edge. TIMESTAMP is 0 after edge 2 and
-counts every ``clk_quarter`` edge.
+The event port holds up to one acquisition event and two tracking events between two ``clk_quarter`` edges, the most that
+the units can raise in four core cycles. An acquisition event follows each search, so two are at least 512 cycles apart.
+The lock detector changes lock only after four counted integrations in a row, and ``TRACK_START`` and ``TRACK_STOP`` clear it,
+so two tracking events within four cycles are a lock set by an integration and its clear by a command.
+An event raised in the cycle that ends at core edge ``k`` enters the queue at the first ``clk_quarter`` edge after ``k``, with the
+TIMESTAMP count of that edge in its word. The events that enter at one edge are queued acquisition first, then tracking in the
+order raised. With an empty queue, ``evt_valid`` is registered 5, 6, 7 or 8 core edges after ``k``, for ``k mod 4`` = 1, 0, 3
+and 2, and the words of the other events of that edge follow one ``clk_quarter`` cycle apart. An event is dropped and counted in
+``EVT_OVERFLOW`` only when it finds 8 words in the queue after the head has left. TIMESTAMP is 0 after edge 2 and counts every
+``clk_quarter`` edge.
 
 Core values that ``clk_half`` and ``clk_quarter`` registers take are held unchanged over the shared edge wherever the order of
 events matters (memory answers, event hand-over, the discriminator), so zero-delay simulation and the hardware agree there.

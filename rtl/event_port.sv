@@ -24,17 +24,17 @@ module event_port (
   logic        track_held;
   logic        acq_caught;
   logic        track_caught;
+  logic        track_second;
   logic [16:0] acq_word;
   logic [16:0] track_word;
+  logic [16:0] track_second_word;
   logic [16:0] acq_caught_word;
   logic [16:0] track_caught_word;
   logic        acq_waiting;
   logic        track_waiting;
   logic        acq_from_catch;
   logic        track_from_catch;
-  logic        acq_missed;
-  logic        track_missed;
-  logic [2:0]  missed;
+  logic        track_to_second;
 
   logic        stamp_running;
   logic [31:0] stamp;
@@ -46,6 +46,8 @@ module event_port (
   logic        track_refused;
   logic        track_enters;
   logic [2:0]  track_slot;
+  logic        second_refused;
+  logic        second_enters;
   logic [3:0]  count_after_send;
   logic [16:0] overflow_sum;
   logic        acq_enters;
@@ -55,15 +57,15 @@ module event_port (
   // What the clk_quarter domain samples here changes only on core edges that are not
   // clk_quarter edges, so zero-delay simulation takes the same words as the hardware.
   // An event raised in the cycle that ends on a clk_quarter edge waits one cycle in the
-  // catch register. One event of each kind waits at a time, and others are counted as lost.
+  // catch register. Up to one acquisition event and two tracking events wait for one edge, the most
+  // that the units can raise in four core cycles.
   assign acq_raise        = acq_event;
   assign track_raise      = track_event;
   assign acq_waiting      = acq_held & ~quarter_taken;
   assign track_waiting    = track_held & ~quarter_taken;
   assign acq_from_catch   = acq_caught & quarter_taken;
   assign track_from_catch = track_caught & quarter_taken;
-  assign acq_missed       = acq_raise & (acq_waiting | acq_from_catch) & ~quarter_rise_next;
-  assign track_missed     = track_raise & (track_waiting | track_from_catch) & ~quarter_rise_next;
+  assign track_to_second  = track_raise & (track_waiting | track_from_catch);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +74,7 @@ module event_port (
       track_held    <= 1'b0;
       acq_caught    <= 1'b0;
       track_caught  <= 1'b0;
-      missed        <= 3'd0;
+      track_second  <= 1'b0;
     end else begin
       quarter_taken <= quarter_rise_next;
       if (quarter_rise_next) begin
@@ -81,11 +83,7 @@ module event_port (
       end else begin
         acq_held   <= acq_waiting | acq_from_catch | acq_raise;
         track_held <= track_waiting | track_from_catch | track_raise;
-        if (quarter_taken) begin
-          missed <= 3'(acq_missed) + 3'(track_missed);
-        end else begin
-          missed <= missed + 3'(acq_missed) + 3'(track_missed);
-        end
+        track_second <= (track_second & ~quarter_taken) | track_to_second;
       end
     end
   end
@@ -109,6 +107,9 @@ module event_port (
       end else if (track_raise && !track_waiting) begin
         track_word <= {lock, track_event_phase};
       end
+      if (track_to_second) begin
+        track_second_word <= {lock, track_event_phase};
+      end
     end
   end
 
@@ -128,7 +129,8 @@ module event_port (
 
   // queue
   // The head leaves for the output register at every edge that finds the queue not empty while
-  // sending is enabled. With sending held off the queue fills, and words that find it full are counted.
+  // sending is enabled. The waiting events enter in order, acquisition first, and those that find the
+  // queue full are counted.
   assign send             = (count != 4'd0) & evt_enable;
   assign count_after_send = count - 4'(send);
   assign acq_enters       = acq_held & (count_after_send != 4'(DEPTH));
@@ -136,6 +138,8 @@ module event_port (
   assign track_enters     = track_held & ((count_after_send + 4'(acq_enters)) < 4'(DEPTH));
   assign track_refused    = track_held & ~track_enters;
   assign track_slot       = tail + 3'(acq_enters);
+  assign second_enters    = track_second & ((count_after_send + 4'(acq_enters)) < 4'(DEPTH - 1));
+  assign second_refused   = track_second & ~second_enters;
 
   always_ff @(posedge clk_quarter or negedge rst_n) begin
     if (!rst_n) begin
@@ -144,8 +148,8 @@ module event_port (
       count <= 4'd0;
     end else begin
       head  <= head + 3'(send);
-      tail  <= tail + 3'(acq_enters) + 3'(track_enters);
-      count <= count_after_send + 4'(acq_enters) + 4'(track_enters);
+      tail  <= tail + 3'(acq_enters) + 3'(track_enters) + 3'(second_enters);
+      count <= count_after_send + 4'(acq_enters) + 4'(track_enters) + 4'(second_enters);
     end
   end
 
@@ -155,6 +159,9 @@ module event_port (
     end
     if (track_enters) begin
       queue[track_slot] <= {track_word, stamp[14:0]};
+    end
+    if (second_enters) begin
+      queue[track_slot + 3'd1] <= {track_second_word, stamp[14:0]};
     end
   end
 
@@ -174,7 +181,7 @@ module event_port (
   end
 
   // lost events
-  assign overflow_sum = {1'b0, overflow} + 17'(missed) + 17'(acq_refused) + 17'(track_refused);
+  assign overflow_sum = {1'b0, overflow} + 17'(acq_refused) + 17'(track_refused) + 17'(second_refused);
 
   always_ff @(posedge clk_quarter or negedge rst_n) begin
     if (!rst_n) begin
