@@ -283,6 +283,9 @@ the SRAM access and the read data register, and the word is in the buffer five c
 After a jump, the first cycle with the hit flag high is 8 cycles after the new indices are first presented (6 when only one word is needed).
 With both victim readers and AXI competing it is at most 12.
 A reader needs the word of its lowest index and the next one, the lowest index being sample 0, or late sample 0 for tracking.
+Its hit flag covers the next word only where an index already lies in it, and the chips are read from the buffer whatever the flag says.
+The aggressor reader's hit flag shows the word of sample 0 alone and a second flag the next word, and the reader
+takes no request while the aggressor holds its indices back (Aggressor timing).
 Each SRAM serves an AXI access that has waited two cycles first, then the acquisition reader, the tracking reader (or the aggressor reader) and a newer AXI access.
 An access is granted within two cycles of its request, and the answer follows four cycles after the grant.
 An AXI write clears the written word from every reader buffer and from every read still in flight.
@@ -297,14 +300,30 @@ The rounding is done as dI = (AMP (s COS10) + (s > 0 ? 128 : 127)) >>> 8, which 
 
 An ``AGG_START`` pulse in core cycle s captures the settings at edge s+1, and the start phase is in the NCO from edge s+5.
 While waiting, the NCO is reloaded every cycle and psi is held at 0.
-If r is the first cycle from s+7 on in which the reader holds the chips of that phase, the word of cycle r is the first valid one,
+The reader fetches nothing for the indices of cycles s+1 to s+3, which come from the NCO phases before edge s+3.
+From edge s+3 the NCO holds the start phase without follow. With follow it holds a phase that differs from it only in the
+step of the lead, which for edges s+3 and s+4 is taken from the tracking rate because the tracked phases are not yet current.
+
+The words of a phase are the word of sample 0 and the next word, or the first alone while sample 0 lies in the first half of
+its word, since the samples then take at least 7 cycles to reach the next word, which the reader has asked for by then.
+The reader's flags in cycle r show the words of the NCO phase of cycle r-2, and in follow mode the phase of cycle r may lie
+elsewhere, so the aggressor compares the word of the phase of cycle r with them.
+If r is the first cycle from s+7 on in which the reader holds the words of that phase, the word of cycle r is the first valid one,
 and ``dac_valid`` first rises in cycle r+5. That is cycle s+12 when the reader already holds the words, and at most s+23 after a refill.
+In follow mode a loop update while the aggressor waits moves the phase by 12 times the change of the step, and where that takes it
+out of the words being fetched, the start waits for its new words too, so ``dac_valid`` can then rise after s+23.
+After the first word the aggressor no longer reads the hit flags, since the next word is fetched while the samples cross the word before it.
 ``psi`` is 0 at sample 0 of that word. ``AGG_AMPLITUDE`` reaches the DAC within 3 cycles.
 An ``AGG_STOP`` pulse in cycle x clears ``dac_valid`` and ``dac_data`` at edge x+1. An ``AGG_START`` while running drops ``dac_valid`` from edge s+1, as for ``AGG_STOP``, until the new first word.
 
 Without follow, A(0) = AGG_CODE_PHASE * 2^32. With follow and tracking running, if d0 is the edge that registers the first valid word,
 A(0) = T(4(d0-12)) + 12 (T(4(d0-13)) - T(4(d0-14))) + AGG_CODE_PHASE * 2^32.
 This equals T(4 d0) + AGG_CODE_PHASE * 2^32, the tracked phase of the ADC word registered on the same edge, unless TR changes within samples 4(d0-14) to 4 d0.
+Before a TRACK_START's load, T is the new loop's phase extrapolated back at its start rate, so A(0) = T(4 d0) + AGG_CODE_PHASE * 2^32 of the new loop.
+A ``TRACK_START`` in cycle t shows in the tracked phase from edge t+6, and the NCO holds the new loop's phase from edge t+9, with the
+lead's step taken from the start rate. A following start therefore holds back the reader's indices of cycles t+2 to t+9, and its first
+valid word is the word of cycle t+11 or later. With ``TRACK_START`` and ``AGG_START`` in one command, ``dac_valid`` rises in cycle s+16 when the
+reader already holds the words, and at most s+23 after a refill.
 While waiting in follow mode, the NCO takes the loop's aggressor rate every cycle, and afterwards on each loop update.
 
 Clocks, resets and modes
@@ -419,7 +438,8 @@ The top (``barbel_pae.sv``) connects the units as follows. Times are core cycles
 Code readers
   ``*_chip_idx[15k+14:15k]`` is chip index k. Acquisition and aggressor indices 0 to 3 are samples 0 to 3.
   Tracking indices 0 to 3 are early, 4 to 7 prompt and 8 to 11 late, each for samples 0 to 3.
-  ``*_chip_bits`` and ``*_chip_hit`` follow the indices by one cycle.
+  ``*_chip_bits`` and ``*_chip_hit`` follow the indices by one cycle, and so does ``agg_next_hit``.
+  The aggressor reader takes no request while ``agg_chip_hold`` is high.
 
 ``code_tracking`` and ``loop_filter``
   ``disc_value`` is registered at core edge 3 of the schedule with ``disc_valid``, which stays high for four core cycles, so one quarter edge takes it.

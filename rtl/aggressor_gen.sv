@@ -10,13 +10,18 @@ module aggressor_gen (
   input  logic        cfg_follow,
   input  logic [47:0] cfg_acq_rate,
   input  logic [47:0] cfg_rate_offset,
+  input  logic        track_start,
+  input  logic        track_stop,
   input  logic        track_running,
   input  logic [47:0] track_phase,
+  input  logic [47:0] track_rate,
   input  logic        rate_valid,
   input  logic [47:0] agg_rate,
   output logic [59:0] chip_idx,
   input  logic [3:0]  chip_bits,
   input  logic        chip_hit,
+  input  logic        next_hit,
+  output logic        chip_hold,
   output logic        running,
   output logic        dac_valid,
   output logic [79:0] dac_data
@@ -44,6 +49,9 @@ module aggressor_gen (
   logic [47:0]        track_step;
   logic [47:0]        phase_lead;
   logic [47:0]        phase_base;
+  logic [2:0]         track_wait;
+  logic               track_load;
+  logic               settled;
 
   logic               waiting;
   logic [2:0]         warm;
@@ -52,11 +60,19 @@ module aggressor_gen (
   logic               nco_live;
   logic               live_idx;
   logic               live_bits;
+  logic               phase_ready;
+  logic               index_ready;
+  logic [8:0]         hit_word;
+  logic [8:0]         start_word;
+  logic               early;
+  logic               words_held;
   logic [4:1]         word_valid;
   logic               rate_valid_q;
   logic               rate_take;
   logic [191:0]       sample_phase;
-  logic [47:0]        unused_phase;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0]        nco_phase;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [47:0]        unused_rate;
 
   logic [31:0]        psi;
@@ -81,7 +97,7 @@ module aggressor_gen (
   assign stop = agg_stop;
   assign start = agg_start && !agg_stop;
 
-  // the only flop on the free clock, it opens the gate for the start edge and closes it after the stop edge
+  // on the free clock, it opens the gate for the start edge and closes it after the stop edge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -135,18 +151,46 @@ module aggressor_gen (
     amplitude <= cfg_amplitude;
   end
 
+  // cycles of a tracking load, counted on the free clock since a load can begin while the aggressor is stopped
+  // The tracked phase jumps at edge t+6 of a TRACK_START in cycle t, and the nco holds the new loop alone from edge t+9.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_wait <= '0;
+    end else if (track_start && !track_stop) begin
+      track_wait <= 3'd7;
+    end else if (track_wait != '0) begin
+      track_wait <= track_wait - 3'd1;
+    end
+  end
+
+  assign track_load = (track_start && !track_stop) || track_wait != '0;
+  assign settled = !(following && track_load);
+
   // a following start is the tracked phase 12 cycles ahead, which with the 5-cycle output pipeline lines the
   // first dac word up with the adc word registered on the same edge
+  // The step between two tracked phases is false across a tracking load and right after the gate opens, so there the
+  // step is taken from the tracking rate, which stays at the start rate from the load to the first loop update.
   always_ff @(posedge gated_clk) begin
     track_phase_q[0] <= track_phase;
     track_phase_q[1] <= track_phase_q[0];
-    track_step <= track_phase_q[0] - track_phase_q[1];
+    track_step <= (track_load || warm <= 3'd1) ? track_rate << 2 : track_phase_q[0] - track_phase_q[1];
     phase_lead <= following ? (track_step << 3) + (track_step << 2) : 48'd0;
     phase_base <= (following ? track_phase_q[0] : 48'd0) + {code_phase, 32'd0};
   end
 
   // start sequence
-  assign release_now = waiting && live_bits && chip_hit;
+  // The hits of cycle r belong to the nco phase of cycle r-2, in word hit_word, and a following start moves the phase
+  // that cycle r releases. That phase must lie in the words held. Its next word may still be on the way while it lies
+  // in the first half of its word, since the samples then take at least 7 cycles to reach the next word, which the
+  // reader has asked for by then.
+  always_ff @(posedge gated_clk) begin
+    hit_word <= chip_idx[14:6];
+  end
+
+  assign start_word = nco_phase[47:39];
+  assign early = !nco_phase[38];
+  assign words_held = start_word == hit_word ? chip_hit && (next_hit || early) : start_word == hit_word + 9'd1 && next_hit && early;
+  assign release_now = waiting && live_bits && nco_live && settled && words_held;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,6 +200,8 @@ module aggressor_gen (
       nco_live <= 1'b0;
       live_idx <= 1'b0;
       live_bits <= 1'b0;
+      phase_ready <= 1'b0;
+      index_ready <= 1'b0;
     end else if (stop) begin
       waiting <= 1'b0;
       warm <= '0;
@@ -163,6 +209,8 @@ module aggressor_gen (
       nco_live <= 1'b0;
       live_idx <= 1'b0;
       live_bits <= 1'b0;
+      phase_ready <= 1'b0;
+      index_ready <= 1'b0;
     end else if (start) begin
       waiting <= 1'b1;
       warm <= 3'd1;
@@ -170,15 +218,22 @@ module aggressor_gen (
       nco_live <= 1'b0;
       live_idx <= 1'b0;
       live_bits <= 1'b0;
+      phase_ready <= 1'b0;
+      index_ready <= 1'b0;
     end else begin
       waiting <= waiting && !release_now;
       warm <= warm + 3'(warm != 3'd4);
       sending <= sending || release_now;
-      nco_live <= nco_live || (waiting && warm == 3'd4);
+      nco_live <= (nco_live || (waiting && warm == 3'd4)) && settled;
       live_idx <= nco_live;
       live_bits <= live_idx;
+      phase_ready <= waiting && warm >= 3'd2 && settled;
+      index_ready <= phase_ready;
     end
   end
+
+  // the reader fetches nothing for the phases that the nco holds before the start phase or across a tracking load
+  assign chip_hold = waiting && !index_ready;
 
   // aggressor code nco, held at the start phase until the reader hits
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -199,7 +254,7 @@ module aggressor_gen (
     .load_phase   (phase_base + phase_lead),
     .rate_we      (waiting || rate_take),
     .rate_in      (following ? agg_rate : start_rate),
-    .phase        (unused_phase),
+    .phase        (nco_phase),
     .sample_phase (sample_phase),
     .rate         (unused_rate)
   );

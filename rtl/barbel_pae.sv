@@ -138,6 +138,8 @@ module barbel_pae #(
   logic [59:0]  agg_chip_idx;
   logic [3:0]   agg_chip_bits;
   logic         agg_chip_hit;
+  logic         agg_next_hit;
+  logic         agg_chip_hold;
 
   // acquisition to the lanes and the store
   logic [3:0]        lane_replica;
@@ -487,6 +489,8 @@ module barbel_pae #(
     .agg_chip_idx  (agg_chip_idx),
     .agg_chip_bits (agg_chip_bits),
     .agg_chip_hit  (agg_chip_hit),
+    .agg_next_hit  (agg_next_hit),
+    .agg_hold      (agg_chip_hold),
     .cm_req        (cm_req),
     .cm_we         (cm_we),
     .cm_sel        (cm_sel),
@@ -564,13 +568,18 @@ module barbel_pae #(
     .cfg_follow      (cfg_ctrl[3]),
     .cfg_acq_rate    (cfg_acq_rate),
     .cfg_rate_offset (cfg_agg_rate_offset),
+    .track_start     (track_start),
+    .track_stop      (track_stop),
     .track_running   (track_running),
     .track_phase     (track_phase),
+    .track_rate      (track_rate_q),
     .rate_valid      (rate_valid),
     .agg_rate        (agg_rate),
     .chip_idx        (agg_chip_idx),
     .chip_bits       (agg_chip_bits),
     .chip_hit        (agg_chip_hit),
+    .next_hit        (agg_next_hit),
+    .chip_hold       (agg_chip_hold),
     .running         (agg_running),
     .dac_valid       (dac_valid),
     .dac_data        (dac_data)

@@ -14,6 +14,8 @@ module code_memory (
   input  logic [59:0]  agg_chip_idx,
   output logic [3:0]   agg_chip_bits,
   output logic         agg_chip_hit,
+  output logic         agg_next_hit,
+  input  logic         agg_hold,
   input  logic         cm_req,
   input  logic         cm_we,
   input  logic [1:0]   cm_sel,
@@ -64,7 +66,8 @@ module code_memory (
   logic        victim_kill;
   logic        aggressor_kill;
 
-  // readers
+  // readers, of which only the aggressor's uses the hit of the next word alone
+  /* verilator lint_off PINCONNECTEMPTY */
   code_reader #(
     .COUNT  (4),
     .LOWEST (0)
@@ -76,6 +79,7 @@ module code_memory (
     .chip_idx    (acq_chip_idx),
     .chip_bits   (acq_chip_bits),
     .chip_hit    (acq_chip_hit),
+    .next_hit    (),
     .fetch_req   (acq_req),
     .fetch_sel   (acq_fetch_sel),
     .fetch_word  (acq_fetch_word),
@@ -84,7 +88,8 @@ module code_memory (
     .fill_data1  (rdata_q[1]),
     .kill        (victim_kill),
     .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr)
+    .kill_word   (cm_addr),
+    .fetch_hold  (1'b0)
   );
 
   // late sample 0 is the lowest tracking index
@@ -99,6 +104,7 @@ module code_memory (
     .chip_idx    (trk_chip_idx),
     .chip_bits   (trk_chip_bits),
     .chip_hit    (trk_chip_hit),
+    .next_hit    (),
     .fetch_req   (trk_req),
     .fetch_sel   (trk_fetch_sel),
     .fetch_word  (trk_fetch_word),
@@ -107,12 +113,15 @@ module code_memory (
     .fill_data1  (rdata_q[1]),
     .kill        (victim_kill),
     .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr)
+    .kill_word   (cm_addr),
+    .fetch_hold  (1'b0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   code_reader #(
-    .COUNT  (4),
-    .LOWEST (0)
+    .COUNT    (4),
+    .LOWEST   (0),
+    .NEXT_HIT (1'b1)
   ) u_agg_reader (
     .clk         (clk),
     .scan_en     (scan_en),
@@ -121,6 +130,7 @@ module code_memory (
     .chip_idx    (agg_chip_idx),
     .chip_bits   (agg_chip_bits),
     .chip_hit    (agg_chip_hit),
+    .next_hit    (agg_next_hit),
     .fetch_req   (agg_req),
     .fetch_sel   (agg_fetch_sel),
     .fetch_word  (agg_fetch_word),
@@ -129,7 +139,8 @@ module code_memory (
     .fill_data1  (rdata_q[3]),
     .kill        (aggressor_kill),
     .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr)
+    .kill_word   (cm_addr),
+    .fetch_hold  (agg_hold)
   );
 
   // axi request waiting for a slot

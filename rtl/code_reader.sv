@@ -1,6 +1,7 @@
 module code_reader #(
   parameter int COUNT = 4,
-  parameter int LOWEST = 0
+  parameter int LOWEST = 0,
+  parameter bit NEXT_HIT = 1'b0
 ) (
   input  logic               clk,
   input  logic               scan_en,
@@ -9,6 +10,7 @@ module code_reader #(
   input  logic [15*COUNT-1:0] chip_idx,
   output logic [COUNT-1:0]   chip_bits,
   output logic               chip_hit,
+  output logic               next_hit,
   output logic               fetch_req,
   output logic               fetch_sel,
   output logic [8:0]         fetch_word,
@@ -17,7 +19,8 @@ module code_reader #(
   input  logic [63:0]        fill_data1,
   input  logic               kill,
   input  logic               kill_sel,
-  input  logic [8:0]         kill_word
+  input  logic [8:0]         kill_word,
+  input  logic               fetch_hold
 );
 
   // the buffer keeps word w in slot w[0], so the two words never share a slot
@@ -74,8 +77,8 @@ module code_reader #(
     end
   end
 
-  // requests, one cycle behind the indices
-  assign fetch_needed = need[0] || need[1];
+  // requests, one cycle behind the indices and none while the unit holds them back
+  assign fetch_needed = (need[0] || need[1]) && !fetch_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,8 +218,21 @@ module code_reader #(
     if (!rst_n) begin
       chip_hit <= 1'b0;
     end else begin
-      chip_hit <= match[base_slot] && slot_valid[base_slot] && (!spans || (match[~base_slot] && slot_valid[~base_slot]));
+      chip_hit <= match[base_slot] && slot_valid[base_slot] && (NEXT_HIT || !spans || (match[~base_slot] && slot_valid[~base_slot]));
     end
+  end
+
+  // with NEXT_HIT the two words have a flag each, for a unit that decides itself when it needs the next one
+  if (NEXT_HIT) begin : next
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        next_hit <= 1'b0;
+      end else begin
+        next_hit <= match[~base_slot] && slot_valid[~base_slot];
+      end
+    end
+  end else begin : no_next
+    assign next_hit = 1'b0;
   end
 
   always_ff @(posedge clk) begin
