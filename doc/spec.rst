@@ -288,7 +288,10 @@ The aggressor reader's hit flag shows the word of sample 0 alone and a second fl
 takes no request while the aggressor holds its indices back (Aggressor timing).
 Each SRAM serves an AXI access that has waited two cycles first, then the acquisition reader, the tracking reader (or the aggressor reader) and a newer AXI access.
 An access is granted within two cycles of its request, and the answer follows four cycles after the grant.
-An AXI write clears the written word from every reader buffer and from every read still in flight.
+An AXI write clears the written word from every reader buffer and from every read still in flight, and the reader fetches it again.
+A word that was in the buffer keeps its old chips there until then, with the hit flag low.
+For the acquisition reader this lasts at most 12 cycles from the grant of the write, and the lanes go on reading the buffer,
+so a replica that the lanes use has the hit flag high except in the 12 cycles after a write to the code memory that acquisition reads.
 
 Aggressor timing
 ~~~~~~~~~~~~~~~~
@@ -439,7 +442,8 @@ Code readers
   ``*_chip_idx[15k+14:15k]`` is chip index k. Acquisition and aggressor indices 0 to 3 are samples 0 to 3.
   Tracking indices 0 to 3 are early, 4 to 7 prompt and 8 to 11 late, each for samples 0 to 3.
   ``*_chip_bits`` and ``*_chip_hit`` follow the indices by one cycle, and so does ``agg_next_hit``.
-  The aggressor reader takes no request while ``agg_chip_hold`` is high.
+  The aggressor reader takes no request while ``agg_chip_hold`` is high. ``acq_code_write`` marks a write granted to the victim
+  memory that acquisition reads, and only the acquisition's check of its hit flag uses it.
 
 ``code_tracking`` and ``loop_filter``
   ``disc_value`` is registered at core edge 3 of the schedule with ``disc_valid``, which stays high for four core cycles, so one quarter edge takes it.

@@ -26,6 +26,7 @@ module acq_control #(
   output logic [59:0]        chip_idx,
   input  logic [3:0]         chip_bits,
   input  logic               chip_hit,
+  input  logic               code_write,
   output logic [3:0]         lane_replica,
   output logic               lane_acc_run,
   output logic               lane_seg_end,
@@ -344,8 +345,16 @@ module acq_control #(
     acq_event_phase <= ref_delay[DELAY-2][47:32] - {5'd0, peak_hyp};
   end
 
-  // the reader refills within the gap, and a search ends within a window
-  assert property (@(posedge clk) disable iff (!rst_n) pipe_need[DELAY-2] |-> chip_hit);
+  // a search ends within a window
   assert property (@(posedge clk) disable iff (!rst_n) window_done |-> !search_busy);
+
+  // The reader refills within the gap. A write clears the written word from the reader, which fetches it again while
+  // the lanes go on with the buffer, so the hit may be low for up to 12 cycles after a write to the code that it reads.
+  /* verilator lint_off TICKCOUNT */
+  assert property (@(posedge clk) disable iff (!rst_n) pipe_need[DELAY-2] && !chip_hit |->
+    $past(code_write, 1) || $past(code_write, 2) || $past(code_write, 3) || $past(code_write, 4) || $past(code_write, 5) ||
+    $past(code_write, 6) || $past(code_write, 7) || $past(code_write, 8) || $past(code_write, 9) || $past(code_write, 10) ||
+    $past(code_write, 11) || $past(code_write, 12));
+  /* verilator lint_on TICKCOUNT */
 
 endmodule

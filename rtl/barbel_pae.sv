@@ -140,6 +140,7 @@ module barbel_pae #(
   logic         agg_chip_hit;
   logic         agg_next_hit;
   logic         agg_chip_hold;
+  logic         acq_code_write;
 
   // acquisition to the lanes and the store
   logic [3:0]        lane_replica;
@@ -387,6 +388,7 @@ module barbel_pae #(
     .chip_idx        (acq_chip_idx),
     .chip_bits       (acq_chip_bits),
     .chip_hit        (acq_chip_hit),
+    .code_write      (acq_code_write),
     .lane_replica    (lane_replica),
     .lane_acc_run    (lane_acc_run),
     .lane_seg_end    (lane_seg_end),
@@ -491,6 +493,7 @@ module barbel_pae #(
     .agg_chip_hit  (agg_chip_hit),
     .agg_next_hit  (agg_next_hit),
     .agg_hold      (agg_chip_hold),
+    .acq_write     (acq_code_write),
     .cm_req        (cm_req),
     .cm_we         (cm_we),
     .cm_sel        (cm_sel),

@@ -16,6 +16,7 @@ module code_memory (
   output logic         agg_chip_hit,
   output logic         agg_next_hit,
   input  logic         agg_hold,
+  output logic         acq_write,
   input  logic         cm_req,
   input  logic         cm_we,
   input  logic [1:0]   cm_sel,
@@ -188,6 +189,9 @@ module code_memory (
   // a write drops the written word from every buffer that holds it
   assign victim_kill = cm_we && (grant_axi[0] || grant_axi[1]);
   assign aggressor_kill = cm_we && (grant_axi[2] || grant_axi[3]);
+
+  // writes to the code that acquisition reads, for its check
+  assign acq_write = victim_kill && cm_sel[0] == acq_sel;
 
   // sram requests
   assign sram_grant = grant_axi | grant_first | grant_second;

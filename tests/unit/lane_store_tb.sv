@@ -116,6 +116,7 @@ module lane_store_tb #(
     .chip_idx        (chip_idx),
     .chip_bits       (chip_bits),
     .chip_hit        (chip_hit),
+    .code_write      (1'b0),
     .lane_replica    (lane_replica),
     .lane_acc_run    (lane_acc_run),
     .lane_seg_end    (lane_seg_end),

@@ -83,6 +83,7 @@ module track_load_tb;
     .chip_idx       (acq_chip_idx),
     .chip_bits      (4'd0),
     .chip_hit       (1'b1),
+    .code_write     (1'b0),
     .lane_replica   (lane_replica),
     .lane_acc_run   (lane_acc_run),
     .lane_seg_end   (lane_seg_end),
