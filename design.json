@@ -76,7 +76,8 @@
       "+test=aggressor",
       "+test=dropped",
       "+test=urgent",
-      "+test=combined"
+      "+test=combined",
+      "+test=agg_start"
     ]
   },
   "spec": "doc/spec.rst",

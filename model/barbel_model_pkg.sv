@@ -675,6 +675,99 @@ package barbel_model_pkg;
     endfunction
   endclass
 
+  // the tracking loop from a TRACK_START on, with integrations of TINT cycles from the quarter edge first_quarter,
+  // and the tracked phase and aggressor rate that its updates give
+  class loop_model;
+    track_model filter;
+    int tint;
+    longint first_quarter;
+    longint next_quarter;
+    longint integrations;
+    longint segment_from[$];
+    phase_t segment_phase[$];
+    phase_t segment_rate[$];
+    longint agg_from[$];
+    phase_t agg_rate[$];
+
+    // T(4(pulse + 2)) is loaded, and T runs at the base rate before the first update, also back before the load
+    function new(longint pulse, phase_t loaded, phase_t base, logic [47:0] rate_offset, int dshift, int k1, int k2,
+                 int integration, longint first_quarter);
+      filter = new();
+      filter.base_rate = base;
+      filter.offset = rate_offset;
+      filter.dshift = dshift;
+      filter.k1 = k1;
+      filter.k2 = k2;
+      filter.clear();
+      tint = integration;
+      this.first_quarter = first_quarter;
+      next_quarter = first_quarter;
+      integrations = 0;
+      segment_from.push_back(4 * (pulse + 2));
+      segment_phase.push_back(loaded);
+      segment_rate.push_back(base);
+      agg_from.push_back(pulse);
+      agg_rate.push_back(filter.agg_rate);
+    endfunction
+
+    function int segment_of(longint position);
+      int found;
+      found = 0;
+      foreach (segment_from[i]) begin
+        if (segment_from[i] <= position) found = i;
+      end
+      return found;
+    endfunction
+
+    function phase_t track(longint position);
+      int i;
+      i = segment_of(position);
+      return segment_phase[i] + phase_t'((position - segment_from[i]) * longint'(segment_rate[i]));
+    endfunction
+
+    // every integration whose ADC cycles are recorded up to last_cycle; an update moves T from sample 4(a_last + 14)
+    // and the aggressor from the DAC word registered at edge a_last + 20
+    function void run(adc_record adc, frontend_model fe, barbel_code code, longint last_cycle);
+      longint sums[6];
+      longint last;
+      longint disc;
+      longint position;
+      while (next_quarter + tint - 6 <= last_cycle) begin
+        last = next_quarter + tint - 6;
+        foreach (sums[i]) sums[i] = 0;
+        for (longint a = next_quarter - 5; a <= last; a++)
+          track_model::cycle_sums(adc, fe, code, a, track(4 * a), segment_rate[segment_of(4 * a)], sums);
+        disc = filter.discriminator(sums[0], sums[1], sums[4], sums[5]);
+        filter.step(disc);
+        position = 4 * (last + 14);
+        segment_phase.push_back(track(position));
+        segment_from.push_back(position);
+        segment_rate.push_back(filter.track_rate);
+        agg_from.push_back(last + 20);
+        agg_rate.push_back(filter.agg_rate);
+        next_quarter += tint;
+        integrations++;
+      end
+    endfunction
+
+    // A(0) of a following aggressor whose first valid word is registered at edge first_edge
+    function phase_t agg_start(longint first_edge, logic [15:0] code_phase);
+      phase_t step;
+      step = track(4 * (first_edge - 13)) - track(4 * (first_edge - 14));
+      return track(4 * (first_edge - 12)) + phase_t'(12 * step) + (phase_t'(code_phase) << 32);
+    endfunction
+
+    // AR of the DAC word registered at edge at_edge
+    function phase_t agg_rate_at(longint at_edge);
+      phase_t rate;
+      rate = agg_rate[0];
+      foreach (agg_from[i]) begin
+        if (agg_from[i] <= at_edge) rate = agg_rate[i];
+      end
+      return rate;
+    endfunction
+  endclass
+
   // aggressor output samples
 
   class agg_model;

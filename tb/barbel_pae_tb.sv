@@ -209,7 +209,7 @@ module barbel_pae_tb;
 
   // ADC stimulus
 
-  typedef enum {ADC_ZERO, ADC_SIGNAL, ADC_CONSTANT} adc_mode_t;
+  typedef enum {ADC_ZERO, ADC_SIGNAL, ADC_CONSTANT, ADC_RANDOM} adc_mode_t;
 
   adc_record adc_log = new();
   acq_model gen_acq;
@@ -310,6 +310,9 @@ module barbel_pae_tb;
     end else if (adc_mode == ADC_CONSTANT) begin
       adc_valid <= 1'b1;
       adc_data <= constant_word;
+    end else if (adc_mode == ADC_RANDOM) begin
+      adc_valid <= 1'b1;
+      adc_data <= next_random();
     end else begin
       adc_valid <= 1'b1;
       adc_data <= '0;
@@ -838,6 +841,7 @@ module barbel_pae_tb;
       "track": run_track();
       "aggressor": run_aggressor();
       "dropped": run_dropped();
+      "agg_start": run_agg_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

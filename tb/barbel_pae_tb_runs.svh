@@ -1057,3 +1057,352 @@
     end
     adc_mode = ADC_ZERO;
   endtask
+
+
+  // aggressor starts against the words that the reader holds
+
+  localparam logic [31:0] START_FREQ = 32'h0130_0000;
+  localparam int START_AMPLITUDE = 8'h80;
+  localparam logic [8:0] STALE_WORD[2] = '{9'h042, 9'h105};
+  localparam logic [47:0] FOLLOW_OFFSET = 48'hFFFF_FFF0_0000;
+
+  int agg_starts = 0;
+
+  // s = 1 - 2 chip_a(A(m)) in every word from the first valid one to the last, the first at s+12 to s+23
+  // (s+12 exactly where the reader holds the words); a start without a loop has A(0) = AGG_CODE_PHASE * 2^32
+  task automatic check_agg_words(input string what, input longint pulse, input longint last, input int memory,
+                                 input loop_model loop, input logic [15:0] code_phase, input phase_t rate, input bit held,
+                                 output phase_t phase);
+    longint first;
+    longint low;
+    logic [31:0] psi;
+    logic [19:0] seen;
+    logic [19:0] expected;
+    bit chip;
+    longint m;
+    int bad;
+    string first_miss;
+    agg_starts++;
+    phase = 'x;
+    low = pulse + 1;
+    while (low <= last && dac_log_valid[low]) low++;
+    first = first_valid_edge(low, pulse + 40);
+    if (first < 0 || first > last) begin
+      fail($sformatf("%s: no dac_valid from s+2 to s+40", what));
+      return;
+    end
+    if (low > pulse + 2) fail($sformatf("%s: dac_valid still high at s+%0d after the start", what, low - pulse - 1));
+    if (first < pulse + 12 || first > pulse + 23)
+      fail($sformatf("%s: dac_valid first high at s+%0d, outside s+12 to s+23", what, first - pulse));
+    else if (held && first != pulse + 12)
+      fail($sformatf("%s: dac_valid first high at s+%0d with the words held, expected s+12", what, first - pulse));
+    phase = (loop != null) ? loop.agg_start(first, code_phase) : phase_t'(code_phase) << 32;
+    bad = 0;
+    first_miss = "";
+    for (longint e = first; e <= last; e++) begin
+      if (!dac_log_valid[e]) begin
+        fail($sformatf("%s: dac_valid low at s+%0d, before the stop", what, e - pulse));
+        return;
+      end
+      for (int k = 0; k < 4; k++) begin
+        m = 4 * (e - first) + k;
+        chip = codes[memory].chip_at(phase);
+        psi = 32'(m * longint'(START_FREQ));
+        seen = dac_sample(e, k);
+        expected = agg_model::sample_value(chip, psi, START_AMPLITUDE);
+        if (seen !== expected) begin
+          bad++;
+          if (bad == 1)
+            first_miss = $sformatf("DAC word %0d sample %0d (m=%0d) %s chip %h (word %h bit %0d of memory %0d)", e - first, k,
+                                   m, seen === agg_model::sample_value(!chip, psi, START_AMPLITUDE) ?
+                                   "carries the inverse of" : "does not carry", phase[47:33], phase[47:39], phase[38:33],
+                                   memory);
+        end
+        phase = phase + ((loop != null) ? loop.agg_rate_at(e) : rate);
+      end
+    end
+    if (bad > 0)
+      fail($sformatf("%s: first word at s+%0d, %s, %0d samples differ in all", what, first - pulse, first_miss, bad));
+  endtask
+
+  task automatic agg_settings(input int memory, input bit follow, input phase_t acq_rate, input logic [15:0] code_phase);
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, memory == 3, follow, 1'b0));
+    reg_write(REG_ACQ_RATE_LO, acq_rate[31:0]);
+    reg_write(REG_ACQ_RATE_HI, {16'h0, acq_rate[47:32]});
+    reg_write(REG_AGG_CODE_PHASE, {16'h0, code_phase});
+  endtask
+
+  task automatic agg_run(input string what, input int memory, input logic [15:0] half_chip, input phase_t acq_rate,
+                         input bit held, input int cycles);
+    phase_t end_phase;
+    agg_run_to(what, memory, half_chip, acq_rate, held, cycles, end_phase);
+  endtask
+
+  task automatic agg_run_to(input string what, input int memory, input logic [15:0] half_chip, input phase_t acq_rate,
+                            input bit held, input int cycles, output phase_t end_phase);
+    longint pulse;
+    agg_settings(memory, 1'b0, acq_rate, half_chip);
+    command(CMD_AGG_START);
+    pulse = pulse_of(last_response_edge);
+    wait_cycles(cycles);
+    command(CMD_AGG_STOP);
+    wait_cycles(4);
+    check_agg_words(what, pulse, pulse_of(last_response_edge), memory, null, half_chip,
+                    agg_model::open_loop_rate(acq_rate, FOLLOW_OFFSET), held, end_phase);
+  endtask
+
+  // rate 0 leaves the reader holding the word of half_chip and the next
+  task automatic agg_park(input int memory, input logic [15:0] half_chip);
+    agg_run($sformatf("park at %h on memory %0d", half_chip, memory), memory, half_chip, '0, 1'b0, 40);
+  endtask
+
+  // a run at the nominal rate from words_below words below, stopped with the reader in the middle of the given word,
+  // so that the captured phase lies in another word than the held ones
+  task automatic agg_park_running(input int memory, input logic [8:0] word, input int words_below);
+    logic [15:0] half_chip;
+    phase_t end_phase;
+    half_chip = {word - 9'(words_below), 7'h40};
+    agg_park(memory, half_chip);
+    agg_run_to($sformatf("run from %h on memory %0d", half_chip, memory), memory, half_chip, phase_t'(NOMINAL_RATE), 1'b1,
+               32 * words_below - 2, end_phase);
+    if (end_phase[47:39] !== word)
+      fail($sformatf("the run from %h ends in word %h, not in word %h", half_chip, end_phase[47:39], word));
+  endtask
+
+  // rst_n alone, with the logs indexed by the cycle count started again
+  task automatic core_reset();
+    @(negedge clk_core);
+    rst_n = 1'b0;
+    repeat (12) @(negedge clk_core);
+    dac_log_valid.delete();
+    dac_log_data.delete();
+    adc_log = new();
+    rst_n = 1'b1;
+    wait_until(16);
+  endtask
+
+  // following starts: their checks wait for the loop that the final TRACK_RATE picks
+  string follow_what[$];
+  longint follow_pulse[$];
+  longint follow_last[$];
+  logic [15:0] follow_phase[$];
+
+  task automatic follow_start(input string what, input logic [15:0] code_phase, inout bit running);
+    longint pulse;
+    reg_write(REG_AGG_CODE_PHASE, {16'h0, code_phase});
+    command(CMD_AGG_START);
+    pulse = pulse_of(last_response_edge);
+    if (running) follow_last.push_back(pulse);
+    follow_what.push_back(what);
+    follow_pulse.push_back(pulse);
+    follow_phase.push_back(code_phase);
+    running = 1'b1;
+  endtask
+
+  task automatic follow_stop(inout bit running);
+    if (running) begin
+      command(CMD_AGG_STOP);
+      follow_last.push_back(pulse_of(last_response_edge));
+    end
+    running = 1'b0;
+  endtask
+
+  // The first integration that counts starts at a quarter edge a few cycles after the load, which the
+  // bench cannot see, so each candidate is run and the one whose TR fits TRACK_RATE is taken.
+  task automatic fit_loop(input string what, input longint pulse, input phase_t loaded, input phase_t base,
+                          input logic [47:0] rate_offset, input int dshift, input int k1, input int k2, input int tint,
+                          input phase_t read_rate, output loop_model fitted);
+    loop_model loop;
+    int fits;
+    longint first_quarter;
+    fitted = null;
+    fits = 0;
+    first_quarter = pulse + 4 + (2 - (pulse + 4) % 4 + 4) % 4;
+    for (longint q = first_quarter; q < first_quarter + 40; q += 4) begin
+      loop = new(pulse, loaded, base, rate_offset, dshift, k1, k2, tint, q);
+      loop.run(adc_log, fe, codes[0], cycle - 1);
+      if (loop.filter.track_rate == read_rate) begin
+        fits++;
+        if (fitted == null) fitted = loop;
+        note($sformatf("%s: integrations from edge s+%0d give TRACK_RATE %h after %0d updates", what, q - pulse, read_rate,
+                       loop.integrations));
+      end
+    end
+    if (fits != 1) begin
+      fail($sformatf("%s: %0d integration grids give TRACK_RATE %h", what, fits, read_rate));
+      fitted = null;
+    end
+  endtask
+
+  task automatic read_track_rate(output phase_t rate);
+    logic [31:0] low;
+    logic [31:0] high;
+    reg_read(REG_TRACK_RATE_LO, low);
+    reg_read(REG_TRACK_RATE_HI, high);
+    rate = {high[15:0], low};
+  endtask
+
+  // tracking from ACQ_START with TRACK_START, so that T(4S) = (ACQ_CODE_PHASE - h) * 2^32
+  task automatic follow_loop_start(input logic [15:0] code_phase, input phase_t rate, input int hyp, input logic [31:0] shape,
+                                   input int tint, output longint pulse, output phase_t loaded);
+    reg_write(REG_ACQ_CODE_PHASE, {16'h0, code_phase});
+    reg_write(REG_ACQ_RATE_LO, rate[31:0]);
+    reg_write(REG_ACQ_RATE_HI, {16'h0, rate[47:32]});
+    reg_write(REG_TRACK_HYP, 32'(hyp));
+    reg_write(REG_LOOP_SHAPE, shape);
+    reg_write(REG_TINT, 32'(tint));
+    command(CMD_ACQ_START | CMD_TRACK_START);
+    pulse = pulse_of(last_response_edge);
+    fe.restart(pulse + 2, 32'h0);
+    loaded = phase_t'(code_phase - 16'(hyp)) << 32;
+    command(CMD_ACQ_STOP);
+  endtask
+
+  // aggressor starts beside the held words, first after rst_n, on the other memory, following a loop whose rate steps,
+  // and with TRACK_START in the same command
+  task automatic run_agg_start();
+    barbel_code code;
+    logic [15:0] half_chip;
+    logic [63:0] draw;
+    longint pulse;
+    longint next_pulse;
+    phase_t loaded;
+    phase_t rate;
+    phase_t read_rate;
+    loop_model loop;
+    bit running;
+    int hyp;
+    longint acq_pulse;
+    phase_t end_phase;
+
+    // memory 3 is the inverse of memory 2, and word w + 2 the inverse of word w where a stale word is sought
+    code = barbel_code::lfsr(32'h4A21, 4);
+    foreach (STALE_WORD[i]) code.words[STALE_WORD[i] + 2] = ~code.words[STALE_WORD[i]];
+    load_code(2, code);
+    code = new();
+    foreach (code.words[w]) code.words[w] = ~codes[2].words[w];
+    load_code(3, code);
+    load_code(0, barbel_code::lfsr(32'h0D15, 7));
+    reg_write(REG_CARRIER_FREQ, 32'h0);
+    reg_write(REG_AGG_FREQ, START_FREQ);
+    reg_write(REG_AGG_AMPLITUDE, 32'(START_AMPLITUDE));
+    reg_write(REG_AGG_OFFSET_LO, FOLLOW_OFFSET[31:0]);
+    reg_write(REG_AGG_OFFSET_HI, {16'h0, FOLLOW_OFFSET[47:32]});
+    reg_write(REG_LOCK_THRESHOLD, 32'hFFFF_FFFF);
+
+    // first start after rst_n: the idle reader refills the words of its last indices (word w and the next) from
+    // memory 2, and the start lies near the end of the upper one
+    for (int w = 0; w < 3; w++) begin
+      agg_park_running(2, 9'(w), 6);
+      core_reset();
+      half_chip = 16'(128 * (w + 2) - 5);
+      agg_run($sformatf("first start after rst_n at %h, stopped in word %0d", half_chip, w), 2, half_chip,
+              phase_t'(NOMINAL_RATE), 1'b0, 60);
+    end
+
+    // words held: the start needs the parked word and the next
+    foreach (STALE_WORD[i]) begin
+      agg_park(2, {STALE_WORD[i], 7'h20});
+      agg_run($sformatf("held, start at %h", {STALE_WORD[i], 7'h7C}), 2, {STALE_WORD[i], 7'h7C}, phase_t'(NOMINAL_RATE),
+              1'b1, 60);
+    end
+
+    // the first word in the held upper word and the second in the word after, whose slot holds the word two below
+    foreach (STALE_WORD[i]) begin
+      for (int j = 1; j <= 9; j++) begin
+        half_chip = 16'(128 * (int'(STALE_WORD[i]) + 2) - j);
+        agg_park_running(2, STALE_WORD[i], 6);
+        agg_run($sformatf("stopped in word %h, start at %h", STALE_WORD[i], half_chip), 2, half_chip,
+                phase_t'(NOMINAL_RATE), 1'b0, 60);
+      end
+    end
+
+    // another memory: the held words belong to the memory of the stop
+    for (int below = 1; below <= 6; below += 5) begin
+      agg_park_running(2, 9'h036, below);
+      agg_run($sformatf("stopped in word 036 of memory 2 after %0d words, start on memory 3 at 1B7C", below), 3, 16'h1B7C,
+              phase_t'(NOMINAL_RATE), 1'b0, 60);
+      agg_park_running(3, 9'h014, below);
+      agg_run($sformatf("stopped in word 014 of memory 3 after %0d words, start on memory 2 at 0A7D", below), 2, 16'h0A7D,
+              phase_t'(NOMINAL_RATE), 1'b0, 60);
+    end
+    agg_park(3, 16'h1B40);
+    agg_run("parked on memory 3, start on memory 3 at 1B7C", 3, 16'h1B7C, phase_t'(NOMINAL_RATE), 1'b1, 60);
+
+    // following a loop whose rate jumps between its clamps at each update, with starts at random times and phases,
+    // some while running; zero input at the end holds TR for the fit
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0));
+    for (int r = 0; r < 2; r++) begin
+      int k1;
+      k1 = (r == 0) ? 32 : 41;
+      draw = next_random();
+      hyp = int'(draw[10:0]);
+      rate = phase_t'(NOMINAL_RATE);
+      adc_mode = ADC_RANDOM;
+      follow_loop_start(draw[31:16], rate, hyp, {10'h0, 6'd0, 2'b0, 6'(k1), 2'b0, 6'd4}, 8, pulse, loaded);
+      follow_what.delete();
+      follow_pulse.delete();
+      follow_last.delete();
+      follow_phase.delete();
+      running = 1'b0;
+      wait_cycles(24);
+      for (int i = 0; i < 14; i++) begin
+        draw = next_random();
+        wait_cycles(int'(draw[20:16]));
+        follow_start($sformatf("follow with K1 %0d, start %0d at %h", k1, i, draw[15:0]), draw[15:0], running);
+        wait_cycles(30 + int'(draw[25:21]));
+        if (draw[26]) follow_stop(running);
+      end
+      follow_stop(running);
+      adc_mode = ADC_ZERO;
+      wait_cycles(120);
+      read_track_rate(read_rate);
+      command(CMD_TRACK_STOP);
+      fit_loop($sformatf("follow with K1 %0d", k1), pulse, loaded, rate, FOLLOW_OFFSET, 4, k1, 0, 8, read_rate, loop);
+      if (loop != null) begin
+        note($sformatf("follow with K1 %0d: %0d updates, %0d starts", k1, loop.integrations, follow_pulse.size()));
+        foreach (follow_pulse[i])
+          check_agg_words(follow_what[i], follow_pulse[i], follow_last[i], 2, loop, follow_phase[i], '0, 1'b0, end_phase);
+      end
+    end
+
+    // TRACK_START and AGG_START in one command, with the aggressor stopped or running: the new loop's phase,
+    // extrapolated back at its start rate, gives A(0)
+    rate = phase_t'(48'h1_2345_6789);
+    adc_mode = ADC_ZERO;
+    follow_loop_start(16'h3000, rate, 0, 32'h0004_080C, 64, pulse, loaded);
+    acq_pulse = pulse;
+    loop = new(pulse, loaded, rate, FOLLOW_OFFSET, 12, 8, 4, 64, pulse + 100);
+    running = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      draw = next_random();
+      hyp = int'(draw[42:32]);
+      reg_write(REG_TRACK_HYP, 32'(hyp));
+      reg_write(REG_TINT, 32'(64 + 4 * (draw[3:0] % 16)));
+      if (draw[43]) begin
+        reg_write(REG_AGG_CODE_PHASE, {16'h0, draw[63:48]});
+        command(CMD_AGG_START);
+        pulse = pulse_of(last_response_edge);
+        running = 1'b1;
+      end
+      reg_write(REG_AGG_CODE_PHASE, {16'h0, draw[31:16]});
+      wait_cycles(40 + int'(draw[50:44]));
+      command(CMD_TRACK_START | CMD_AGG_START);
+      next_pulse = pulse_of(last_response_edge);
+      wait_cycles(2);
+      if (running)
+        check_agg_words($sformatf("follow start %0d at %h before TRACK_START with AGG_START", i, draw[63:48]), pulse,
+                        next_pulse, 2, loop, draw[63:48], '0, 1'b0, end_phase);
+      loaded = (phase_t'(16'h3000 - 16'(hyp)) << 32) + phase_t'(4 * (next_pulse - acq_pulse) * longint'(rate));
+      loop = new(next_pulse, loaded, rate, FOLLOW_OFFSET, 12, 8, 4, 64, next_pulse + 100);
+      wait_cycles(60);
+      command(CMD_AGG_STOP);
+      wait_cycles(4);
+      check_agg_words($sformatf("TRACK_START with AGG_START %0d, h=%0d at %h", i, hyp, draw[31:16]), next_pulse,
+                      pulse_of(last_response_edge), 2, loop, draw[31:16], '0, 1'b0, end_phase);
+      running = 1'b0;
+    end
+    command(CMD_TRACK_STOP);
+    note($sformatf("%0d aggressor starts checked", agg_starts));
+  endtask
+
