@@ -77,7 +77,8 @@
       "+test=dropped",
       "+test=urgent",
       "+test=combined",
-      "+test=agg_start"
+      "+test=agg_start",
+      "+test=track_restart"
     ]
   },
   "spec": "doc/spec.rst",

@@ -842,6 +842,7 @@ module barbel_pae_tb;
       "aggressor": run_aggressor();
       "dropped": run_dropped();
       "agg_start": run_agg_start();
+      "track_restart": run_track_restart();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

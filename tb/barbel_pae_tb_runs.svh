@@ -1406,3 +1406,178 @@
     note($sformatf("%0d aggressor starts checked", agg_starts));
   endtask
 
+  // commands that meet a running tracking loop
+
+  localparam logic [15:0] RESTART_PHASE = 16'h1234;
+  localparam phase_t RESTART_RATE = phase_t'(48'h1_0001_2345);
+
+  function automatic phase_t reference_at(longint start, logic [15:0] code_phase, phase_t rate, longint position);
+    return phase_t'((longint'(code_phase) <<< 32) + (position - 4 * start) * longint'(rate));
+  endfunction
+
+  task automatic acquisition_start(input logic [31:0] freq, output longint start);
+    logic [31:0] value;
+    reg_write(REG_CARRIER_FREQ, freq);
+    command(CMD_ACQ_START);
+    start = pulse_of(last_response_edge) + 2;
+    reg_read(REG_ACQ_START_CYCLE, value);
+    if (longint'(value) != start) fail($sformatf("ACQ_START_CYCLE %0d, the command's pulse gives %0d", value, start));
+    fe.restart(start, freq);
+  endtask
+
+  // An ACQ_START with a new CARRIER_FREQ while tracking runs on random input: word S-1 keeps the old S and F in
+  // all four samples. Zero input after each part holds TR, so that TRACK_RATE is read exactly.
+  task automatic restart_round(input string what, input logic [31:0] old_freq, input logic [31:0] new_freq,
+                               input int hyp);
+    longint old_start;
+    longint start;
+    longint pulse;
+    phase_t loaded;
+    phase_t read_rate;
+    loop_model loop;
+    loop_model other;
+    frontend_model other_fe;
+
+    acquisition_start(old_freq, old_start);
+    reg_write(REG_TRACK_HYP, 32'(hyp));
+    command(CMD_TRACK_START);
+    pulse = pulse_of(last_response_edge);
+    loaded = reference_at(old_start, RESTART_PHASE, RESTART_RATE, 4 * (pulse + 2)) - (phase_t'(hyp) << 32);
+    adc_mode = ADC_RANDOM;
+    wait_cycles(200);
+    adc_mode = ADC_ZERO;
+    wait_cycles(100);
+    read_track_rate(read_rate);
+    fit_loop(what, pulse, loaded, RESTART_RATE, '0, 13, 10, 2, 8, read_rate, loop);
+    if (loop == null) return;
+
+    adc_mode = ADC_RANDOM;
+    wait_cycles(60);
+    acquisition_start(new_freq, start);
+    wait_cycles(60);
+    adc_mode = ADC_ZERO;
+    wait_cycles(100);
+    read_track_rate(read_rate);
+
+    // the same loop with word S-1 rotated as if the new acquisition had started one cycle earlier
+    other_fe = new();
+    foreach (fe.restart_cycle[i])
+      other_fe.restart(fe.restart_cycle[i] - (fe.restart_cycle[i] == start), fe.restart_freq[i]);
+    other = new(pulse, loaded, RESTART_RATE, '0, 13, 10, 2, 8, loop.first_quarter);
+    loop.run(adc_log, fe, codes[0], cycle - 1);
+    other.run(adc_log, other_fe, codes[0], cycle - 1);
+    if (old_freq != new_freq && other.filter.track_rate == loop.filter.track_rate)
+      fail($sformatf("%s: the random words do not tell the rotation of word S-1 apart", what));
+    if (read_rate !== loop.filter.track_rate)
+      fail($sformatf("%s: TRACK_RATE %h after ACQ_START (S=%0d, CARRIER_FREQ %h to %h), the model gives %h", what, read_rate,
+                     start, old_freq, new_freq, loop.filter.track_rate));
+    else
+      note($sformatf("%s: TRACK_RATE %h after ACQ_START at S=%0d, %0d updates", what, read_rate, start, loop.integrations));
+    command(CMD_TRACK_STOP);
+  endtask
+
+  // One tracking event for each lock change, in order. At rate 0 on a constant input, T stays at
+  // (ACQ_CODE_PHASE - h) * 2^32 and lock is set after the fourth integration that counts; the clearing command
+  // is swept across that update, and for TRACK_START the loop locks again before TRACK_STOP.
+  task automatic lock_try(input string what, input logic [31:0] clearing, input int quarter, input int delay,
+                          input logic [15:0] phase);
+    logic [31:0] value;
+    longint words_before;
+    longint start_pulse;
+    longint clear_pulse;
+    int count;
+    string seen;
+    bit bad;
+    logic [31:0] overflow;
+    reg_read(REG_EVT_OVERFLOW, overflow);
+    words_before = evt_words;
+
+    // the start pulse lands on either half of the clk_quarter cycle, which moves the lock update by two cycles
+    do @(negedge clk_core); while (cycle % 4 != quarter);
+    command(CMD_TRACK_START);
+    start_pulse = pulse_of(last_response_edge);
+    wait_cycles(delay);
+    command(clearing);
+    clear_pulse = pulse_of(last_response_edge);
+    if (clearing == CMD_TRACK_START) begin
+      wait_cycles(100);
+      command(CMD_TRACK_STOP);
+    end
+    wait_cycles(60);
+    reg_read(REG_STATUS, value);
+    if (value[4] !== 1'b0) fail($sformatf("%s: lock set after TRACK_STOP, STATUS %h", what, value));
+    count = int'(evt_words - words_before);
+    seen = "";
+    bad = 1'b0;
+    for (longint n = words_before; n < evt_words; n++) begin
+      seen = {seen, event_lock(evt_log_word[n]) ? "1" : "0"};
+      bad |= event_lock(evt_log_word[n]) != ((n - words_before) % 2 == 0);
+      if (event_phase(evt_log_word[n]) !== phase)
+        fail($sformatf("%s: event word %h carries phase %h, T gives %h", what, evt_log_word[n],
+                       event_phase(evt_log_word[n]), phase));
+      if (n > words_before && event_time(evt_log_word[n]) < event_time(evt_log_word[n - 1]))
+        fail($sformatf("%s: event word %h sent after one with a later timestamp, %h", what, evt_log_word[n],
+                       evt_log_word[n - 1]));
+    end
+    if (clearing == CMD_TRACK_START) bad |= count != 2 && count != 4;
+    else bad |= count != 0 && count != 2;
+    if (bad)
+      fail($sformatf("%s: event words give lock %s for a clear at s+%0d, one word for each change expected (%s)", what,
+                     seen, clear_pulse - start_pulse, clearing == CMD_TRACK_START ? "10 or 1010" : "none or 10"));
+    reg_read(REG_EVT_OVERFLOW, value);
+    if (value !== overflow)
+      fail($sformatf("%s: EVT_OVERFLOW from %0d to %0d with the queue never full, clear at s+%0d", what, overflow, value,
+                     clear_pulse - start_pulse));
+  endtask
+
+  // ACQ_START with a new CARRIER_FREQ while tracking runs, and TRACK_STOP or TRACK_START beside a lock change
+  task automatic run_track_restart();
+    int hyp;
+    longint start;
+    logic [63:0] draw;
+    logic [15:0] half_chip;
+
+    load_code(0, barbel_code::lfsr(32'h6B01, 14));
+    load_code(1, barbel_code::lfsr(32'h00C7, 1));
+    reg_write(REG_CTRL, ctrl_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b0));
+    reg_write(REG_ACQ_CODE_PHASE, {16'h0, RESTART_PHASE});
+    reg_write(REG_ACQ_RATE_LO, RESTART_RATE[31:0]);
+    reg_write(REG_ACQ_RATE_HI, {16'h0, RESTART_RATE[47:32]});
+    reg_write(REG_ACQ_WINDOWS, 32'h0);
+    reg_write(REG_TINT, 32'd8);
+    reg_write(REG_LOOP_SHAPE, {10'h0, 6'd2, 2'b0, 6'd10, 2'b0, 6'd13});
+    reg_write(REG_LOCK_THRESHOLD, 32'hFFFF_FFFF);
+
+    // front end restarts: CARRIER_FREQ unchanged, then changed
+    restart_round("same CARRIER_FREQ", 32'h0123_4567, 32'h0123_4567, 77);
+    for (int i = 0; i < 3; i++) begin
+      draw = next_random();
+      restart_round($sformatf("new CARRIER_FREQ %0d", i), draw[31:0], draw[63:32], int'(draw[42:32]));
+    end
+    command(CMD_ACQ_STOP);
+
+    // lock events: rate 0 on a constant input
+    hyp = 5;
+    half_chip = 16'h2A40;
+    constant_word = {4{8'h00, 8'h40}};
+    adc_mode = ADC_CONSTANT;
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1));
+    reg_write(REG_CARRIER_FREQ, 32'h0);
+    reg_write(REG_ACQ_CODE_PHASE, {16'h0, half_chip});
+    reg_write(REG_ACQ_RATE_LO, 32'h0);
+    reg_write(REG_ACQ_RATE_HI, 32'h0);
+    reg_write(REG_TRACK_HYP, 32'(hyp));
+    reg_write(REG_LOCK_THRESHOLD, 32'h0);
+    acquisition_start(32'h0, start);
+    command(CMD_ACQ_STOP);
+    for (int quarter = 0; quarter < 4; quarter += 2) begin
+      for (int delay = 20; delay < 64; delay += 2) begin
+        lock_try($sformatf("TRACK_STOP %0d cycles after TRACK_START", delay), CMD_TRACK_STOP, quarter, delay,
+                 half_chip - 16'(hyp));
+        lock_try($sformatf("TRACK_START %0d cycles after TRACK_START", delay), CMD_TRACK_START, quarter, delay,
+                 half_chip - 16'(hyp));
+      end
+    end
+    adc_mode = ADC_ZERO;
+  endtask
+
