@@ -36,6 +36,7 @@ include $(ROOT)/tools/checks.mk
 include $(ROOT)/tools/unit.mk
 include $(ROOT)/tools/gates.mk
 include $(ROOT)/tools/metal.mk
+include $(ROOT)/tools/bench.mk
 VIEWS_CLOCK_REPORT := $(BUILD)/views/barbel_pae_clock_latency.rpt
 include $(ROOT)/flow/views.mk
 include $(ROOT)/flow/releases.mk
