@@ -78,7 +78,8 @@
       "+test=urgent",
       "+test=combined",
       "+test=agg_start",
-      "+test=track_restart"
+      "+test=track_restart",
+      "+test=code_write"
     ]
   },
   "spec": "doc/spec.rst",

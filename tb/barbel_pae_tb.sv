@@ -843,6 +843,7 @@ module barbel_pae_tb;
       "dropped": run_dropped();
       "agg_start": run_agg_start();
       "track_restart": run_track_restart();
+      "code_write": run_code_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

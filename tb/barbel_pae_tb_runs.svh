@@ -1581,3 +1581,62 @@
     adc_mode = ADC_ZERO;
   endtask
 
+  // AXI writes to the victim word that the acquisition reader holds, one in each dwell at a moving place, with the
+  // word's own data, so that the window's results and store stay exact
+
+  task automatic run_code_write();
+    acq_model model;
+    logic [31:0] value;
+    logic [1:0] resp;
+    int bad_words;
+    bit dwell_ok[];
+    longint at;
+    longint ahead;
+    int dwell;
+    int word;
+    int half;
+    phase_t phase;
+
+    load_code(0, barbel_code::lfsr(32'h3A0F, 7));
+    model = new(lanes);
+    model.code = codes[0];
+    model.seg = 128;
+    model.coh = 1;
+    model.ncoh = 1;
+    model.eshift = 14;
+    model.threshold = 6000;
+    model.code_phase = 16'h0C35;
+    model.rate = phase_t'(NOMINAL_RATE);
+    victim_hyp = '{lanes + 5, 1000};
+    victim_amp_i = '{26, -12};
+    victim_amp_q = '{-8, 22};
+    noise_amp = 5;
+    configure_acquisition(model, 32'h0051_0000, 1, ctrl_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b0));
+    adc_mode = ADC_SIGNAL;
+    start_acquisition(model, 32'h0051_0000);
+
+    // the word of lane 0's replica ten cycles after the write's handshake, which the reader holds when the write lands
+    for (int d = 1; d < dwells; d++) begin
+      wait_until(model.dwell_start(0, d) + (53 * d) % model.dwell_length() - 10);
+      at = cycle + 4;
+      ahead = at + 10;
+      dwell = int'((ahead - model.start) / model.dwell_length());
+      if (dwell >= dwells) break;
+      phase = model.reference(4 * ahead) - (phase_t'(dwell * lanes) << 32);
+      word = int'(phase[47:39]);
+      half = d % 2;
+      note($sformatf("dwell %0d: write of victim memory 0 word %h half %0d, lane 0's word at c+10", d, 9'(word), half));
+      axi_write(CODE_BASE + 16'(8 * word + 4 * half), codes[0].half_word(2 * word + half), 4'hF, resp);
+      if (resp !== RESP_OKAY) fail($sformatf("dwell %0d: write to victim word %h answered %b", d, 9'(word), resp));
+      note($sformatf("dwell %0d: write taken at edge %0d, %0d cycles into dwell %0d", d, last_request_edge,
+                     last_request_edge - model.dwell_start(0, dwell), dwell));
+    end
+
+    wait_result(1, 3 * model.window_length());
+    adc_mode = ADC_ZERO;
+    model.run_window(0, adc_log, fe);
+    check_results(model, 1);
+    check_store(model, 0, HYPOTHESES, bad_words, dwell_ok);
+    reg_read(REG_STATUS, value);
+    if (value[0] !== 1'b0 || value[2] !== 1'b1) fail($sformatf("STATUS %h after the window", value));
+  endtask
