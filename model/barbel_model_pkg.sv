@@ -757,6 +757,15 @@ package barbel_model_pkg;
       return track(4 * (first_edge - 12)) + phase_t'(12 * step) + (phase_t'(code_phase) << 32);
     endfunction
 
+    // whether a loop update changes AR for a word registered from edge from_edge to edge to_edge; a following start
+    // that waits through one may come after s+23
+    function bit rate_changed(longint from_edge, longint to_edge);
+      foreach (agg_from[i]) begin
+        if (i > 0 && agg_from[i] > from_edge && agg_from[i] <= to_edge && agg_rate[i] != agg_rate[i - 1]) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
     // AR of the DAC word registered at edge at_edge
     function phase_t agg_rate_at(longint at_edge);
       phase_t rate;
