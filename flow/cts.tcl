@@ -268,6 +268,105 @@ for {set pass 0} {$pass < 2} {incr pass} {
   }
 }
 
+# leaves fed across the middle sram rows
+# The tree builder can put a few flops of one logic band under a parent in the other band, so that the
+# wire into their leaf buffer runs through a channel between the middle srams. In run r43 six flops of the
+# tracking reader stood 0.15 ns behind every other flop of the core clock for that reason, which took its
+# skew to 0.634 ns. Such a leaf buffer takes its input from the nearest net of its parent's level in its
+# own band, under the same gate or root, where that net keeps within the fanout limit.
+proc branch_root {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return [expr {$driver eq "" ? "" : [[$driver getInst] getName]}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set sram_ys {}
+set sram_x0 {}
+set sram_x1 {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend sram_ys [$box yMin] [$box yMax]
+    lappend sram_x0 [$box xMin]
+    lappend sram_x1 [$box xMax]
+  }
+}
+set sram_ys [lsort -integer -unique $sram_ys]
+set middle_low [lindex $sram_ys 2]
+set middle_high [lindex $sram_ys end-2]
+set columns_x0 [tcl::mathfunc::min {*}$sram_x0]
+set columns_x1 [tcl::mathfunc::max {*}$sram_x1]
+set sram_span [list $middle_low $middle_high $columns_x0 $columns_x1]
+proc band_of {x y span} {
+  lassign $span low high x0 x1
+  if {$x < $x0 || $x > $x1} {
+    return end
+  }
+  expr {$y < $low ? "south" : $y > $high ? "north" : "middle"}
+}
+
+set leaf_parents {}
+foreach name [dict keys $leaves] {
+  set driver [driver_of [$block findNet $name]]
+  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set parent [[[$driver getInst] findITerm A] getNet]
+  set parent_driver [driver_of $parent]
+  if {$parent_driver ne "" && [string match sg13g2_buf* [[[$parent_driver getInst] getMaster] getName]]} {
+    dict set leaf_parents [$parent getName] 1
+  }
+}
+set moved 0
+dict for {name values} $leaves {
+  set driver [driver_of [$block findNet $name]]
+  if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set leaf_buffer [$driver getInst]
+  set input [$leaf_buffer findITerm A]
+  set parent [$input getNet]
+  if {![dict exists $leaf_parents [$parent getName]]} {
+    continue
+  }
+  lassign [$leaf_buffer getLocation] x y
+  lassign [[[driver_of $parent] getInst] getLocation] px py
+  set band [band_of $x $y $sram_span]
+  set parent_band [band_of $px $py $sram_span]
+  if {$band ni {south north} || $parent_band ni {south north} || $band eq $parent_band} {
+    continue
+  }
+  set root [branch_root $parent]
+  set best ""
+  set best_distance 0
+  foreach candidate [dict keys $leaf_parents] {
+    set net [$block findNet $candidate]
+    lassign [[[driver_of $net] getInst] getLocation] cx cy
+    if {[band_of $cx $cy $sram_span] ne $band || [input_loads $net] >= 8 || [branch_root $net] ne $root} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  $input disconnect
+  $input connect $best
+  estimate_parasitics -placement
+  puts "leaf [$leaf_buffer getName] ($band band) moved from [$parent getName] ($parent_band band) to [$best getName],\
+    [format %.0f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away"
+  incr moved
+}
+puts "leaves fed across the middle srams: $moved moved"
+
 # srams clocked ahead of their read registers
 # The read data goes straight into registers, and the macro's clock-to-output is most of the cycle,
 # so each sram clock pin is moved up the tree, a buffer at a time, until it leads its registers by
