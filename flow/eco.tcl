@@ -56,6 +56,36 @@ repair_design -slew_margin 15 -cap_margin 15
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 
+# sram read data buffers
+# The macro's clock-to-output takes most of the cycle, and sign-off's setup slack at a read register came out
+# 0.10 ns below this session's (run r44: -0.002 ns at stored_word[17], behind a sg13g2_buf_2 on the read data net
+# that drove 108 fF, with 0.36 ns of slew at the register). A buffer of drive 1 or 2 on a read data net whose
+# slack here is under 0.15 ns becomes a sg13g2_buf_4. A wider repair margin for the whole design moved far more
+# cells and left 13 endpoints failing in sign-off (run r45).
+set read_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set read_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set buffer [$load getInst]
+      if {[$load getIoType] ne "INPUT" || [[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
+        continue
+      }
+      if {[get_property [get_pins [$buffer getName]/X] slack_max] < 0.15} {
+        $buffer swapMaster $read_buffer
+        incr read_buffers
+      }
+    }
+  }
+}
+puts "sram read data buffers made sg13g2_buf_4: $read_buffers"
+
 # capacitance and slew again, since the setup repair's new buffers are sized for delay
 # (run r17: fourteen rebuffer cells drove up to 374 fF against the 300 fF limit at the slow corner)
 repair_design -slew_margin 15 -cap_margin 15
