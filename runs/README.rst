@@ -408,8 +408,62 @@ the units were being written, at 128 lanes.
      - as r37
      - as r37
      - "release 2.1 final DEF: md5 101146a394c1fce943190421419c793e, as released", 12 minutes
+   * - r42 main-bench runs of four faults at the ports
+     - ac19405 and 1ad7dcf
+     - sign-off's bench check and the simulator, release 2.1's RTL and the mended RTL
+     - not run
+     - not run
+     - not run
+     - --
+     - --
+     - agg_start, track_restart and code_write fail on release 2.1 (19, 11 errors, assertion stop) and pass mended; bench 16 of 16
+   * - r43 first layout of the mended RTL
+     - 6787b43's RTL and flow
+     - empty build folder: GDS after ECO, clock check
+     - +0.119 (flow)
+     - 0
+     - +0.102 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - 110,567 cells; core clock skew 0.634 ns at the slow corner, over the 0.6 ns limit
+   * - r44 leaf across the middle SRAM rows moved
+     - d3eb941's flow
+     - from the clock tree: GDS after ECO, clock check, sign-off slack, electrical, corners
+     - -0.002 (sign-off, 1 endpoint)
+     - -0.002
+     - +0.026 (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - core clock skew 0.433 ns slow, 0.190 ns fast
+   * - r45 ECO setup margin 0.15 ns
+     - r44 with the margin changed
+     - ECO: sign-off slack, electrical, corners
+     - -0.083 (sign-off, 13 endpoints)
+     - -0.480
+     - +0.065 (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - dropped
+   * - r46 SRAM read data buffers sized up in the ECO
+     - 4cf10cd's flow
+     - ECO: sign-off slack, electrical, corners, clock check
+     - +0.003 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - 70 buffers made sg13g2_buf_4; slack 42 of 42, electrical 19 of 19, corners 12 of 12; skew 0.434 ns slow, 0.191 ns fast
+   * - r47 record run of main with the mends
+     - 4cf10cd
+     - every stage from synthesis: GDS after ECO, sign-off with --record, own checks, views
+     - +0.003 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - as r46 (the same DEF)
+     - 0 router, 0 antenna; every deck rule, extra ones included, no marker
+     - 112.46 mW; SIGNOFF PASS barbel_pae, 29 checks; own checks 7 of 8, gate-check fails 2 of 7 runs against release 1.1's function
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
-``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, runs r29 to r35 in ``r29_clock_skew.rst``, run r36 in ``r36_record21.rst``, run r37 in ``r37_release21.rst``, run r38 in ``r38_metal_trial.rst``, and run r39 in ``r39_control_reset_select.rst``. Run r40 is recorded in the integration manual (View check), and run r41 in the release notes (Rebuilding a release). The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
+``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, runs r29 to r35 in ``r29_clock_skew.rst``, run r36 in ``r36_record21.rst``, run r37 in ``r37_release21.rst``, run r38 in ``r38_metal_trial.rst``, run r39 in ``r39_control_reset_select.rst``, run r42 in ``r42_port_faults.rst``, and runs r43 to r47 in ``r43_mended_layout.rst``. Run r40 is recorded in the integration manual (View check), and run r41 in the release notes (Rebuilding a release). The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
