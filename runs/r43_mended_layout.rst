@@ -94,7 +94,11 @@ Output of ``make signoff`` (its check lines and last lines):
 The gate check's log gives "runs: 5 passed, 2 failed" and "gates: 129 passed, 0 failed". Its runs ``track`` and ``aggressor``
 differ from the outputs of release 1.1's function, its reference for the sources before gating, at checkpoints 9 and 8.
 With the front-end and event-port mends alone, before the aggressor mend, the check passed all seven runs, so the difference
-is the aggressor mend's. The check is left as it is and listed as failing.
+is the aggressor mend's. A scratch copy of the check's output monitor that also printed each change of ``dac_valid`` and each
+event word, run on both trees, showed where: in ``aggressor`` the 16 starts' first ``dac_valid`` came up to 2 cycles later or
+1 cycle earlier than release 1.1's (3 the same), and in ``track`` the one start came 2 cycles earlier, while every stop and every
+event word fell on the same cycle. The mend releases the first word only on the words of its phase and fetches no word for
+stray start phases, so these moves are its own. The check is left as it is and listed as failing.
 
 .. list-table::
    :header-rows: 1
