@@ -381,6 +381,7 @@ the units were being written, at 128 lanes.
      - 2 nets rerouted
      - 0 router, 0 antenna; base layers the same as r36's; the pairs give 0x0002_0101; sign-off frozen, routing, antenna,
        lvs, timing and DRC (590 rules, no marker) pass in a scratch configuration
+     - as r36
    * - r39 control-bench case reset_select for mutant 108
      - c85cc4b
      - sign-off bench and mutants only
