@@ -59,32 +59,42 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 # sram read data buffers
 # The macro's clock-to-output takes most of the cycle, and sign-off's setup slack at a read register came out
 # 0.10 ns below this session's (run r44: -0.002 ns at stored_word[17], behind a sg13g2_buf_2 on the read data net
-# that drove 108 fF, with 0.36 ns of slew at the register). A buffer of drive 1 or 2 on a read data net whose
-# slack here is under 0.15 ns becomes a sg13g2_buf_4. A wider repair margin for the whole design moved far more
-# cells and left 13 endpoints failing in sign-off (run r45).
-set read_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+# that drove 108 fF, with 0.36 ns of slew at the register). Every buffer or inverter of drive 1 or 2 between a
+# read data pin and the first other cell, whose slack here is under 0.15 ns, takes drive 4. A wider repair margin
+# for the whole design moved far more cells and left 13 endpoints failing in sign-off (run r45), and the rule on
+# the first buffer alone left +0.003 ns behind an inverter pair and a sg13g2_buf_1 (run r47).
 set read_buffers 0
+set read_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend read_nets [$iterm getNet]
+    }
+  }
+}
+while {[llength $read_nets] > 0} {
+  set net [lindex $read_nets 0]
+  set read_nets [lrange $read_nets 1 end]
+  foreach load [$net getITerms] {
+    set cell [$load getInst]
+    if {[$load getIoType] ne "INPUT" || ![regexp {^sg13g2_(buf|inv)_([0-9]+)$} [[$cell getMaster] getName] -> kind drive]} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set buffer [$load getInst]
-      if {[$load getIoType] ne "INPUT" || [[$buffer getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2}} {
-        continue
-      }
-      if {[get_property [get_pins [$buffer getName]/X] slack_max] < 0.15} {
-        $buffer swapMaster $read_buffer
-        incr read_buffers
+    if {$drive <= 2 && [get_property [get_pins [$cell getName]/[expr {$kind eq "buf" ? "X" : "Y"}]] slack_max] < 0.15} {
+      $cell swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+      incr read_buffers
+    }
+    foreach pin [$cell getITerms] {
+      if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+        lappend read_nets [$pin getNet]
       }
     }
   }
 }
-puts "sram read data buffers made sg13g2_buf_4: $read_buffers"
+puts "sram read data buffers and inverters made drive 4: $read_buffers"
 
 # capacitance and slew again, since the setup repair's new buffers are sized for delay
 # (run r17: fourteen rebuffer cells drove up to 374 fF against the 300 fF limit at the slow corner)
