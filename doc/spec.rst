@@ -1073,10 +1073,12 @@ Verification of the gates
 
 The locked top-level testbench judges the function unchanged. A gate that never closes changes no function, so a bench beside
 it checks each gate (``make gate-check``): in seven runs of the locked bench, with idle stretches and traffic, every gate
-must be closed in some cycles and open in some, with no glitch and no unknown edge. The same runs are repeated on the sources before gating
-(commit 4a91873, the 1.1 function), and every output of the block must be equal in every cycle, so that an enable that is 1
-one cycle late or early shows as a difference even where the locked bench's own checks would not see it. A gate forced open
-is no reference, because a register whose hold the gate took over (rule 2) then loads in every cycle.
+must be closed in some cycles and open in some, with no glitch and no unknown edge. The same runs are repeated on the sources before gating,
+and every output of the block must be equal in every cycle, so that an enable that is 1 one cycle late or early shows as a
+difference even where the locked bench's own checks would not see it. The sources before gating are release 1.1's sources
+(commit 4a91873) with the functional mends made after release 2.1 ported onto them without clock gates
+(``tests/gates/reference_mends.patch``, one section for each mend). A gate forced open is no reference, because a register
+whose hold the gate took over (rule 2) then loads in every cycle.
 
 Release 1.1: functional ECO
 ---------------------------

@@ -110,6 +110,13 @@ at a release run.
    * - revision bits of a final layout (``make revision-bits``)
      - run r36's final DEF with 0x0002_0101 expected
      - "the tie pairs give 0x00020100, 0x00020101 expected", "revision bits: FAIL", exit 1
+   * - clock-gate bench, reference with the mends (``make gate-check``)
+     - the reference patch without its aggressor section, so that the reference keeps release 1.1's aggressor start
+       (``GATE_REFERENCE_PATCH`` set to a copy); a copy of the patch with one context line of ``code_reader`` changed
+     - "FAIL run track: outputs differ at checkpoint 9", "FAIL run aggressor: outputs differ at checkpoint 8", "runs: 5
+       passed, 2 failed", make exit 2 (the same hashes as run r47 against release 1.1); "1 out of 5 hunks FAILED" and
+       "... does not apply to commit 4a91873...", make exit 2 before any run. Copies without the front-end or the event-port
+       section pass all seven runs, since no run of release 1.1's bench meets those two faults
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules. The route check runs of the ECO's reports called
