@@ -129,6 +129,7 @@ module barbel_pae_tb;
   // run control and error log
 
   string test_name;
+  int follow_starts = 0;
   int errors = 0;
   int printed_errors = 0;
   real period_ns;
@@ -804,6 +805,7 @@ module barbel_pae_tb;
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("follow_starts=%d", follow_starts));
     #1;
     fork
       wait (params_known);
@@ -814,6 +816,7 @@ module barbel_pae_tb;
         "saturate": watchdog_cycles = 200000 + longint'(dwells) * 20000;
         "saturate_lane": watchdog_cycles = 150000 + longint'(dwells) * 19000;
         "workload": watchdog_cycles = 300000 + longint'(dwells) * 2400;
+        "agg_start": watchdog_cycles = 200000 + longint'(dwells) * 2000 + longint'(follow_starts) * 3000;
         default: watchdog_cycles = 200000 + longint'(dwells) * 2000;
       endcase
       wait_until(watchdog_cycles);

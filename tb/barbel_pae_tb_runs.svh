@@ -1068,6 +1068,13 @@
 
   int agg_starts = 0;
 
+  // what check_agg_words saw of its last start, -1 where it stopped before the figure
+  longint seen_delay;
+  bit seen_changed;
+  int seen_bad;
+  phase_t seen_phase;
+  phase_t seen_rate;
+
   // s = 1 - 2 chip_a(A(m)) in every word from the first valid one to the last, the first at s+12 to s+23
   // (s+12 exactly where the reader holds the words); a start without a loop has A(0) = AGG_CODE_PHASE * 2^32
   task automatic check_agg_words(input string what, input longint pulse, input longint last, input int memory,
@@ -1084,6 +1091,11 @@
     string first_miss;
     agg_starts++;
     phase = 'x;
+    seen_delay = -1;
+    seen_changed = 1'b0;
+    seen_bad = -1;
+    seen_phase = 'x;
+    seen_rate = 'x;
     low = pulse + 1;
     while (low <= last && dac_log_valid[low]) low++;
     first = first_valid_edge(low, pulse + 40);
@@ -1097,6 +1109,10 @@
     else if (held && first != pulse + 12)
       fail($sformatf("%s: dac_valid first high at s+%0d with the words held, expected s+12", what, first - pulse));
     phase = (loop != null) ? loop.agg_start(first, code_phase) : phase_t'(code_phase) << 32;
+    seen_delay = first - pulse;
+    seen_changed = loop != null && loop.rate_changed(pulse, first - 5);
+    seen_phase = phase;
+    seen_rate = (loop != null) ? loop.agg_rate_at(first) : rate;
     bad = 0;
     first_miss = "";
     for (longint e = first; e <= last; e++) begin
@@ -1121,6 +1137,7 @@
         phase = phase + ((loop != null) ? loop.agg_rate_at(e) : rate);
       end
     end
+    seen_bad = bad;
     if (bad > 0)
       fail($sformatf("%s: first word at s+%0d, %s, %0d samples differ in all", what, first - pulse, first_miss, bad));
   endtask
@@ -1186,17 +1203,56 @@
   longint follow_pulse[$];
   longint follow_last[$];
   logic [15:0] follow_phase[$];
+  string follow_competed[$];
 
-  task automatic follow_start(input string what, input logic [15:0] code_phase, inout bit running);
+  // With read_beside, a read of the aggressor memory is presented with the command's write, and the slave serves it
+  // right after the write.
+  task automatic follow_start(input string what, input logic [15:0] code_phase, input bit read_beside, inout bit running);
     longint pulse;
+    longint response;
+    longint asked;
+    string competed;
     reg_write(REG_AGG_CODE_PHASE, {16'h0, code_phase});
-    command(CMD_AGG_START);
-    pulse = pulse_of(last_response_edge);
+    if (read_beside) begin
+      fork
+        begin
+          command(CMD_AGG_START);
+          response = last_response_edge;
+        end
+        code_read(asked);
+      join
+    end else begin
+      command(CMD_AGG_START);
+      response = last_response_edge;
+    end
+    pulse = pulse_of(response);
     if (running) follow_last.push_back(pulse);
     follow_what.push_back(what);
     follow_pulse.push_back(pulse);
     follow_phase.push_back(code_phase);
+    competed = "";
+    if (read_beside) competed = {", AXI read addresses taken at ", edge_name(asked, pulse)};
+    follow_competed.push_back(competed);
     running = 1'b1;
+  endtask
+
+  function automatic string edge_name(input longint at_edge, input longint pulse);
+    return (at_edge < pulse) ? $sformatf("s-%0d", pulse - at_edge) : $sformatf("s+%0d", at_edge - pulse);
+  endfunction
+
+  // a random half word of aggressor memory 0, noted by the edge that takes its address
+  task automatic code_read(output longint asked);
+    logic [63:0] draw;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [15:0] address;
+    draw = next_random();
+    address = CODE_BASE + 16'h2000 + 16'(4 * draw[9:0]);
+    axi_read(address, value, resp);
+    asked = last_request_edge;
+    if (resp !== RESP_OKAY || value !== codes[2].half_word(int'(draw[9:0])))
+      fail($sformatf("read of %h beside a following start gives %h answered %b, expected %h", address, value, resp,
+                     codes[2].half_word(int'(draw[9:0]))));
   endtask
 
   task automatic follow_stop(inout bit running);
@@ -1263,17 +1319,6 @@
   task automatic run_agg_start();
     barbel_code code;
     logic [15:0] half_chip;
-    logic [63:0] draw;
-    longint pulse;
-    longint next_pulse;
-    phase_t loaded;
-    phase_t rate;
-    phase_t read_rate;
-    loop_model loop;
-    bit running;
-    int hyp;
-    longint acq_pulse;
-    phase_t end_phase;
 
     // memory 3 is the inverse of memory 2, and word w + 2 the inverse of word w where a stale word is sought
     code = barbel_code::lfsr(32'h4A21, 4);
@@ -1330,51 +1375,105 @@
     agg_run("parked on memory 3, start on memory 3 at 1B7C", 3, 16'h1B7C, phase_t'(NOMINAL_RATE), 1'b1, 60);
 
     // following a loop whose rate jumps between its clamps at each update, with starts at random times and phases,
-    // some while running; zero input at the end holds TR for the fit
+    // some while running
     reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0));
-    for (int r = 0; r < 2; r++) begin
-      int k1;
-      k1 = (r == 0) ? 32 : 41;
+    follow_round("follow with K1 32", "", 8, 4, 32, 0, 14);
+    follow_round("follow with K1 41", "", 8, 4, 41, 0, 14);
+    track_with_agg_starts("", 8);
+    if (follow_starts > 0) measure_follow_starts();
+    note($sformatf("%0d aggressor starts checked", agg_starts));
+  endtask
+
+  // starts at random times and phases, some while running, and with reads of the aggressor memory where asked
+  task automatic follow_series(input string label, input int starts, input bit reads);
+    logic [63:0] draw;
+    bit running;
+    follow_what.delete();
+    follow_pulse.delete();
+    follow_last.delete();
+    follow_phase.delete();
+    follow_competed.delete();
+    running = 1'b0;
+    wait_cycles(24);
+    for (int i = 0; i < starts; i++) begin
       draw = next_random();
-      hyp = int'(draw[10:0]);
-      rate = phase_t'(NOMINAL_RATE);
-      adc_mode = ADC_RANDOM;
-      follow_loop_start(draw[31:16], rate, hyp, {10'h0, 6'd0, 2'b0, 6'(k1), 2'b0, 6'd4}, 8, pulse, loaded);
-      follow_what.delete();
-      follow_pulse.delete();
-      follow_last.delete();
-      follow_phase.delete();
-      running = 1'b0;
-      wait_cycles(24);
-      for (int i = 0; i < 14; i++) begin
-        draw = next_random();
-        wait_cycles(int'(draw[20:16]));
-        follow_start($sformatf("follow with K1 %0d, start %0d at %h", k1, i, draw[15:0]), draw[15:0], running);
-        wait_cycles(30 + int'(draw[25:21]));
-        if (draw[26]) follow_stop(running);
-      end
-      follow_stop(running);
-      adc_mode = ADC_ZERO;
-      wait_cycles(120);
-      read_track_rate(read_rate);
-      command(CMD_TRACK_STOP);
-      fit_loop($sformatf("follow with K1 %0d", k1), pulse, loaded, rate, FOLLOW_OFFSET, 4, k1, 0, 8, read_rate, loop);
-      if (loop != null) begin
-        note($sformatf("follow with K1 %0d: %0d updates, %0d starts", k1, loop.integrations, follow_pulse.size()));
-        foreach (follow_pulse[i])
-          check_agg_words(follow_what[i], follow_pulse[i], follow_last[i], 2, loop, follow_phase[i], '0, 1'b0, end_phase);
+      wait_cycles(int'(draw[20:16]));
+      follow_start($sformatf("%s, start %0d at %h", label, i, draw[15:0]), draw[15:0], reads, running);
+      if (reads) code_reads(follow_pulse[i], follow_pulse[i] + 31 + int'(draw[25:21]), int'(draw[29:27]));
+      else wait_cycles(30 + int'(draw[25:21]));
+      if (draw[26]) follow_stop(running);
+    end
+    follow_stop(running);
+  endtask
+
+  // further reads of the aggressor memory until the given edge
+  task automatic code_reads(input longint pulse, input longint last_edge, input int delay);
+    longint asked;
+    string edges;
+    wait_cycles(delay);
+    edges = "";
+    while (cycle < last_edge) begin
+      code_read(asked);
+      edges = {edges, " ", edge_name(asked, pulse)};
+    end
+    follow_competed[follow_competed.size() - 1] = {follow_competed[follow_competed.size() - 1], edges};
+  endtask
+
+  // A loop on random input from a random phase and hypothesis, checked against the loop that TRACK_RATE picks once
+  // zero input holds it.
+  task automatic follow_round(input string label, input string condition, input int tint, input int dshift, input int k1,
+                              input int k2, input int starts);
+    logic [63:0] draw;
+    longint pulse;
+    phase_t loaded;
+    phase_t rate;
+    phase_t read_rate;
+    phase_t end_phase;
+    loop_model loop;
+    draw = next_random();
+    rate = phase_t'(NOMINAL_RATE);
+    adc_mode = ADC_RANDOM;
+    follow_loop_start(draw[31:16], rate, int'(draw[10:0]), {10'h0, 6'(k2), 2'b0, 6'(k1), 2'b0, 6'(dshift)}, tint, pulse,
+                      loaded);
+    follow_series(label, starts, 1'b0);
+
+    // TR holds once the update of the first integration of zero input alone has landed, up to two TINT and the
+    // loop's latency after the switch
+    adc_mode = ADC_ZERO;
+    wait_cycles(104 + 2 * tint);
+    read_track_rate(read_rate);
+    command(CMD_TRACK_STOP);
+    fit_loop(label, pulse, loaded, rate, FOLLOW_OFFSET, dshift, k1, k2, tint, read_rate, loop);
+    if (loop != null) begin
+      note($sformatf("%s: %0d updates, %0d starts", label, loop.integrations, follow_pulse.size()));
+      foreach (follow_pulse[i]) begin
+        check_agg_words(follow_what[i], follow_pulse[i], follow_last[i], 2, loop, follow_phase[i], '0, 1'b0, end_phase);
+        if (condition != "") record_follow(condition, follow_what[i], follow_pulse[i], follow_competed[i]);
       end
     end
+  endtask
 
-    // TRACK_START and AGG_START in one command, with the aggressor stopped or running: the new loop's phase,
-    // extrapolated back at its start rate, gives A(0)
+  // TRACK_START and AGG_START in one command, with the aggressor stopped or running: the new loop's phase,
+  // extrapolated back at its start rate, gives A(0)
+  task automatic track_with_agg_starts(input string condition, input int count);
+    logic [63:0] draw;
+    longint pulse;
+    longint next_pulse;
+    longint acq_pulse;
+    phase_t loaded;
+    phase_t rate;
+    phase_t end_phase;
+    loop_model loop;
+    bit running;
+    int hyp;
+    string what;
     rate = phase_t'(48'h1_2345_6789);
     adc_mode = ADC_ZERO;
     follow_loop_start(16'h3000, rate, 0, 32'h0004_080C, 64, pulse, loaded);
     acq_pulse = pulse;
     loop = new(pulse, loaded, rate, FOLLOW_OFFSET, 12, 8, 4, 64, pulse + 100);
     running = 1'b0;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < count; i++) begin
       draw = next_random();
       hyp = int'(draw[42:32]);
       reg_write(REG_TRACK_HYP, 32'(hyp));
@@ -1390,20 +1489,178 @@
       command(CMD_TRACK_START | CMD_AGG_START);
       next_pulse = pulse_of(last_response_edge);
       wait_cycles(2);
-      if (running)
-        check_agg_words($sformatf("follow start %0d at %h before TRACK_START with AGG_START", i, draw[63:48]), pulse,
-                        next_pulse, 2, loop, draw[63:48], '0, 1'b0, end_phase);
+      if (running) begin
+        what = $sformatf("follow start %0d at %h before TRACK_START with AGG_START", i, draw[63:48]);
+        check_agg_words(what, pulse, next_pulse, 2, loop, draw[63:48], '0, 1'b0, end_phase);
+        if (condition != "") record_follow(condition, what, pulse, "");
+      end
       loaded = (phase_t'(16'h3000 - 16'(hyp)) << 32) + phase_t'(4 * (next_pulse - acq_pulse) * longint'(rate));
       loop = new(next_pulse, loaded, rate, FOLLOW_OFFSET, 12, 8, 4, 64, next_pulse + 100);
       wait_cycles(60);
       command(CMD_AGG_STOP);
       wait_cycles(4);
-      check_agg_words($sformatf("TRACK_START with AGG_START %0d, h=%0d at %h", i, hyp, draw[31:16]), next_pulse,
-                      pulse_of(last_response_edge), 2, loop, draw[31:16], '0, 1'b0, end_phase);
+      what = $sformatf("TRACK_START with AGG_START %0d, h=%0d at %h", i, hyp, draw[31:16]);
+      check_agg_words(what, next_pulse, pulse_of(last_response_edge), 2, loop, draw[31:16], '0, 1'b0, end_phase);
+      if (condition != "") record_follow(condition, what, next_pulse, "");
       running = 1'b0;
     end
     command(CMD_TRACK_STOP);
-    note($sformatf("%0d aggressor starts checked", agg_starts));
+  endtask
+
+  // A steady rate near the clamp: with zero input TR holds and with the longest TINT no update comes, so the starts
+  // follow the loop at its start rate. Acquisition can run beside them on victim memory 0, and the aggressor memory can
+  // be read over AXI, the only other requester of its SRAM.
+  task automatic steady_round(input string label, input string condition, input phase_t rate, input bit acquire,
+                              input bit reads, input int starts);
+    logic [63:0] draw;
+    longint pulse;
+    phase_t loaded;
+    phase_t read_rate;
+    phase_t end_phase;
+    loop_model loop;
+    string beside;
+    beside = "";
+    if (acquire) beside = ", acquisition on victim memory 0";
+    draw = next_random();
+    adc_mode = ADC_ZERO;
+    follow_loop_start(draw[31:16], rate, int'(draw[10:0]), 32'h0002_0810, 16380, pulse, loaded);
+    if (acquire) begin
+      reg_write(REG_ACQ_WINDOWS, 32'h0);
+      command(CMD_ACQ_START);
+    end
+    follow_series(label, starts, reads);
+    if (acquire) begin
+      command(CMD_ACQ_STOP);
+      reg_write(REG_ACQ_WINDOWS, 32'h1);
+    end
+    read_track_rate(read_rate);
+    command(CMD_TRACK_STOP);
+    if (read_rate !== rate) fail($sformatf("%s: TRACK_RATE %h after zero input, start rate %h", label, read_rate, rate));
+    loop = new(pulse, loaded, rate, FOLLOW_OFFSET, 16, 8, 2, 16380, cycle + 1000000);
+    foreach (follow_pulse[i]) begin
+      check_agg_words(follow_what[i], follow_pulse[i], follow_last[i], 2, loop, follow_phase[i], '0, 1'b0, end_phase);
+      record_follow(condition, follow_what[i], follow_pulse[i], {beside, follow_competed[i]});
+    end
+  endtask
+
+  // following starts in bulk
+
+  typedef struct {
+    string condition;
+    string what;
+    longint pulse;
+    longint delay;
+    bit changed;
+    int bad;
+    phase_t phase;
+    phase_t rate;
+    string competed;
+  } follow_record_t;
+
+  follow_record_t follow_records[$];
+  string follow_conditions[$];
+
+  function automatic void record_follow(input string condition, input string what, input longint pulse,
+                                        input string competed);
+    follow_record_t record;
+    record.condition = condition;
+    record.what = what;
+    record.pulse = pulse;
+    record.delay = seen_delay;
+    record.changed = seen_changed;
+    record.bad = seen_bad;
+    record.phase = seen_phase;
+    record.rate = seen_rate;
+    record.competed = competed;
+    follow_records.push_back(record);
+    if (follow_conditions.size() == 0 || follow_conditions[follow_conditions.size() - 1] != condition)
+      follow_conditions.push_back(condition);
+    note($sformatf("start %s: %s", condition, follow_details(record)));
+  endfunction
+
+  function automatic string follow_details(input follow_record_t record);
+    string rate_change;
+    rate_change = "held";
+    if (record.changed) rate_change = "changed";
+    return $sformatf("s=%0d, first word s+%0d, AR %s in the wait, %0d samples wrong, A(0) %h (word %h, chip %0d), AR %h, %s%s",
+                     record.pulse, record.delay, rate_change, record.bad, record.phase, record.phase[47:39],
+                     record.phase[38:33], record.rate, record.what, record.competed);
+  endfunction
+
+  function automatic void report_follow(input string condition);
+    int count[64];
+    int changed[64];
+    int total;
+    int changes;
+    int wrong;
+    int widest;
+    int worst;
+    int worst_held;
+    string bar;
+    string delay;
+    foreach (count[d]) begin
+      count[d] = 0;
+      changed[d] = 0;
+    end
+    total = 0;
+    changes = 0;
+    wrong = 0;
+    worst = -1;
+    worst_held = -1;
+    foreach (follow_records[i]) begin
+      int d;
+      if (follow_records[i].condition != condition) continue;
+      d = (follow_records[i].delay < 0 || follow_records[i].delay > 62) ? 63 : int'(follow_records[i].delay);
+      count[d]++;
+      total++;
+      if (follow_records[i].changed) begin
+        changed[d]++;
+        changes++;
+      end
+      if (follow_records[i].bad != 0) wrong++;
+      if (worst < 0 || follow_records[i].delay > follow_records[worst].delay) worst = i;
+      if (!follow_records[i].changed && (worst_held < 0 || follow_records[i].delay > follow_records[worst_held].delay))
+        worst_held = i;
+    end
+    widest = 1;
+    foreach (count[d]) if (count[d] > widest) widest = count[d];
+    note($sformatf("histogram %s: %0d starts, %0d with AR changed in the wait, %0d with a wrong sample", condition, total,
+                   changes, wrong));
+    foreach (count[d]) begin
+      if (count[d] == 0) continue;
+      bar = "";
+      for (int j = 0; j < (count[d] * 40 + widest - 1) / widest; j++) bar = {bar, "#"};
+      delay = "none";
+      if (d < 63) delay = $sformatf("s+%0d", d);
+      note($sformatf("histogram %s %s: %4d, %4d after an AR change  %s", condition, delay, count[d], changed[d], bar));
+    end
+    if (worst >= 0) note($sformatf("worst %s: %s", condition, follow_details(follow_records[worst])));
+    if (worst_held >= 0) note($sformatf("worst %s with AR held: %s", condition, follow_details(follow_records[worst_held])));
+  endfunction
+
+  // +follow_starts=N gives about N starts in each condition, in rounds of 14 or 20
+  task automatic measure_follow_starts();
+    logic [63:0] draw;
+    phase_t rate;
+    int rounds;
+    string steady_names[4];
+    steady_names = '{"c_steady", "c_acquisition", "c_reads", "c_acquisition_reads"};
+    rounds = (follow_starts + 13) / 14;
+    for (int r = 0; r < rounds; r++)
+      follow_round($sformatf("clamps, round %0d", r), "a_clamps", 8, 4, (r % 2 == 0) ? 32 : 41, 0, 14);
+    for (int r = 0; r < rounds; r++)
+      follow_round($sformatf("TINT %0d, round %0d", 64 + 4 * (r % 16), r), "b_small_steps", 64 + 4 * (r % 16), 12, 8, 4,
+                   14);
+    track_with_agg_starts("b_track_start", (2 * follow_starts + 2) / 3);
+    rounds = (follow_starts + 19) / 20;
+    for (int c = 0; c < 4; c++) begin
+      for (int r = 0; r < rounds; r++) begin
+        draw = next_random();
+        rate = phase_t'(RATE_LIMIT) - ((r % 2 == 0) ? '0 : phase_t'(draw[27:0]));
+        steady_round($sformatf("steady rate %h, round %0d", rate, r), steady_names[c], rate, c[0], c[1], 20);
+      end
+    end
+    foreach (follow_conditions[i]) report_follow(follow_conditions[i]);
   endtask
 
   // commands that meet a running tracking loop
