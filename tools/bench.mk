@@ -2,6 +2,8 @@
 # takes that value as its default, since the bench instantiates the design without parameters
 BENCH_BUILD ?= $(ROOT)/build/bench
 BENCH_TEST ?= code_write
+# plusargs after +test, such as +follow_starts=1000 for the measurement of following starts in run agg_start
+BENCH_ARGS ?=
 # the folder the sources are copied from: a patched tree can stand in for the repository
 BENCH_ROOT ?= $(ROOT)
 BENCH_TREE = $(BENCH_BUILD)/lanes_$(LANES)
@@ -21,7 +23,7 @@ bench-lanes:
 	  || { echo "bench-lanes: no LANES default in rtl/barbel_pae.sv"; exit 1; }
 	@cd $(BENCH_TREE) && timeout 900 poppy sim --threads 1 --build-threads 4 --seed 1 --timescale 1ns/1ps -DFUNCTIONAL \
 	  $(BENCH_CELLS) -y rtl +libext+.sv +incdir+tb model/barbel_model_pkg.sv tb/barbel_pae_tb.sv --top barbel_pae_tb \
-	  +test=$(BENCH_TEST) > $(BENCH_LOG) 2>&1; status=$$?; \
+	  +test=$(BENCH_TEST) $(BENCH_ARGS) > $(BENCH_LOG) 2>&1; status=$$?; \
 	  grep -E "LANES|^error|ERROR" $(BENCH_LOG) | head -12; tail -1 $(BENCH_LOG); \
 	  test $$status -eq 0 && test "$$(tail -1 $(BENCH_LOG))" = "BENCH PASS" \
 	  || { echo "bench-lanes: $(BENCH_TEST) at LANES $(LANES): FAIL (exit $$status), log $(BENCH_LOG)"; exit 1; }
