@@ -131,8 +131,8 @@ inside the bound.
 Competing requests
 ------------------
 
-The aggressor reader shares the SRAMs of memories 2 and 3 with AXI alone, because acquisition and tracking read
-memories 0 and 1 through their own arbiters. ``CTRL.acq_code`` selects a victim memory only, so acquisition can't read the
+The aggressor reader shares the SRAMs of the two aggressor memories with AXI alone, because acquisition and tracking
+read the victim memories through their own arbiters. ``CTRL.acq_code`` selects a victim memory only, so acquisition can't read the
 aggressor's memory, and the conditions with acquisition are a control. An AXI access takes a slot from the aggressor
 reader only after waiting two cycles, and the reader never asks in two cycles in a row, since it holds its request back in
 the cycle after a grant. An AXI access therefore waits at most one cycle and never delays the reader, so the reader's first
