@@ -1,5 +1,5 @@
-Runs r49 and r50: the SRAM read data chains in the ECO, and the record run
-==========================================================================
+Runs r49 to r51: the SRAM read data chains in the ECO, and the record run
+=========================================================================
 
 Run r47 signed off main with +0.003 ns of setup at the slow corner, on a read of store SRAM ``bank[0].half[0]``. The ECO
 sized up only the buffers on an SRAM read data pin's own net, and this path ran through two inverters and a buffer of
@@ -112,5 +112,9 @@ The gate check now takes release 1.1's sources with the mends ported onto them a
      - 30 of 30, control 20 of 20 (19 of 20 by the own bench alone)
      - the same
 
-Not run on this layout: ``make metal-trial``, and a local CI run of commit 3963038 (CI ran on later commits, which changed
-only the bench's measurement option and documents).
+Commits after 3963038 add the bench's measurement option of run r48 and change documents. On commit 5001dc4 sign-off's
+``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` were run again with ``--only`` (run r51, 12 minutes) and
+passed, with the same coverage and mutant figures, and ``gatesim`` on run r50's layout passed 24 of 24 (24 minutes). A local CI run of commit 5001dc4 (``.ci/run`` at 4 threads on a fresh
+clone with an empty build folder and an empty home) passed in 22 minutes and gave the same final DEF (md5
+c9b7a2dc11f5dbe1a83c4219373bce1c), with the ECO netlist proved equivalent to the RTL. Not run on this layout:
+``make metal-trial``.
