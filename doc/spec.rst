@@ -1071,14 +1071,48 @@ after a reset what release 1.1 held.
 Verification of the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The locked top-level testbench judges the function unchanged. A gate that never closes changes no function, so a bench beside
-it checks each gate (``make gate-check``): in seven runs of the locked bench, with idle stretches and traffic, every gate
-must be closed in some cycles and open in some, with no glitch and no unknown edge. The same runs are repeated on the sources before gating,
-and every output of the block must be equal in every cycle, so that an enable that is 1 one cycle late or early shows as a
-difference even where the locked bench's own checks would not see it. The sources before gating are release 1.1's sources
-(commit 4a91873) with the functional mends made after release 2.1 ported onto them without clock gates
-(``tests/gates/reference_mends.patch``, one section for each mend). A gate forced open is no reference, because a register
-whose hold the gate took over (rule 2) then loads in every cycle.
+The top-level testbench judges the function unchanged. A gate that never closes changes no function, so a bench beside it
+checks each gate (``make gate-check``). A monitor is bound to every gate and one to the block's outputs. Over the runs
+below, every gate must be closed in some cycles and open in some, with no glitch and no unknown edge. The same runs are
+repeated on the sources before gating, and every output of the block must be equal in every cycle (compared as a hash of
+the outputs every 4,096 core cycles and at the end), so that an enable that is 1 one cycle late or early shows as a
+difference even where the testbench's own checks would not see it. A run also fails when its testbench fails on either
+side, or when the simulator ends with an error, such as a failed assertion of the RTL.
+
+The sources before gating are release 1.1's sources (commit 4a91873) with the functional mends made after release 2.1
+ported onto them without clock gates (``tests/gates/reference_mends.patch``). The patch has one section for each mend:
+the front end's carrier frequency load, the event port's second tracking slot, the acquisition check after a code write
+(an assertion, which changes no output), and the aggressor's start. A gate forced open is no reference, because a
+register whose hold the gate took over (rule 2) then loads in every cycle.
+
+Two testbenches run, each with its own model and unchanged on both sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Runs
+     - Sources before gating
+   * - release 1.1's top-level testbench
+     - ``workload``, ``acquire``, ``track``, ``aggressor``, ``combined``, ``dropped``, ``urgent``
+     - release 1.1's sources with the patch
+   * - the present top-level testbench
+     - ``agg_start``, ``track_restart``, ``code_write``, ``workload``, ``acquire``, ``track``, ``aggressor``, ``combined``,
+       ``dropped``, ``urgent``
+     - release 1.1's sources with the patch, and the present ``register_file`` and ``revision_code``
+
+Release 1.1's testbench meets only the aggressor mend. The present testbench meets all four: ``agg_start`` the
+aggressor's, ``track_restart`` the front end's and the event port's, and ``code_write`` the acquisition check's, whose
+assertion fails on a reference without it. Its two saturate runs are left out because each takes about 50 s, against
+about 110 s for the whole check.
+
+The present testbench reads ``REVISION`` after reset and after writes to it, and release 1.1 answers 0 at that address.
+The reference of its runs therefore takes the present ``register_file`` in place of release 1.1's, with the
+``revision_code`` that it instantiates. Compared with release 1.1's file, which the patch does not touch, the present
+``register_file`` differs only by the read-only ``REVISION`` register (address 0x84, 0x0002_0100) and its
+``revision_code`` instance. Writes to 0x84 are ignored and answered OKAY in both, and every other register reads and
+writes as in release 1.1. ``revision_code`` holds only the 32 tie-cell pairs of that value. The added files therefore
+carry no gate and no other function of the present sources into the reference.
 
 Release 1.1: functional ECO
 ---------------------------

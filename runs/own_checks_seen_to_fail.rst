@@ -115,8 +115,23 @@ at a release run.
        (``GATE_REFERENCE_PATCH`` set to a copy); a copy of the patch with one context line of ``code_reader`` changed
      - "FAIL run track: outputs differ at checkpoint 9", "FAIL run aggressor: outputs differ at checkpoint 8", "runs: 5
        passed, 2 failed", make exit 2 (the same hashes as run r47 against release 1.1); "1 out of 5 hunks FAILED" and
-       "... does not apply to commit 4a91873...", make exit 2 before any run. Copies without the front-end or the event-port
-       section pass all seven runs, since no run of release 1.1's bench meets those two faults
+       "... does not apply to commit 4a91873...", make exit 2 before any run. These runs were made while the check ran
+       release 1.1's bench alone, and then copies without the front-end or the event-port section passed all seven runs,
+       since no run of that bench meets those two faults
+   * - clock-gate bench, runs of the present testbench (``make gate-check``, ten runs beside release 1.1's seven)
+     - copies of the reference patch without the front-end section, without the event-port section, without the aggressor
+       section, and without the acquisition-check and aggressor sections (the aggressor section does not apply without the
+       acquisition-check section, whose hunks it follows)
+     - Without the front end: "FAIL run main_track_restart: reference: line 24: BENCH FAIL (3 errors)" ("TRACK_RATE
+       000100011a85 after ACQ_START ..., the model gives 000100011ac9"), "outputs differ at checkpoint 8", "runs: 16 passed,
+       1 failed", make exit 2. Without the event port: "FAIL run main_track_restart: reference: line 32: BENCH FAIL (8
+       errors)" ("EVT_OVERFLOW from 0 to 1 with the queue never full"), "outputs differ at checkpoint 9", "runs: 16 passed,
+       1 failed", make exit 2. Without the aggressor: "FAIL run main_agg_start: reference: line 42: BENCH FAIL (19
+       errors)", "outputs differ at checkpoint 11", and ``track``, ``aggressor``, ``main_track`` and ``main_aggressor``
+       differing at checkpoints 9, 8, 10 and 8, "runs: 12 passed, 5 failed", make exit 2. Without the acquisition check and
+       the aggressor: the same five failures, and "gates main_code_write on the reference: simulator exit 1" from 143
+       failures of the assertion in ``acq_control``, while that run's outputs and bench pass, since the section changes an
+       assertion only. The unchanged patch gives "runs: 17 passed, 0 failed", "gates: 129 passed, 0 failed" in 1 min 47 s
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules. The route check runs of the ECO's reports called
