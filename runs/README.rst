@@ -510,6 +510,16 @@ the units were being written, at 128 lanes.
      - --
      - 4,160 trials through AXI, no chip but the old or new word, 5 cycles of margin; forced writes every 4 to 6 cycles give
        chips of the word two below
+   * - r53 gate check with the main bench's runs
+     - f43c60a
+     - ``make gate-check`` alone
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 17 runs equal to the reference, 129 gates seen closed and open, 1 min 51 s; the record of its failing copies is in
+       ``own_checks_seen_to_fail.rst``
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
