@@ -520,6 +520,16 @@ the units were being written, at 128 lanes.
      - --
      - 17 runs equal to the reference, 129 gates seen closed and open, 1 min 51 s; the record of its failing copies is in
        ``own_checks_seen_to_fail.rst``
+   * - r54 sign-off of main
+     - 63911b5
+     - ``make signoff`` on the layout of r50 (the same DEF), own checks
+     - +0.018 (sign-off)
+     - 0
+     - +0.066 (sign-off)
+     - as r50
+     - 0 router, 0 antenna; every deck rule, extra ones included, no marker
+     - SIGNOFF PASS barbel_pae, 30 checks, record 21 of 21 equal to ``signoff.csv``; own checks 8 of 8, the gate check with
+       17 runs
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
