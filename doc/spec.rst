@@ -43,7 +43,7 @@ and a 32,768-chip code lasts 16,384 core cycles.
      - 48-bit code phase and rate with four sample phases a cycle, used by acquisition, tracking and the aggressor
    * - ``code_memory``
      - core
-     - four SRAMs, a two-word prefetch buffer and chip selection for each reader, AXI access slot
+     - four SRAMs, a buffer of two words for each victim reader and of four for the aggressor's, chip selection, AXI access slot
    * - ``aggressor_gen``
      - core
      - own code NCO, Doppler NCO, BPSK and amplitude scaling, DAC output register, clock gate
@@ -284,8 +284,9 @@ After a jump, the first cycle with the hit flag high is 8 cycles after the new i
 With both victim readers and AXI competing it is at most 12.
 A reader needs the word of its lowest index and the next one, the lowest index being sample 0, or late sample 0 for tracking.
 Its hit flag covers the next word only where an index already lies in it, and the chips are read from the buffer whatever the flag says.
-The aggressor reader's hit flag shows the word of sample 0 alone and a second flag the next word, and the reader
-takes no request while the aggressor holds its indices back (Aggressor timing).
+The aggressor reader has four slots and no hit flag of its own: it answers the aggressor's question whether a word and the
+next are in its slots in the same cycle, and while a following start waits it fetches a third word (Aggressor timing). It
+takes no request while the aggressor holds its indices back.
 Each SRAM serves an AXI access that has waited two cycles first, then the acquisition reader, the tracking reader (or the aggressor reader) and a newer AXI access.
 An access is granted within two cycles of its request, and the answer follows four cycles after the grant.
 An AXI write clears the written word from every reader buffer and from every read still in flight, and the reader fetches it again.
@@ -309,12 +310,21 @@ step of the lead, which for edges s+3 and s+4 is taken from the tracking rate be
 
 The words of a phase are the word of sample 0 and the next word, or the first alone while sample 0 lies in the first half of
 its word, since the samples then take at least 7 cycles to reach the next word, which the reader has asked for by then.
-The reader's flags in cycle r show the words of the NCO phase of cycle r-2, and in follow mode the phase of cycle r may lie
-elsewhere, so the aggressor compares the word of the phase of cycle r with them.
+In cycle r the aggressor asks the reader whether it holds the words of the NCO phase of cycle r, and the reader answers
+from its slots in that cycle.
 If r is the first cycle from s+7 on in which the reader holds the words of that phase, the word of cycle r is the first valid one,
 and ``dac_valid`` first rises in cycle r+5. That is cycle s+12 when the reader already holds the words, and at most s+23 after a refill.
-In follow mode a loop update while the aggressor waits moves the phase by 12 times the change of the step, and where that takes it
-out of the words being fetched, the start waits for its new words too, so ``dac_valid`` can then rise after s+23.
+
+In follow mode the phase that the NCO holds while waiting is B + L, where B is the tracked phase plus ``AGG_CODE_PHASE`` * 2^32
+and the lead L is 12 steps of the tracked phase. A rate lies in [0, 2^33), so L lies in [0, 48) chips whatever loop updates
+come during the wait, and the phase lies in word W of B or in word W+1. The reader has four slots (word w in slot w mod 4), and
+while a following start waits it wants words W, W+1 and W+2, those of the indices first, so it holds the words of every phase that a
+loop update can give. W goes with the indices: it is taken from the B that the NCO phase of the indices was formed from.
+With no other request on the memory, the three words are granted in cycles s+5, s+7 and s+9 and are in their slots from s+9, s+11 and
+s+13, so a following start releases by s+13 after a full refill, and ``dac_valid`` rises by s+18. An AXI access that has waited two
+cycles takes the memory first, and the slave's accesses come at least 13 cycles apart, which moves this by a few cycles at most.
+B moves on by at most 4 chips a cycle while waiting. When it enters word W+1 the reader asks for W+3 as well, and that word is
+needed only once B lies 48 chips into W+1, 12 cycles later.
 After the first word the aggressor no longer reads the hit flags, since the next word is fetched while the samples cross the word before it.
 ``psi`` is 0 at sample 0 of that word. ``AGG_AMPLITUDE`` reaches the DAC within 3 cycles.
 An ``AGG_STOP`` pulse in cycle x clears ``dac_valid`` and ``dac_data`` at edge x+1. An ``AGG_START`` while running drops ``dac_valid`` from edge s+1, as for ``AGG_STOP``, until the new first word.
@@ -441,7 +451,9 @@ The top (``barbel_pae.sv``) connects the units as follows. Times are core cycles
 Code readers
   ``*_chip_idx[15k+14:15k]`` is chip index k. Acquisition and aggressor indices 0 to 3 are samples 0 to 3.
   Tracking indices 0 to 3 are early, 4 to 7 prompt and 8 to 11 late, each for samples 0 to 3.
-  ``*_chip_bits`` and ``*_chip_hit`` follow the indices by one cycle, and so does ``agg_next_hit``.
+  ``*_chip_bits`` and ``*_chip_hit`` follow the indices by one cycle. The aggressor has no hit flag: ``agg_check_hit`` and
+  ``agg_check_next_hit`` say in the same cycle whether the reader holds word ``agg_check_word`` and the next one. While
+  ``agg_prefetch`` is high the reader also wants the third of the words from ``agg_prefetch_word`` on.
   The aggressor reader takes no request while ``agg_chip_hold`` is high. ``acq_code_write`` marks a write granted to the victim
   memory that acquisition reads, and only the acquisition's check of its hit flag uses it.
 

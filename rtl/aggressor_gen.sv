@@ -19,8 +19,11 @@ module aggressor_gen (
   input  logic [47:0] agg_rate,
   output logic [59:0] chip_idx,
   input  logic [3:0]  chip_bits,
-  input  logic        chip_hit,
-  input  logic        next_hit,
+  output logic        prefetch,
+  output logic [8:0]  prefetch_word,
+  output logic [8:0]  check_word,
+  input  logic        check_hit,
+  input  logic        check_next_hit,
   output logic        chip_hold,
   output logic        running,
   output logic        dac_valid,
@@ -62,8 +65,7 @@ module aggressor_gen (
   logic               live_bits;
   logic               phase_ready;
   logic               index_ready;
-  logic [8:0]         hit_word;
-  logic [8:0]         start_word;
+  logic [8:0]         base_word;
   logic               early;
   logic               words_held;
   logic [4:1]         word_valid;
@@ -179,18 +181,23 @@ module aggressor_gen (
   end
 
   // start sequence
-  // The hits of cycle r belong to the nco phase of cycle r-2, in word hit_word, and a following start moves the phase
-  // that cycle r releases. That phase must lie in the words held. Its next word may still be on the way while it lies
-  // in the first half of its word, since the samples then take at least 7 cycles to reach the next word, which the
-  // reader has asked for by then.
+  // The phase that cycle r releases must lie in the words that the reader holds in that cycle. Its next word may still
+  // be on the way while it lies in the first half of its word, since the samples then take at least 7 cycles to reach
+  // the next word, which the reader has asked for by then.
+  assign check_word = nco_phase[47:39];
+  assign early = !nco_phase[38];
+  assign words_held = check_hit && (check_next_hit || early);
+  assign release_now = waiting && live_bits && nco_live && settled && words_held;
+
+  // While a following start waits, a loop update moves its phase by up to 48 chips from the phase without lead, so
+  // the reader also holds the third of the words from that phase on. The word goes with the nco's phase, one edge
+  // behind the base and one more to the indices.
   always_ff @(posedge gated_clk) begin
-    hit_word <= chip_idx[14:6];
+    base_word <= phase_base[47:39];
+    prefetch_word <= base_word;
   end
 
-  assign start_word = nco_phase[47:39];
-  assign early = !nco_phase[38];
-  assign words_held = start_word == hit_word ? chip_hit && (next_hit || early) : start_word == hit_word + 9'd1 && next_hit && early;
-  assign release_now = waiting && live_bits && nco_live && settled && words_held;
+  assign prefetch = waiting && following;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin

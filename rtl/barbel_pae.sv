@@ -137,8 +137,11 @@ module barbel_pae #(
   logic         trk_chip_hit;
   logic [59:0]  agg_chip_idx;
   logic [3:0]   agg_chip_bits;
-  logic         agg_chip_hit;
-  logic         agg_next_hit;
+  logic         agg_prefetch;
+  logic [8:0]   agg_prefetch_word;
+  logic [8:0]   agg_check_word;
+  logic         agg_check_hit;
+  logic         agg_check_next_hit;
   logic         agg_chip_hold;
   logic         acq_code_write;
 
@@ -476,33 +479,36 @@ module barbel_pae #(
   end
 
   code_memory u_code_memory (
-    .clk           (clk_root),
-    .scan_en       (scan_en),
-    .rst_n         (rst_region_n[5]),
-    .acq_sel       (acq_code_q),
-    .trk_sel       (track_code_q),
-    .agg_sel       (agg_code_q),
-    .acq_chip_idx  (acq_chip_idx),
-    .acq_chip_bits (acq_chip_bits),
-    .acq_chip_hit  (acq_chip_hit),
-    .trk_chip_idx  (trk_chip_idx),
-    .trk_chip_bits (trk_chip_bits),
-    .trk_chip_hit  (trk_chip_hit),
-    .agg_chip_idx  (agg_chip_idx),
-    .agg_chip_bits (agg_chip_bits),
-    .agg_chip_hit  (agg_chip_hit),
-    .agg_next_hit  (agg_next_hit),
-    .agg_hold      (agg_chip_hold),
-    .acq_write     (acq_code_write),
-    .cm_req        (cm_req),
-    .cm_we         (cm_we),
-    .cm_sel        (cm_sel),
-    .cm_addr       (cm_addr),
-    .cm_hi         (cm_hi),
-    .cm_wdata      (cm_wdata),
-    .cm_wstrb      (cm_wstrb),
-    .cm_done       (cm_done),
-    .cm_rdata      (cm_rdata)
+    .clk                (clk_root),
+    .scan_en            (scan_en),
+    .rst_n              (rst_region_n[5]),
+    .acq_sel            (acq_code_q),
+    .trk_sel            (track_code_q),
+    .agg_sel            (agg_code_q),
+    .acq_chip_idx       (acq_chip_idx),
+    .acq_chip_bits      (acq_chip_bits),
+    .acq_chip_hit       (acq_chip_hit),
+    .trk_chip_idx       (trk_chip_idx),
+    .trk_chip_bits      (trk_chip_bits),
+    .trk_chip_hit       (trk_chip_hit),
+    .agg_chip_idx       (agg_chip_idx),
+    .agg_chip_bits      (agg_chip_bits),
+    .agg_prefetch       (agg_prefetch),
+    .agg_prefetch_word  (agg_prefetch_word),
+    .agg_check_word     (agg_check_word),
+    .agg_check_hit      (agg_check_hit),
+    .agg_check_next_hit (agg_check_next_hit),
+    .agg_hold           (agg_chip_hold),
+    .acq_write          (acq_code_write),
+    .cm_req             (cm_req),
+    .cm_we              (cm_we),
+    .cm_sel             (cm_sel),
+    .cm_addr            (cm_addr),
+    .cm_hi              (cm_hi),
+    .cm_wdata           (cm_wdata),
+    .cm_wstrb           (cm_wstrb),
+    .cm_done            (cm_done),
+    .cm_rdata           (cm_rdata)
   );
 
   code_tracking u_code_tracking (
@@ -580,8 +586,11 @@ module barbel_pae #(
     .agg_rate        (agg_rate),
     .chip_idx        (agg_chip_idx),
     .chip_bits       (agg_chip_bits),
-    .chip_hit        (agg_chip_hit),
-    .next_hit        (agg_next_hit),
+    .prefetch        (agg_prefetch),
+    .prefetch_word   (agg_prefetch_word),
+    .check_word      (agg_check_word),
+    .check_hit       (agg_check_hit),
+    .check_next_hit  (agg_check_next_hit),
     .chip_hold       (agg_chip_hold),
     .running         (agg_running),
     .dac_valid       (dac_valid),

@@ -13,8 +13,11 @@ module code_memory (
   output logic         trk_chip_hit,
   input  logic [59:0]  agg_chip_idx,
   output logic [3:0]   agg_chip_bits,
-  output logic         agg_chip_hit,
-  output logic         agg_next_hit,
+  input  logic         agg_prefetch,
+  input  logic [8:0]   agg_prefetch_word,
+  input  logic [8:0]   agg_check_word,
+  output logic         agg_check_hit,
+  output logic         agg_check_next_hit,
   input  logic         agg_hold,
   output logic         acq_write,
   input  logic         cm_req,
@@ -67,30 +70,34 @@ module code_memory (
   logic        victim_kill;
   logic        aggressor_kill;
 
-  // readers, of which only the aggressor's uses the hit of the next word alone
+  // readers; the aggressor's has four slots and answers for the words that the aggressor asks about
   /* verilator lint_off PINCONNECTEMPTY */
   code_reader #(
     .COUNT  (4),
     .LOWEST (0)
   ) u_acq_reader (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .rst_n       (rst_n),
-    .sel         (acq_sel),
-    .chip_idx    (acq_chip_idx),
-    .chip_bits   (acq_chip_bits),
-    .chip_hit    (acq_chip_hit),
-    .next_hit    (),
-    .fetch_req   (acq_req),
-    .fetch_sel   (acq_fetch_sel),
-    .fetch_word  (acq_fetch_word),
-    .fetch_grant (acq_grant),
-    .fill_data0  (rdata_q[0]),
-    .fill_data1  (rdata_q[1]),
-    .kill        (victim_kill),
-    .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr),
-    .fetch_hold  (1'b0)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .rst_n          (rst_n),
+    .sel            (acq_sel),
+    .chip_idx       (acq_chip_idx),
+    .chip_bits      (acq_chip_bits),
+    .chip_hit       (acq_chip_hit),
+    .prefetch       (1'b0),
+    .prefetch_word  (9'd0),
+    .check_word     (9'd0),
+    .check_hit      (),
+    .check_next_hit (),
+    .fetch_req      (acq_req),
+    .fetch_sel      (acq_fetch_sel),
+    .fetch_word     (acq_fetch_word),
+    .fetch_grant    (acq_grant),
+    .fill_data0     (rdata_q[0]),
+    .fill_data1     (rdata_q[1]),
+    .kill           (victim_kill),
+    .kill_sel       (cm_sel[0]),
+    .kill_word      (cm_addr),
+    .fetch_hold     (1'b0)
   );
 
   // late sample 0 is the lowest tracking index
@@ -98,51 +105,59 @@ module code_memory (
     .COUNT  (12),
     .LOWEST (8)
   ) u_trk_reader (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .rst_n       (rst_n),
-    .sel         (trk_sel),
-    .chip_idx    (trk_chip_idx),
-    .chip_bits   (trk_chip_bits),
-    .chip_hit    (trk_chip_hit),
-    .next_hit    (),
-    .fetch_req   (trk_req),
-    .fetch_sel   (trk_fetch_sel),
-    .fetch_word  (trk_fetch_word),
-    .fetch_grant (trk_grant),
-    .fill_data0  (rdata_q[0]),
-    .fill_data1  (rdata_q[1]),
-    .kill        (victim_kill),
-    .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr),
-    .fetch_hold  (1'b0)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .rst_n          (rst_n),
+    .sel            (trk_sel),
+    .chip_idx       (trk_chip_idx),
+    .chip_bits      (trk_chip_bits),
+    .chip_hit       (trk_chip_hit),
+    .prefetch       (1'b0),
+    .prefetch_word  (9'd0),
+    .check_word     (9'd0),
+    .check_hit      (),
+    .check_next_hit (),
+    .fetch_req      (trk_req),
+    .fetch_sel      (trk_fetch_sel),
+    .fetch_word     (trk_fetch_word),
+    .fetch_grant    (trk_grant),
+    .fill_data0     (rdata_q[0]),
+    .fill_data1     (rdata_q[1]),
+    .kill           (victim_kill),
+    .kill_sel       (cm_sel[0]),
+    .kill_word      (cm_addr),
+    .fetch_hold     (1'b0)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   code_reader #(
-    .COUNT    (4),
-    .LOWEST   (0),
-    .NEXT_HIT (1'b1)
+    .COUNT  (4),
+    .LOWEST (0),
+    .SLOTS  (4)
   ) u_agg_reader (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .rst_n       (rst_n),
-    .sel         (agg_sel),
-    .chip_idx    (agg_chip_idx),
-    .chip_bits   (agg_chip_bits),
-    .chip_hit    (agg_chip_hit),
-    .next_hit    (agg_next_hit),
-    .fetch_req   (agg_req),
-    .fetch_sel   (agg_fetch_sel),
-    .fetch_word  (agg_fetch_word),
-    .fetch_grant (agg_grant),
-    .fill_data0  (rdata_q[2]),
-    .fill_data1  (rdata_q[3]),
-    .kill        (aggressor_kill),
-    .kill_sel    (cm_sel[0]),
-    .kill_word   (cm_addr),
-    .fetch_hold  (agg_hold)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .rst_n          (rst_n),
+    .sel            (agg_sel),
+    .chip_idx       (agg_chip_idx),
+    .chip_bits      (agg_chip_bits),
+    .chip_hit       (),
+    .prefetch       (agg_prefetch),
+    .prefetch_word  (agg_prefetch_word),
+    .check_word     (agg_check_word),
+    .check_hit      (agg_check_hit),
+    .check_next_hit (agg_check_next_hit),
+    .fetch_req      (agg_req),
+    .fetch_sel      (agg_fetch_sel),
+    .fetch_word     (agg_fetch_word),
+    .fetch_grant    (agg_grant),
+    .fill_data0     (rdata_q[2]),
+    .fill_data1     (rdata_q[3]),
+    .kill           (aggressor_kill),
+    .kill_sel       (cm_sel[0]),
+    .kill_word      (cm_addr),
+    .fetch_hold     (agg_hold)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // axi request waiting for a slot
   assign axi_active = cm_req || axi_pending;

@@ -1,7 +1,7 @@
 module code_reader #(
   parameter int COUNT = 4,
   parameter int LOWEST = 0,
-  parameter bit NEXT_HIT = 1'b0
+  parameter int SLOTS = 2
 ) (
   input  logic               clk,
   input  logic               scan_en,
@@ -10,7 +10,11 @@ module code_reader #(
   input  logic [15*COUNT-1:0] chip_idx,
   output logic [COUNT-1:0]   chip_bits,
   output logic               chip_hit,
-  output logic               next_hit,
+  input  logic               prefetch,
+  input  logic [8:0]         prefetch_word,
+  input  logic [8:0]         check_word,
+  output logic               check_hit,
+  output logic               check_next_hit,
   output logic               fetch_req,
   output logic               fetch_sel,
   output logic [8:0]         fetch_word,
@@ -23,11 +27,13 @@ module code_reader #(
   input  logic               fetch_hold
 );
 
-  // the buffer keeps word w in slot w[0], so the two words never share a slot
+  localparam int SB = $clog2(SLOTS);
+
+  // the buffer keeps word w in slot w mod SLOTS, so the words wanted together never share a slot
   // packed, since each slot and stage loads on a clock of its own
-  logic [1:0][63:0] slot_data;
-  logic [9:0]  slot_tag [2];
-  logic [1:0]  slot_valid;
+  logic [SLOTS-1:0][63:0] slot_data;
+  logic [9:0]  slot_tag [SLOTS];
+  logic [SLOTS-1:0] slot_valid;
 
   // fetches in flight: grant, sram request, sram access, read register
   logic [2:0]  flight_valid;
@@ -41,44 +47,69 @@ module code_reader #(
 
   logic [8:0]  base_word;
   logic [8:0]  next_word;
-  logic        base_slot;
-  logic [9:0]  want_tag [2];
-  logic [1:0]  busy;
-  logic [1:0]  match;
-  logic [1:0]  need;
+  logic [8:0]  extra_word;
+  logic [SB-1:0] base_slot;
+  logic [SB-1:0] next_slot;
+  logic [SB-1:0] check_slot;
+  logic [SB-1:0] check_next_slot;
+  logic [8:0]  check_next_word;
+  logic [SLOTS-1:0] wanted;
+  logic [9:0]  want_tag [SLOTS];
+  logic [SLOTS-1:0] busy;
+  logic [SLOTS-1:0] match;
+  logic [SLOTS-1:0] need;
   logic        fetch_needed;
   logic        spans;
-  logic [1:0]  fill;
+  logic [SLOTS-1:0] fill;
   logic [COUNT-1:0] bits_next;
 
   logic        need_clk;
   logic        grant_clk;
   logic        flight_clk;
-  logic [1:0]  slot_clk;
+  logic [SLOTS-1:0] slot_clk;
 
-  // wanted words
+  // wanted words: the word of the lowest index, the next, and with prefetch the third of the words from
+  // prefetch_word on, the indices lying in one of its first two
   assign base_word = chip_idx[15*LOWEST+14:15*LOWEST+6];
   assign next_word = base_word + 9'd1;
-  assign base_slot = base_word[0];
-
-  assign want_tag[0] = base_slot ? {sel, next_word} : {sel, base_word};
-  assign want_tag[1] = base_slot ? {sel, base_word} : {sel, next_word};
+  assign extra_word = base_word == prefetch_word ? prefetch_word + 9'd2 : prefetch_word;
+  assign base_slot = base_word[SB-1:0];
+  assign next_slot = next_word[SB-1:0];
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
+      wanted[p] = 1'b0;
+      want_tag[p] = '0;
+      if (SLOTS > 2 && prefetch && extra_word[SB-1:0] == p[SB-1:0]) begin
+        wanted[p] = 1'b1;
+        want_tag[p] = {sel, extra_word};
+      end
+      if (next_slot == p[SB-1:0]) begin
+        wanted[p] = 1'b1;
+        want_tag[p] = {sel, next_word};
+      end
+      if (base_slot == p[SB-1:0]) begin
+        wanted[p] = 1'b1;
+        want_tag[p] = {sel, base_word};
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < SLOTS; p++) begin
       busy[p] = 1'b0;
       for (int f = 0; f < 3; f++) begin
-        if (flight_valid[f] && flight_tag[f][0] == p[0]) begin
+        if (flight_valid[f] && flight_tag[f][SB-1:0] == p[SB-1:0]) begin
           busy[p] = 1'b1;
         end
       end
       match[p] = slot_tag[p] == want_tag[p];
-      need[p] = !match[p] || (!slot_valid[p] && !busy[p]);
+      need[p] = wanted[p] && (!match[p] || (!slot_valid[p] && !busy[p]));
     end
   end
 
   // requests, one cycle behind the indices and none while the unit holds them back
-  assign fetch_needed = (need[0] || need[1]) && !fetch_hold;
+  assign fetch_needed = need != '0 && !fetch_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +131,7 @@ module code_reader #(
 
   always_ff @(posedge need_clk) begin
     need_sel_q <= sel;
-    need_word_q <= need[base_slot] ? base_word : next_word;
+    need_word_q <= need[base_slot] ? base_word : need[next_slot] ? next_word : extra_word;
   end
 
   // a request computed before the last grant took effect may be stale, so it is held back
@@ -150,7 +181,7 @@ module code_reader #(
   // Written as conditions, like busy, so that the unknown indices of a reader that has never run
   // leave its slot gates closed in four-state simulation.
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
+    for (int p = 0; p < SLOTS; p++) begin
       fill[p] = 1'b0;
       if (flight_valid[2] && flight_live[2] && slot_tag[p] == flight_tag[2]) begin
         fill[p] = 1'b1;
@@ -162,8 +193,8 @@ module code_reader #(
     if (!rst_n) begin
       slot_valid <= '0;
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (fetch_grant && need_word_q[0] == p[0]) begin
+      for (int p = 0; p < SLOTS; p++) begin
+        if (fetch_grant && need_word_q[SB-1:0] == p[SB-1:0]) begin
           slot_valid[p] <= 1'b0;
         end else if (kill && slot_tag[p] == {kill_sel, kill_word}) begin
           slot_valid[p] <= 1'b0;
@@ -177,11 +208,12 @@ module code_reader #(
   // a grant takes over the slot of its word
   always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_tag[0] <= '0;
-      slot_tag[1] <= '0;
+      for (int p = 0; p < SLOTS; p++) begin
+        slot_tag[p] <= '0;
+      end
     end else begin
-      for (int p = 0; p < 2; p++) begin
-        if (need_word_q[0] == p[0]) begin
+      for (int p = 0; p < SLOTS; p++) begin
+        if (need_word_q[SB-1:0] == p[SB-1:0]) begin
           slot_tag[p] <= {need_sel_q, need_word_q};
         end
       end
@@ -189,7 +221,7 @@ module code_reader #(
   end
 
   generate
-    for (genvar p = 0; p < 2; p++) begin : slot
+    for (genvar p = 0; p < SLOTS; p++) begin : slot
       clock_gate u_data_gate (
         .clk         (clk),
         .enable      (fill[p]),
@@ -207,8 +239,8 @@ module code_reader #(
   always_comb begin
     spans = 1'b0;
     for (int k = 0; k < COUNT; k++) begin
-      bits_next[k] = slot_data[chip_idx[15*k+6]][chip_idx[15*k +: 6]];
-      if (chip_idx[15*k+6] != base_slot) begin
+      bits_next[k] = slot_data[chip_idx[15*k+6 +: SB]][chip_idx[15*k +: 6]];
+      if (chip_idx[15*k+6 +: SB] != base_slot) begin
         spans = 1'b1;
       end
     end
@@ -218,22 +250,16 @@ module code_reader #(
     if (!rst_n) begin
       chip_hit <= 1'b0;
     end else begin
-      chip_hit <= match[base_slot] && slot_valid[base_slot] && (NEXT_HIT || !spans || (match[~base_slot] && slot_valid[~base_slot]));
+      chip_hit <= match[base_slot] && slot_valid[base_slot] && (!spans || (match[next_slot] && slot_valid[next_slot]));
     end
   end
 
-  // with NEXT_HIT the two words have a flag each, for a unit that decides itself when it needs the next one
-  if (NEXT_HIT) begin : next
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        next_hit <= 1'b0;
-      end else begin
-        next_hit <= match[~base_slot] && slot_valid[~base_slot];
-      end
-    end
-  end else begin : no_next
-    assign next_hit = 1'b0;
-  end
+  // whether a word and the next are in the buffer now, for a unit that decides itself which words it needs
+  assign check_next_word = check_word + 9'd1;
+  assign check_slot = check_word[SB-1:0];
+  assign check_next_slot = check_next_word[SB-1:0];
+  assign check_hit = slot_valid[check_slot] && slot_tag[check_slot] == {sel, check_word};
+  assign check_next_hit = slot_valid[check_next_slot] && slot_tag[check_next_slot] == {sel, check_next_word};
 
   always_ff @(posedge clk) begin
     chip_bits <= bits_next;
