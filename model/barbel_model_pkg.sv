@@ -757,8 +757,7 @@ package barbel_model_pkg;
       return track(4 * (first_edge - 12)) + phase_t'(12 * step) + (phase_t'(code_phase) << 32);
     endfunction
 
-    // whether a loop update changes AR for a word registered from edge from_edge to edge to_edge; a following start
-    // that waits through one may come after s+23
+    // whether a loop update changes AR for a word registered from edge from_edge to edge to_edge
     function bit rate_changed(longint from_edge, longint to_edge);
       foreach (agg_from[i]) begin
         if (i > 0 && agg_from[i] > from_edge && agg_from[i] <= to_edge && agg_rate[i] != agg_rate[i - 1]) return 1'b1;

@@ -1104,7 +1104,7 @@
       return;
     end
     if (low > pulse + 2) fail($sformatf("%s: dac_valid still high at s+%0d after the start", what, low - pulse - 1));
-    if (first < pulse + 12 || first > pulse + 23 && !(loop != null && loop.rate_changed(pulse, first - 5)))
+    if (first < pulse + 12 || first > pulse + 23)
       fail($sformatf("%s: dac_valid first high at s+%0d, outside s+12 to s+23", what, first - pulse));
     else if (held && first != pulse + 12)
       fail($sformatf("%s: dac_valid first high at s+%0d with the words held, expected s+12", what, first - pulse));
