@@ -1381,12 +1381,16 @@
     follow_round("follow with K1 41", "", 8, 4, 41, 0, 14);
     track_with_agg_starts("", 8);
     if (follow_starts > 0) measure_follow_starts();
+    tracked_code_round(120);
     note($sformatf("%0d aggressor starts checked", agg_starts));
   endtask
 
-  // starts at random times and phases, some while running, and with reads of the aggressor memory where asked
-  task automatic follow_series(input string label, input int starts, input bit reads);
+  // starts at random times and phases, some while running, and with reads of the aggressor memory where asked;
+  // with pinned, three starts in four take pinned_phase
+  task automatic follow_series(input string label, input int starts, input bit reads, input bit pinned = 1'b0,
+                               input logic [15:0] pinned_phase = '0);
     logic [63:0] draw;
+    logic [15:0] code_phase;
     bit running;
     follow_what.delete();
     follow_pulse.delete();
@@ -1398,7 +1402,8 @@
     for (int i = 0; i < starts; i++) begin
       draw = next_random();
       wait_cycles(int'(draw[20:16]));
-      follow_start($sformatf("%s, start %0d at %h", label, i, draw[15:0]), draw[15:0], reads, running);
+      code_phase = (pinned && draw[31:30] != 2'b00) ? pinned_phase : draw[15:0];
+      follow_start($sformatf("%s, start %0d at %h", label, i, code_phase), code_phase, reads, running);
       if (reads) code_reads(follow_pulse[i], follow_pulse[i] + 31 + int'(draw[25:21]), int'(draw[29:27]));
       else wait_cycles(30 + int'(draw[25:21]));
       if (draw[26]) follow_stop(running);
@@ -1451,6 +1456,75 @@
         if (condition != "") record_follow(condition, follow_what[i], follow_pulse[i], follow_competed[i]);
       end
     end
+  endtask
+
+  // Victim memory 0 holds the aggressor's code, which the ADC carries with noise at the tracked hypothesis, beside a
+  // continuous acquisition. Most updates then throw TR to one of its clamps, so most starts wait through an AR change.
+  localparam logic [15:0] TRACKED_CODE_PHASE = 16'hDBA4;
+  localparam logic [31:0] TRACKED_CODE_SHAPE = 32'h0000_2104;
+
+  // 79 of the 120 starts see AR change in the wait; fewer than 60 would leave the round without its case
+  localparam int TRACKED_CODE_CHANGES = 60;
+
+  task automatic tracked_code_round(input int starts);
+    logic [63:0] draw;
+    longint pulse;
+    phase_t loaded;
+    phase_t read_rate;
+    phase_t end_phase;
+    loop_model loop;
+    acq_model source;
+    int hyp;
+    int changes;
+    string label;
+    label = "tracked code";
+    load_code(0, codes[2]);
+    reg_write(REG_CTRL, ctrl_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0));
+    draw = next_random();
+    hyp = int'(draw[10:0]);
+
+    // The input must not be zero from the load on, or integration grids a whole TINT apart give the same TR. The
+    // victim takes the loaded phase once the start cycle is known.
+    source = new(lanes);
+    source.code = codes[0];
+    source.code_phase = draw[31:16];
+    source.rate = phase_t'(NOMINAL_RATE);
+    source.start = cycle;
+    gen_acq = source;
+    gen_freq = 32'h0;
+    uniform_victim = 1'b0;
+    victim_hyp = '{hyp};
+    victim_amp_i = '{40};
+    victim_amp_q = '{0};
+    noise_amp = 8;
+    signal_from = cycle + 1;
+    adc_mode = ADC_SIGNAL;
+    follow_loop_start(draw[31:16], phase_t'(NOMINAL_RATE), hyp, TRACKED_CODE_SHAPE, 8, pulse, loaded);
+    source.start = pulse + 2;
+    reg_write(REG_ACQ_WINDOWS, 32'h0);
+    command(CMD_ACQ_START);
+    follow_series(label, starts, 1'b0, 1'b1, TRACKED_CODE_PHASE);
+    adc_mode = ADC_ZERO;
+    noise_amp = 0;
+    command(CMD_ACQ_STOP);
+    reg_write(REG_ACQ_WINDOWS, 32'h1);
+
+    wait_cycles(104 + 2 * 8);
+    read_track_rate(read_rate);
+    command(CMD_TRACK_STOP);
+    fit_loop(label, pulse, loaded, phase_t'(NOMINAL_RATE), FOLLOW_OFFSET, 4, 33, 0, 8, read_rate, loop);
+    if (loop == null) return;
+    note($sformatf("%s: %0d updates, %0d starts", label, loop.integrations, follow_pulse.size()));
+    changes = 0;
+    foreach (follow_pulse[i]) begin
+      check_agg_words(follow_what[i], follow_pulse[i], follow_last[i], 2, loop, follow_phase[i], '0, 1'b0, end_phase);
+      record_follow("d_tracked_code", follow_what[i], follow_pulse[i], "");
+      if (seen_changed) changes++;
+    end
+    report_follow("d_tracked_code");
+    if (changes < TRACKED_CODE_CHANGES)
+      fail($sformatf("%s: %0d of %0d starts saw AR change in the wait, fewer than %0d", label, changes,
+                     follow_pulse.size(), TRACKED_CODE_CHANGES));
   endtask
 
   // TRACK_START and AGG_START in one command, with the aggressor stopped or running: the new loop's phase,
