@@ -132,6 +132,17 @@ at a release run.
        the aggressor: the same five failures, and "gates main_code_write on the reference: simulator exit 1" from 143
        failures of the assertion in ``acq_control``, while that run's outputs and bench pass, since the section changes an
        assertion only. The unchanged patch gives "runs: 17 passed, 0 failed", "gates: 129 passed, 0 failed" in 1 min 47 s
+   * - clock-gate bench, reference with the mend of following starts (``make gate-check``, run r55)
+     - on commit 4f6c21a, the patch of commit 3d5c138, whose aggressor section has the two-slot reader and the registered
+       hit flags, as the reference (``GATE_REFERENCE_PATCH`` set to a copy)
+     - "FAIL run main_agg_start: outputs differ at checkpoint 11", with ``workload``, ``track``, ``aggressor``,
+       ``main_workload``, ``main_track`` and ``main_aggressor`` differing at checkpoints 8 to 10, "runs: 10 passed, 7
+       failed", make exit 2. The patch with the mend gives "runs: 17 passed, 0 failed", "gates: 131 passed, 0 failed"
+   * - main bench run ``agg_start``, first word of every start by s+23 (run r55)
+     - the RTL of commit 3d5c138, whose following starts can wait through a loop update for a new fetch
+     - "dac_valid first high at s+24, outside s+12 to s+23" for three starts of ``follow with K1 32`` and three of
+       ``tracked code`` (one at s+26), "BENCH FAIL (6 errors)"; the floor of ``tracked code`` with ``TINT`` 1024 in a
+       scratch copy: "tracked code: 2 of 120 starts saw AR change in the wait, fewer than 60"
 
 The scan shift and reset runs above were made with the simulator directly on copies in ``build/faults`` of the files that
 ``make netlist-checks`` builds, with the same options as its rules. The route check runs of the ECO's reports called
