@@ -1320,9 +1320,9 @@
     barbel_code code;
     logic [15:0] half_chip;
 
-    // memory 3 is the inverse of memory 2, and word w + 2 the inverse of word w where a stale word is sought
+    // memory 3 is the inverse of memory 2, and word w + 2 the inverse of word w - 2 where a stale word is sought
     code = barbel_code::lfsr(32'h4A21, 4);
-    foreach (STALE_WORD[i]) code.words[STALE_WORD[i] + 2] = ~code.words[STALE_WORD[i]];
+    foreach (STALE_WORD[i]) code.words[STALE_WORD[i] + 2] = ~code.words[STALE_WORD[i] - 2];
     load_code(2, code);
     code = new();
     foreach (code.words[w]) code.words[w] = ~codes[2].words[w];
@@ -1352,7 +1352,7 @@
               1'b1, 60);
     end
 
-    // the first word in the held upper word and the second in the word after, whose slot holds the word two below
+    // the first word in the held upper word and the second in the word after, whose slot holds the word four below
     foreach (STALE_WORD[i]) begin
       for (int j = 1; j <= 9; j++) begin
         half_chip = 16'(128 * (int'(STALE_WORD[i]) + 2) - j);
