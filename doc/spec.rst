@@ -322,7 +322,9 @@ while a following start waits it wants words W, W+1 and W+2, those of the indice
 loop update can give. W goes with the indices: it is taken from the B that the NCO phase of the indices was formed from.
 With no other request on the memory, the three words are granted in cycles s+5, s+7 and s+9 and are in their slots from s+9, s+11 and
 s+13, so a following start releases by s+13 after a full refill, and ``dac_valid`` rises by s+18. An AXI access that has waited two
-cycles takes the memory first, and the slave's accesses come at least 13 cycles apart, which moves this by a few cycles at most.
+cycles takes the memory for one cycle first, and the slave's accesses come at least 13 cycles apart, so at most one falls among
+the three grants and delays them by one cycle. An AXI write to one of the three words during the wait clears it, and the reader
+fetches it again (Code reader timing).
 B moves on by at most 4 chips a cycle while waiting. When it enters word W+1 the reader asks for W+3 as well, and that word is
 needed only once B lies 48 chips into W+1, 12 cycles later.
 After the first word the aggressor no longer reads the hit flags, since the next word is fetched while the samples cross the word before it.
