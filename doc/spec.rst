@@ -1096,7 +1096,8 @@ side, or when the simulator ends with an error, such as a failed assertion of th
 The sources before gating are release 1.1's sources (commit 4a91873) with the functional mends made after release 2.1
 ported onto them without clock gates (``tests/gates/reference_mends.patch``). The patch has one section for each mend:
 the front end's carrier frequency load, the event port's second tracking slot, the acquisition check after a code write
-(an assertion, which changes no output), and the aggressor's start. A gate forced open is no reference, because a
+(an assertion, which changes no output), and the aggressor's start, which also carries the four-slot reader of following
+starts (Aggressor timing). A gate forced open is no reference, because a
 register whose hold the gate took over (rule 2) then loads in every cycle.
 
 Two testbenches run, each with its own model and unchanged on both sides:
@@ -1115,7 +1116,7 @@ Two testbenches run, each with its own model and unchanged on both sides:
        ``dropped``, ``urgent``
      - release 1.1's sources with the patch, and the present ``register_file`` and ``revision_code``
 
-Release 1.1's testbench meets only the aggressor mend. The present testbench meets all four: ``agg_start`` the
+Release 1.1's testbench meets only the aggressor mends. The present testbench meets all of them: ``agg_start`` the
 aggressor's, ``track_restart`` the front end's and the event port's, and ``code_write`` the acquisition check's, whose
 assertion fails on a reference without it. Its two saturate runs are left out because each takes about 50 s, against
 about 110 s for the whole check.
