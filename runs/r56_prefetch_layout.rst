@@ -1,4 +1,4 @@
-Runs r56 to r58: layout and sign-off of the four-slot aggressor reader
+Runs r56 to r59: layout and sign-off of the four-slot aggressor reader
 =====================================================================
 
 Run r56, layout
@@ -88,3 +88,13 @@ starts beside word 105 pass. ``signoff run signoff/barbel_pae.toml --only lock,d
 passed all five groups (bench 16 of 16, coverage 98.5% lines and 97.1% branches by the own bench alone, mutants 30 of 30
 and 20 of 20, the control draw 95% by the own bench alone), and ``make gate-check`` gave "runs: 17 passed, 0 failed",
 "gates: 131 passed, 0 failed".
+
+Run r59, sign-off of main
+-------------------------
+
+``make signoff`` on commit 8d445ee, on r56's layout (the same final DEF), took 108 minutes, with a local ``.ci/run`` of the
+same commit beside it for the first 28. It ended ``SIGNOFF PASS barbel_pae: 30 passed``, its record check holding the
+figures equal to ``runs/signoff.csv``, and ``make signoff (main): SIGNOFF PASS and every own check passes``. The local CI
+(a fresh clone, an empty build folder and home, ``NUM_CORES=4``) ran sign-off's ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` and the flow through the ECO and its checks, and gave the final DEF md5
+a68d1ecbf3e8ef35c325dff68148fb81 again.
