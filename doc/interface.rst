@@ -237,8 +237,9 @@ For each integration:
 The code-loop latency, from the ``clk_quarter`` edge that registers the last sample of an integration
 to the first DAC sample whose aggressor chip was accumulated at the corrected rate, is 14 core cycles (at most 16 is required).
 ``TRACK_STOP`` stops tracking. An update whose D the loop filter took at or before the stop's pulse cycle
-(edge 4 of the schedule) still reaches a following aggressor, and a later one is dropped. ``TRACK_START`` and ``TRACK_STOP``
-clear lock and its count of four in a row. A lock change sends a tracking event.
+(edge 4 of the schedule) still reaches a following aggressor's AR, and a later one is dropped. With the pulse in cycles 4 to 7
+of the schedule, before TR is registered, the update does not reach TR: ``TRACK_RATE`` and the stopped loop's phase keep the rate
+from before it. ``TRACK_START`` and ``TRACK_STOP`` clear lock and its count of four in a row. A lock change sends a tracking event.
 
 Aggressor
 ---------

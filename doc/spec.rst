@@ -462,7 +462,7 @@ Code readers
 ``code_tracking`` and ``loop_filter``
   ``disc_value`` is registered at core edge 3 of the schedule with ``disc_valid``, which stays high for four core cycles, so one quarter edge takes it.
   ``rate_valid`` is high for one ``clk_quarter`` cycle from edge 8 with the new ``track_rate`` and ``agg_rate``.
-  Tracking and the aggressor take them on the first core edge that sees ``rate_valid`` rise.
+  Tracking, while it runs, and the aggressor take them on the first core edge that sees ``rate_valid`` rise.
   ``loop_clear`` stays high for at least four core cycles after ``TRACK_START`` and clears the integrator,
   with ``loop_k1``, ``loop_k2`` and ``loop_offset`` held from then on.
   ``phase`` is ``T`` of prompt sample 0 in the current bus cycle.
