@@ -137,6 +137,7 @@
     reg_write(REG_THRESHOLD, 32'hFFFF);
     reg_write(REG_ACQ_SHAPE, {10'h0, 6'(model.eshift - 4), 8'(model.ncoh), 8'(model.coh)});
     write_revision(32'hFFFF_FFFF, 4'hF, "while acquisition runs");
+    stop_in_last_burst(model);
     wait_result(1, 3 * model.window_length());
     model.run_window(0, adc_log, fe);
     check_results(model, 1);
@@ -177,6 +178,38 @@
     end
 
     reset_while_sending();
+  endtask
+
+  // An ACQ_STOP whose pulse falls after the window_done of the last window, while the words of that window's last
+  // burst are still on their way into the store. The window is finished, and the stop's acq_abort gives the store the
+  // ESHIFT and THRESHOLD written while the window ran. The burst's energies must keep the ESHIFT held at its tag, and
+  // the search the THRESHOLD held at its window_done, so the caller's checks of the results and of every store word
+  // against the model with the ESHIFT and THRESHOLD of ACQ_START hold only then.
+  // With the last ADC cycle A of the window, its last tag is in cycle A+4, its window_done in A+5, and word j of each
+  // chain of the last burst in cycle A+6+2j. The stop is aimed at cycle A+12, so that words 4 and later of each chain
+  // reach the store after the new ESHIFT, and its pulse must land in cycles A+5 to A+20.
+  task automatic stop_in_last_burst(input acq_model model);
+    longint last_adc;
+    longint target;
+    longint begun;
+    longint latency;
+    longint pulse;
+    last_adc = model.start + model.window_length() - 1;
+    target = last_adc + 12;
+    // the latency of a register write, the same one as above, from the call to the cycle before its response, which
+    // is the pulse cycle of a command written the same way
+    begun = cycle;
+    reg_write(REG_THRESHOLD, 32'hFFFF);
+    latency = pulse_of(last_response_edge) - begun;
+    if (cycle >= target - latency) fail($sformatf("cycle %0d is too late to aim ACQ_STOP at %0d", cycle, target));
+    wait_until(target - latency);
+    command(CMD_ACQ_STOP);
+    pulse = pulse_of(last_response_edge);
+    if (pulse < last_adc + 5 || pulse > last_adc + 20)
+      fail($sformatf("ACQ_STOP pulse in cycle %0d, outside cycles %0d to %0d of the last burst", pulse, last_adc + 5,
+                     last_adc + 20));
+    else
+      note($sformatf("ACQ_STOP pulse in cycle %0d, %0d cycles after the last window_done", pulse, pulse - last_adc - 5));
   endtask
 
   // rst_n while the queued result event is on the port: evt_valid falls and the queue is emptied
