@@ -577,9 +577,30 @@ the units were being written, at 128 lanes.
      - 0 router, 0 antenna; every deck rule, extra ones included, no marker
      - SIGNOFF PASS barbel_pae, 30 checks, record equal to ``signoff.csv``; own checks 8 of 8; local CI passed in 28 min
        with the same final DEF
+   * - r60 the main bench's ``acquire`` with a stop in the last burst
+     - 334422d
+     - main bench ``acquire`` at LANES 48 and 128, on the sources and on a faulty copy; sign-off ``--only
+       lock,design,bench,coverage,mutants``; ``make gate-check``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passes on the sources; fails on the store taking ``ESHIFT`` on the chain words (15 errors at 48, 18 at 128); five
+       groups pass, mutants 30 of 30 and 20 of 20; gate check 17 runs, 131 gates
+   * - r61 sign-off of main
+     - 334422d
+     - ``make signoff`` from an empty build folder, own checks; local ``.ci/run`` beside it
+     - +0.079 (sign-off)
+     - 0
+     - +0.047 (sign-off)
+     - as r56 (the same DEF, rebuilt)
+     - 0 router, 0 antenna; every deck rule, extra ones included, no marker
+     - SIGNOFF PASS barbel_pae, 30 checks, record equal to ``signoff.csv``; own checks 8 of 8; local CI passed in 29 min
+       with the same final DEF
 
 Runs r07 to r09 are recorded in ``r09_closure_by_class.rst``, with the classes they closed, run r10 in ``r10_closing_run.rst``
 run r11 in ``r11_release.rst``, run r12 in ``r12_gatesim_timeout.rst``, run r13 in ``r13_eco1.rst``, run r14 in ``r14_release11.rst``, run r15 in ``r15_power_baseline.rst``, run r16 in
 ``r16_releases_from_main.rst``, runs r17 to r23 in ``r17_gated_layouts.rst``, run r24 in ``r24_record20.rst``, and run r25 in ``r25_release20.rst``, run r26 in ``r26_release20_rebuild.rst``, runs r27 and r29 in ``r27_first_layout21.rst``, run r28 in ``r28_decap_neighbours.rst``, runs r29 to r35 in ``r29_clock_skew.rst``, run r36 in ``r36_record21.rst``, run r37 in ``r37_release21.rst``, run r38 in ``r38_metal_trial.rst``, run r39 in ``r39_control_reset_select.rst``, run r42 in ``r42_port_faults.rst``, runs r43 to r47 in ``r43_mended_layout.rst``, run r48 in ``r48_following_starts.rst``, runs r49 to r51 in ``r49_read_chain_eco.rst``, run r52 in ``r52_clamp_write_probe.rst``, run r55 in
-``r55_follow_prefetch.rst``, and runs r56 to r59 in ``r56_prefetch_layout.rst``. Run r40 is recorded in the integration manual (View check), and run r41 in the release notes (Rebuilding a release). The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
+``r55_follow_prefetch.rst``, runs r56 to r59 in ``r56_prefetch_layout.rst``, and runs r60 and r61 in ``r60_stop_in_last_burst.rst``. Run r40 is recorded in the integration manual (View check), and run r41 in the release notes (Rebuilding a release). The final DEFs of r09, r10 and r11 are identical, and so are the ECO's final DEFs of r13 and r14, and those of r23, r24 and r25. The own checks' runs on bad inputs are in
 ``own_checks_seen_to_fail.rst``.
